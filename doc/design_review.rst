@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by reviewers who had no part in it. Each finding below was shown with a failing case. Findings R1 to R17 come from the first review and S1 to S5 from the second. Every fix is part of the specification, and the last column names the testbench run (``+test=NAME``) or the flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 39 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The update added the data with the sign of e = soft - decision. For 16-QAM with a gain of 1.05 every update of ff_xx tap 0 is positive, and the tap runs to its rail within about a thousand symbols.
+     - high
+     - Feedforward coefficients move by -2^-MU·s·conj(x) and feedback coefficients by +2^-MU·s·conj(d).
+     - ``converge``
+   * - R2
+     - Both buffers were read together, so pair k was X_k with Y_k whatever the delays were. With the X marker on X_0, the Y marker on Y_100 and DESKEW_X = 100 the first pair was still X_0 with Y_0.
+     - high
+     - Each stream discards its programmed count once and the leading stream's buffer holds the skew.
+     - ``deskew``
+   * - R3
+     - With Q1.11 inputs the outer 1024-QAM level was 31/32 of full scale. With 0.1 coupling an equalizer output of 1.066 clipped to 0.9995 and was sliced one level low after cancellation.
+     - high
+     - Inputs are Q2.10, so the grid lies within half of full scale.
+     - ``converge``
+   * - R4
+     - With every register loaded on the symbol enable, ``out_x_valid`` stayed high between pairs, and at 56 Mbaud the demapper took 5 symbols for every 2.
+     - medium
+     - The valid flags load in every cycle.
+     - ``sparse``
+   * - R5
+     - With Q2.6 coefficients in every tap, three taps each off by 1/128 moved a 1024-QAM corner by up to 0.045, beyond the half spacing of 0.031.
+     - medium
+     - Every tap except ff_xx and ff_yy tap 0 uses a Q1.17 accumulator and a Q1.7 coefficient.
+     - ``converge``
+   * - R6
+     - A 256-entry buffer could not hold 255 symbols of skew when the valids differ. With DESKEW_X = 255 and Y one cycle after X, the pair was read in the cycle in which X wrote that address.
+     - high
+     - Read-ahead flip-flop FIFOs after each SRAM, sized for a misalignment of 2 cycles. Overflow flushes, flags and realigns.
+     - ``deskew``, ``overflow``
+   * - R7
+     - Accumulators loaded only on the symbol enable, so a coefficient write with no traffic was never acknowledged and BVALID never rose.
+     - high
+     - A bus access loads its accumulator on its own enable and is acknowledged within a fixed number of cycles. The bus write wins over an LMS update in the same cycle.
+     - ``coef``
+   * - R8
+     - With a toggle handshake, ``aresetn`` after an odd number of writes returned the bus toggle to 0, and the core loaded the reset values.
+     - high
+     - Four-phase handshake in which the core acts only on a rising request, and a bus reset only lowers the request.
+     - ``reset_bus``
+   * - R9
+     - The core's handshake registers reset while the bus side's stayed set, so the held coefficient write was performed again after ``rst_n``.
+     - high
+     - ``rst_n`` is synchronized into ``aclk``. During a core reset a pending access ends with SLVERR and the bus side returns to idle.
+     - ``reset_core``
+   * - R10
+     - After a core reset the core took symbols two edges after ``rst_n`` rose, with the default skew and order until the reload and the next frame marker.
+     - medium
+     - No symbols until the reload is done, reloaded orders apply at once, and the first accepting cycle is fixed.
+     - ``reset_core``
+   * - R11
+     - Clock to output and setup of ``sg13g2_sdfrbpq_1`` take 0.80 ns at slow, not 0.55 ns, and each decision bit drives about 64 inputs, so a buffer stage lies in the loop. About 5.2 ns remained for about 5.2 ns of logic.
+     - high
+     - Budget restated from the Liberty, decision registers replicated to a fanout of 8, loop timed after placement before RTL freeze.
+     - Loop report at placement and at sign-off
+   * - R12
+     - A first-tap coefficient folded into P[n] as a grid offset could differ from the one in the loop's product, mixing two values in one sum when the tap changes.
+     - low
+     - One coefficient value per symbol for both uses.
+     - ``converge``, ``workload`` (bit-exact under adaptation)
+   * - R13
+     - Truncating the shift by MU biased every update by half a step.
+     - low
+     - The shifted terms are rounded half up.
+     - ``converge`` (bit-exact)
+   * - R14
+     - The SRAM input hold of up to 1.03 ns at slow fails with a clock balanced to the registers.
+     - low
+     - SRAM clocks taken 0.5 to 0.7 ns early, which also serves the read path.
+     - Hold and setup at sign-off, slow and fast
+   * - R15
+     - The plan left open whether 1.4:1 is the ratio of the die or of the core, and with a core margin the two differ.
+     - low
+     - The ratio is the die's, with the core inside at a uniform margin.
+     - Floorplan check in CI
+   * - R16
+     - After a reset of the bus alone, a capture still running in the core could be read.
+     - low
+     - The bus side uses the synchronized capture status of the core.
+     - ``capture``
+   * - R17
+     - With ``test_mode`` dropped during scan capture, the reset synchronizers would take the resets out of scan control.
+     - low
+     - ``test_mode`` stays 1 through scan capture, which is timed by ``func``.
+     - Scan shift simulation
+   * - S1
+     - Realignment after a flush counted the discards from an arbitrary instant, so the streams could be paired with the wrong symbols for good.
+     - high
+     - Realign at corresponding frame markers after every overflow or mismatch, and check the markers of every pair.
+     - ``overflow`` (one stream faded until overflow, pairing checked at the output markers)
+   * - S2
+     - A skew of 255 with one 256-entry buffer overflows, or reads and writes one address in one cycle.
+     - high
+     - Each SRAM reads ahead on its own into flip-flop entries sized for 255 symbols plus 2 cycles of misalignment.
+     - ``deskew`` (skew 255, valids one and two cycles apart)
+   * - S3
+     - The capture memory could be read while a new capture was already writing it.
+     - medium
+     - Busy is set in ``aclk`` when the start is accepted and cleared only when the core's completion is seen.
+     - ``capture`` (read right after a start returns SLVERR)
+   * - S4
+     - A bus reset could change the held handshake data after the core had sampled the request, so the core performed a command with the wrong data.
+     - high
+     - The held command, address and data are not reset by ``aresetn``, and the bus side waits 8 ``aclk`` cycles of low acknowledge after a bus reset.
+     - ``reset_bus`` (``aresetn`` right after a coefficient write request, then the coefficient holds the written value)
+   * - S5
+     - A bus reset during the core's reload left the core stopped or half configured.
+     - high
+     - The core reports that it is not loaded from its reset until a complete reload, and the bus side restarts the whole reload.
+     - ``reset_reload`` (``aresetn`` during the reload after ``rst_n``, then symbols flow with the default configuration)

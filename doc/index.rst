@@ -1,0 +1,10 @@
+Kogelberg-XPIC
+==============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   design_review
+   integration

@@ -1,0 +1,374 @@
+Interface
+=========
+
+The block ``xpic`` has two symbol streams in and two out on the core clock ``clk``, an AXI4-Lite slave and an interrupt on the bus clock ``aclk``, and the scan ports. The two clocks are asynchronous to each other. This chapter gives everything that can be seen at these ports, so that the block can be verified from it. The arithmetic behind the output values is given in the specification's "Arithmetic" section and in the reference model ``model/xpic_model.py``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 10 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 140 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - Core reset, active low, asserted asynchronously
+   * - ``in_x_valid``, ``in_y_valid``
+     - in
+     - 1
+     - clk
+     - A symbol is present in this cycle
+   * - ``in_x_frame``, ``in_y_frame``
+     - in
+     - 1
+     - clk
+     - The symbol is the first of a frame
+   * - ``in_x_i``, ``in_x_q``, ``in_y_i``, ``in_y_q``
+     - in
+     - 12
+     - clk
+     - Equalized symbol, Q2.10 two's complement
+   * - ``out_x_valid``, ``out_y_valid``
+     - out
+     - 1
+     - clk
+     - High for exactly one cycle per output pair, equal to each other
+   * - ``out_x_frame``, ``out_y_frame``
+     - out
+     - 1
+     - clk
+     - Frame marker carried with the symbol
+   * - ``out_x_dec``, ``out_y_dec``
+     - out
+     - 10
+     - clk
+     - Decision, I level index in [9:5], Q level index in [4:0]
+   * - ``out_x_soft_i``, ``out_x_soft_q``, ``out_y_soft_i``, ``out_y_soft_q``
+     - out
+     - 14
+     - clk
+     - Soft symbol, Q2.12 two's complement
+   * - ``aclk``
+     - in
+     - 1
+     -
+     - Bus clock, 70 MHz, asynchronous to ``clk``
+   * - ``aresetn``
+     - in
+     - 1
+     - aclk
+     - Bus reset, active low, asserted asynchronously
+   * - ``s_axi_awaddr``, ``s_axi_awprot``, ``s_axi_awvalid``
+     - in
+     - 12, 3, 1
+     - aclk
+     - Write address channel
+   * - ``s_axi_awready``
+     - out
+     - 1
+     - aclk
+     - Write address accepted
+   * - ``s_axi_wdata``, ``s_axi_wstrb``, ``s_axi_wvalid``
+     - in
+     - 32, 4, 1
+     - aclk
+     - Write data channel
+   * - ``s_axi_wready``
+     - out
+     - 1
+     - aclk
+     - Write data accepted
+   * - ``s_axi_bresp``, ``s_axi_bvalid``
+     - out
+     - 2, 1
+     - aclk
+     - Write response channel
+   * - ``s_axi_bready``
+     - in
+     - 1
+     - aclk
+     - Write response taken
+   * - ``s_axi_araddr``, ``s_axi_arprot``, ``s_axi_arvalid``
+     - in
+     - 12, 3, 1
+     - aclk
+     - Read address channel
+   * - ``s_axi_arready``
+     - out
+     - 1
+     - aclk
+     - Read address accepted
+   * - ``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_rvalid``
+     - out
+     - 32, 2, 1
+     - aclk
+     - Read data channel
+   * - ``s_axi_rready``
+     - in
+     - 1
+     - aclk
+     - Read data taken
+   * - ``irq``
+     - out
+     - 1
+     - aclk
+     - Interrupt, level, active high
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - both
+     - Takes every reset straight from its port
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - both
+     - Chains 0 to 6 on ``clk``, chain 7 on ``aclk``
+
+Every output is driven by a flip-flop. The symbol inputs are registered at the west edge in every cycle, whether valid or not.
+
+Symbol streams
+--------------
+
+Each polarization delivers at most one symbol per ``clk`` cycle, marked by its valid. There is no back-pressure, so a symbol presented while the port does not accept it is lost. The two streams may differ in timing and in phase. The block aligns them as set by ``DESKEW_X`` and ``DESKEW_Y`` and checks the alignment at every frame marker (see the specification's "Deskew" section).
+
+The data path advances once per aligned pair. Output pair n leaves when pair n + K enters the data path, where K is the pipeline depth in symbols given in `Design constants`_. Latency is therefore fixed in symbols and not in cycles. When the inputs stop, the last K pairs stay inside the block and leave only when later pairs push them out. With both streams valid in every cycle and no skew change, the latency in cycles is constant as well. ``out_x_valid`` and ``out_y_valid`` are high together for one cycle per pair and low in every other cycle. The other outputs hold their values between pairs.
+
+``out_x_frame`` and ``out_y_frame`` carry the markers of the pair, which are equal, because a pair with unequal markers is never formed. The decision indices and levels are defined in the specification's "Slicer" section, and ``out_*_dec`` is zero-extended for orders below 1024 points.
+
+The first accepted symbol after a core reset is described under `Resets`_.
+
+Registers
+---------
+
+Addresses are byte addresses. Address bits [1:0] are ignored, ``awprot`` and ``arprot`` are ignored, and every register is 32 bits wide. Bits that are not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 10 14 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x58504943
+     - [31:0] block identifier
+   * - 0x004
+     - VERSION
+     - RO
+     - 0x0001000N
+     - [31:16] version 1, [3:0] FB_TAPS (N)
+   * - 0x008
+     - CTRL
+     - RW
+     - 0x000000FF
+     - [7:0] FREEZE, one bit per filter, 1 stops its adaptation
+   * - 0x00C
+     - MU
+     - RW
+     - 0x00000A0A
+     - [3:0] MU_FF, [11:8] MU_FB, step 2^-MU
+   * - 0x010
+     - QAM
+     - RW
+     - 0x00000000
+     - [2:0] ORDER_X, [10:8] ORDER_Y
+   * - 0x014
+     - DESKEW_X
+     - RW
+     - 0x00000000
+     - [7:0] symbols of X discarded once
+   * - 0x018
+     - DESKEW_Y
+     - RW
+     - 0x00000000
+     - [7:0] symbols of Y discarded once
+   * - 0x020
+     - STATUS
+     - RO
+     - 0x00000000
+     - [0] CORE_READY, [1] CAPTURE_BUSY
+   * - 0x024
+     - IRQ_STATUS
+     - RW1C
+     - 0x00000000
+     - [0] OVERFLOW, [1] MISMATCH
+   * - 0x028
+     - IRQ_ENABLE
+     - RW
+     - 0x00000003
+     - [0] OVERFLOW, [1] MISMATCH
+   * - 0x02C
+     - FRAME_OFFSET
+     - RO, core
+     - 0x00000000
+     - [15:0] offset, signed, [31] VALID
+   * - 0x030
+     - CAPTURE
+     - RW
+     - 0x00000000
+     - write [0] = 1 starts a capture, read [0] BUSY
+   * - 0x100 to 0x1FF
+     - COEF
+     - RW, core
+     - see below
+     - [17:0] accumulator, read sign-extended to 32 bits
+   * - 0x400 to 0x7FF
+     - CAPX
+     - RO
+     - undefined
+     - capture word of X, entry (address - 0x400) / 4
+   * - 0x800 to 0xBFF
+     - CAPY
+     - RO
+     - undefined
+     - capture word of Y, entry (address - 0x800) / 4
+
+"Core" in the access column marks registers that live in the core and are reached through the crossing described under `Crossing to the core`_. CTRL, MU, QAM, DESKEW_X and DESKEW_Y are held in the bus domain and copied to the core on every write and on every reload. A read returns the value held in the bus domain.
+
+FREEZE bits are ordered ff_xx, ff_yx, ff_xy, ff_yy, fb_xx, fb_yx, fb_xy, fb_yy from bit 0. The first letter of a filter name is its source polarization and the second its destination. QAM order codes 0 to 4 select 4, 16, 64, 256 and 1024 points.
+
+The coefficient address is 0x100 + filter·0x20 + tap·0x8 + part·0x4, with the filter numbered as in FREEZE and part 0 the real and part 1 the imaginary part. Feedforward taps 0 and 1 act on the data of symbols n and n-1. Feedback tap index t from 0 to FB_TAPS-1 acts on the decision of symbol n-t-1. The reset value of the real part of tap 0 of ff_xx and ff_yy is 0x00010000 (1.0 in Q2.16). Every other accumulator resets to 0.
+
+The capture word holds the order code in [31:29], the frame marker in [28], the soft I value in [27:14] and the soft Q value in [13:0].
+
+FRAME_OFFSET is the number of accepted X symbols up to the latest X frame marker minus the same count for Y, modulo 2^16 and read as a signed number. VALID is set once both streams have shown a marker since the core reset. A positive offset is aligned by DESKEW_X = offset and a negative one by DESKEW_Y = -offset.
+
+``irq`` is the registered OR of IRQ_STATUS AND IRQ_ENABLE.
+
+AXI behaviour
+-------------
+
+The slave handles one transaction at a time. A write is performed when both its address and its data have been accepted, and they can arrive in either order or together. A read is performed when its address has been accepted. BVALID and RVALID stay high until BREADY and RREADY. When the slave is idle and a complete write (AW and W) and a read address are both present, the write is performed first. A write whose data has not arrived yet does not hold back a read.
+
+Configuration registers honour WSTRB byte by byte. A write with WSTRB = 0 completes with OKAY and changes nothing.
+
+Every response is OKAY (0b00) or SLVERR (0b10). An access that completes with SLVERR has no effect, and its read data is 0. The following accesses complete with SLVERR:
+
+- any address that is not in the table above (0x01C, 0x034 to 0x0FF, 0x200 to 0x3FF, 0xC00 to 0xFFF)
+- a write to ID, VERSION, STATUS, FRAME_OFFSET, CAPX or CAPY
+- a write to QAM that would set an enabled order field to 5, 6 or 7 (neither field changes)
+- a coefficient write with WSTRB other than 0xF
+- a coefficient access to a feedforward tap above 1 or a feedback tap index at or above FB_TAPS
+- a read of CAPX or CAPY while a capture is busy
+- a coefficient access, a FRAME_OFFSET read, an IRQ_STATUS write or a capture start while the core is in reset
+
+A write to CTRL, MU, QAM, DESKEW_X or DESKEW_Y while the core is in reset updates the register and completes with OKAY. It reaches the core with the reload after the core reset.
+
+Crossing to the core
+--------------------
+
+A configuration write, a coefficient access, a FRAME_OFFSET read, an IRQ_STATUS write and a capture start are carried to the core as a command. The bus side holds the command, the address and the data stable and raises a request. The core acts once on the rising edge of its synchronized request, performs the command and raises an acknowledge. The bus response is given after the acknowledge has been seen high and then low again. The core performs every command within a fixed number of ``clk`` cycles, whether symbols flow or not.
+
+Colliding requests
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - A bus read and a bus write of one register, presented in the same cycle
+     - The write is performed first, so the read returns the written value.
+   * - A bus write of a coefficient and the LMS update of the same accumulator in the same ``clk`` cycle
+     - The bus write wins. The updates of later cycles, including those computed from symbols before the write, are added to the written value.
+   * - A coefficient read during adaptation
+     - Returns the accumulator as it is in the ``clk`` cycle in which the core performs the read. Which symbol that is depends on the crossing, so the value is exact only while adaptation of that filter is frozen or no symbols flow.
+   * - A coefficient write during adaptation
+     - Lands in the ``clk`` cycle in which the core performs it. A bit-exact comparison with the model is possible only while that filter is frozen or no symbols flow.
+   * - A CAPX or CAPY read while a capture is busy
+     - SLVERR, data 0. Busy is set in the bus domain when the start write is accepted, so a read right after the start response already fails.
+   * - A capture start while a capture is busy
+     - The capture restarts at entry 0 with the next output pair, and busy stays set until the restarted capture ends.
+   * - A capture start while a CAPX or CAPY read is in progress
+     - The read completes first with the old contents. The start is accepted after it.
+   * - A DESKEW_X or DESKEW_Y write while symbols flow
+     - Both deskew buffers are flushed, and each stream discards its programmed number of symbols again, counted from the cycle in which the core performs the write. Pairs already in the data path are not affected. The cycle depends on the crossing, so the alignment after it is only ensured by the frame markers, which realign the streams at the next mismatch.
+   * - A QAM write while symbols flow
+     - The new orders are pending. Each becomes active with the next symbol of its polarization that carries a frame marker and reaches the slicer. That symbol is sliced with the new order. A second write before that marker replaces the pending order.
+   * - A CTRL or MU write while symbols flow
+     - Applies to the updates computed from the symbols sliced after the core performs the write. The symbol depends on the crossing.
+   * - An IRQ_STATUS write (W1C) and a new event of the same flag
+     - An event in the ``clk`` cycle in which the core clears the flag, or later, leaves the flag set. An event before that cycle is cleared. After the write response, IRQ_STATUS and ``irq`` show the state after the clear.
+   * - An overflow and a mismatch in the same cycle
+     - Both flags are set. One flush and one realignment follow.
+   * - A bus reset during a request that the core has already sampled
+     - The core performs the command with the held address and data, which a bus reset does not change. The bus side starts no new command until the core's acknowledge has been low for 8 consecutive ``aclk`` cycles.
+   * - A core reset during a request
+     - The request is abandoned and the access completes with SLVERR. The command is not performed after the core reset.
+
+Resets
+------
+
+``rst_n`` resets the core and ``aresetn`` the bus side. Each is released through a two-stage synchronizer of its own clock. ``rst_n`` is also synchronized into ``aclk``, so that the bus side knows when the core is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset
+     - Core (``clk``)
+     - Bus side (``aclk``)
+   * - ``rst_n`` alone
+     - Data path, deskew buffers, coefficients, capture unit, sticky flags and frame offset return to reset. The core takes no symbols until it has been reloaded.
+     - Registers keep their values. A pending access that needs the core completes with SLVERR. After the core reset the bus side reloads CTRL, MU, QAM, DESKEW_X and DESKEW_Y into the core, and the reloaded orders apply at once.
+   * - ``aresetn`` alone
+     - Runs on with the configuration it holds. Symbols keep flowing.
+     - Registers return to their reset values, the request to the core is lowered and every AXI output goes idle. The held command, address and data keep their values.
+
+The output registers reset to 0. Neither reset clears the contents of the deskew or capture SRAMs, but after a core reset the deskew buffers are empty and CAPX and CAPY hold whatever the last capture wrote. During a bus reset ``irq`` is low. A few ``aclk`` cycles after it, IRQ_STATUS and ``irq`` follow the flags held in the core again.
+
+After a bus reset alone the registers read their reset values while the core still works with the configuration it held. Software must write the configuration again to bring both into agreement.
+
+The symbol ports accept symbols from the 256th ``clk`` cycle after the core reset synchronizer releases, counting the first cycle with the synchronizer output high as cycle 1, provided the reload is complete by then. Otherwise they accept symbols from the cycle after the reload completes. With ``aresetn`` high and ``aclk`` running, the reload ends well within 256 ``clk`` cycles. While ``rst_n`` is low and until that cycle, every symbol is dropped and ``out_x_valid`` and ``out_y_valid`` stay low. STATUS[0] reads 1 once symbols are accepted.
+
+A reset of the bus during the reload restarts the whole reload after the bus reset, because the core reports that it is not loaded until a complete reload has been performed.
+
+The AXI port accepts no address while the bus side is in reset. It accepts an address from the first ``aclk`` cycle after the bus reset synchronizer releases. An access that needs the core is answered only after the guard of 8 ``aclk`` cycles. While a reload is running, AWREADY, WREADY and ARREADY stay low.
+
+Design constants
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Name
+     - Meaning
+     - Value
+   * - K
+     - Pairs between a pair entering the data path and its output
+     - set by the RTL
+   * - D_FF, D_FB
+     - The coefficients used for symbol m include the updates of the symbols n <= m - D, for the feedforward and the feedback filters
+     - set by the RTL, model constants of the same names
+   * - Misalignment
+     - Largest difference between the valids of the two streams at which a skew of 255 symbols never overflows
+     - 2 cycles
+   * - Symbol start
+     - First accepting ``clk`` cycle after the core reset synchronizer releases
+     - 256
+   * - Bus guard
+     - ``aclk`` cycles of low acknowledge after a bus reset before a new command
+     - 8

@@ -1,0 +1,393 @@
+Specification
+=============
+
+Kogelberg-XPIC is the joint cross-polar interference canceller of a dual-polarization microwave modem. It sits between the two per-polarization adaptive equalizers and the demappers. It aligns the equalized X and Y symbol streams, removes the cross-polar interference with a 2x2 array of feedforward filters, removes the post-cursor interference of both polarizations with a joint decision feedback unit, and delivers a decision and a soft symbol per polarization. The block takes one symbol per polarization in every cycle of the 140 MHz core clock, which covers 140 Mbaud per polarization and 112 MHz channels.
+
+The filter structure is that of equations (3) and (4) in "A Post-Equalization Technique for PDL Compensation in Coherent Optical Systems", Section 3, with two feedforward taps, FB_TAPS feedback taps and a decision delay of one symbol. The precoding and the spatial decorrelator of equation (5) in that section are not used. The upstream equalizers have converged blindly before this block sees their output (the usual sequence is described in "Modified Radius Directed Equaliser for High Order QAM", Introduction), so every filter here adapts from decisions.
+
+The block is one flat hard macro ``xpic`` on IHP SG13G2 with about 32,000 placed cells and four RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs. Ports and registers are specified in :doc:`interface`.
+
+Structure
+---------
+
+::
+
+   in_x_* -> input reg -> u_deskew_x -> FIFO -+
+                                              +-> pair -> xpic_ffe -> xpic_fb_tail -> xpic_dfe_loop -> output regs -> out_x_*, out_y_*
+   in_y_* -> input reg -> u_deskew_y -> FIFO -+               ^            ^                |               |
+                                                              +-- xpic_lms <----------------+               +-> xpic_capture -> u_capture_x, u_capture_y
+                                                                     ^                                                               |
+   s_axi_*, irq <-> xpic_axi_slave <-> xpic_regs <- request, acknowledge -> core registers          capture read on aclk <------------+
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``xpic_deskew``
+     - Input registers, the two deskew FIFOs with their SRAMs and read-ahead flip-flop FIFOs, discard, pairing, overflow and mismatch detection, frame offset measurement
+   * - ``xpic_ffe``
+     - The four complex feedforward filters ff_xx, ff_yx, ff_xy and ff_yy with taps 0 and 1
+   * - ``xpic_fb_tail``
+     - Feedback taps 2 to FB_TAPS of fb_xx, fb_yx, fb_xy and fb_yy, added to the feedforward sum one stage ahead of the loop
+   * - ``xpic_dfe_loop``
+     - First feedback taps of the four feedback filters, final add, rounding, saturation and slicing of both polarizations in one cycle
+   * - ``xpic_slicer``
+     - Square QAM slicer of 4 to 1024 points, one per polarization
+   * - ``xpic_lms``
+     - Sign-error LMS of the eight filters, 18-bit accumulators, bus access to them
+   * - ``xpic_capture``
+     - Writes 256 consecutive output pairs into the capture SRAMs
+   * - ``xpic_axi_slave``, ``xpic_regs``
+     - AXI4-Lite slave, register file, crossing to the core, reload
+   * - ``xpic_sram_2p``, ``xpic_clock_gate``, ``xpic_sync``, ``xpic_reset_sync``
+     - Wrappers of the SRAM macro, the clock gate cell ``sg13g2_slgcp_1``, the two-stage synchronizer and the reset synchronizer
+
+The first letter of a filter name is the source polarization and the second the destination, so ff_yx carries Y data into the X output.
+
+Data flow
+---------
+
+Each stream is written on its own valid into its deskew SRAM. Both buffers are read as one aligned pair as soon as each holds a symbol. From the pair register to the output registers every data register loads only on the symbol enable ``sym_en``, which is high in the cycles in which a new pair is formed. The data path therefore works per symbol, its latency is fixed in symbols, and a bit-exact model can ignore the cycle timing. Every stage carries a tag that marks a real symbol, so the pipeline contents after a reset never reach the outputs. The output valid flags load in every cycle and are high for one cycle per pair.
+
+The feedforward products of symbol n and n-1 and the feedback products of taps 2 to FB_TAPS are summed to a partial sum P[n] before the loop stage. In the loop stage the first feedback taps multiply the decisions of symbol n-1 of both polarizations, the products are added to P[n], and the result is rounded for the soft output and sliced for the decision. The error of each polarization feeds the LMS, which updates the accumulators a fixed number of symbols later.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 16 40
+
+   * - Quantity
+     - Bits
+     - Format
+     - Note
+   * - Input I, Q
+     - 12
+     - Q2.10
+     - Range [-2, 2), so the decision grid lies within half of full scale
+   * - Accumulator of ff_xx and ff_yy tap 0
+     - 18
+     - Q2.16
+     - Saturating
+   * - Accumulator of every other tap
+     - 18
+     - Q1.17
+     - Saturating
+   * - Coefficient
+     - 8
+     - Q2.6 or Q1.7
+     - Accumulator bits [17:10]
+   * - Decision level
+     - 6
+     - Q1.5
+     - Level j of order 4^k is (2j + 1 - 2^k)·2^-k, j = 0 to 2^k - 1
+   * - Exact sum S
+     - 
+     - units of 2^-17
+     - Never rounded or truncated
+   * - Soft output
+     - 14
+     - Q2.12
+     - Rounded half up, saturated to [-8192, 8191]
+   * - Decision output
+     - 10
+     - two indices
+     - j of I in [9:5], j of Q in [4:0]
+
+Arithmetic
+----------
+
+All quantities below are integers in two's complement. Input samples x and y are in units of 2^-10. A coefficient c is the accumulator A shifted right by 10 (arithmetic), so it is in units of 2^-6 for ff_xx and ff_yy tap 0 and in units of 2^-7 for every other tap. Decision levels d are in units of 2^-5. A complex product is c·v = (c_I v_I - c_Q v_Q) + j(c_I v_Q + c_Q v_I).
+
+The sum of the X output of symbol n, in units of 2^-17, is::
+
+   S_x[n] =   2·ff_xx[0]·x[n] + ff_xx[1]·x[n-1]
+            +   ff_yx[0]·y[n] + ff_yx[1]·y[n-1]
+            - 32 · sum over k = 1 to FB_TAPS of ( fb_xx[k]·d_x[n-k] + fb_yx[k]·d_y[n-k] )
+
+and S_y[n] is formed in the same way from ff_yy, ff_xy, fb_yy and fb_xy. The factor 2 brings the Q2.6 products to units of 2^-17, and the factor 32 brings the feedback products from units of 2^-12. Feedback tap k is the tap with index t = k - 1 in the register map. The decision history and the data of symbol n-1 are 0 after a core reset.
+
+The soft output of each component is::
+
+   soft = saturate to [-8192, 8191] of ( (S + 16) >> 5 )
+
+which rounds half up to units of 2^-12. Only this final sum is rounded.
+
+Slicer
+~~~~~~
+
+The slicer works on the exact sum S, never on the rounded or saturated soft value. For QAM order code q (0 to 4 for 4 to 1024 points) each component has b = q + 1 bits, and::
+
+   j = (S >> (18 - b)) + 2^(b-1),  clamped to [0, 2^b - 1]
+   d = (2j + 1 - 2^b) · 2^(5-b)
+
+This picks the nearest level, takes the upper level on a tie and clamps to the outer levels. The decision output is {j_I[4:0], j_Q[4:0]} with j zero-extended. The feedback filters use the levels d of both components.
+
+Each polarization holds an active order and a pending order. A write of the QAM register sets the pending orders. The pending order of a polarization becomes active with the next symbol of that polarization that carries a frame marker and reaches the slicer, and that symbol is sliced with the new order. After a core reset the reloaded orders are active at once. The order used for a symbol is used for its decision, its error and its update, and is stored with it in the capture memory.
+
+Adaptation
+----------
+
+The error of a polarization is e = soft - 128·d in units of 2^-12, with the rounded and saturated soft value. Its sign is s = s_I + j·s_Q with s = +1 for e >= 0 and -1 otherwise. Filters whose name ends in x use the error of X, and filters ending in y the error of Y. For a tap with data or level v the sign product is::
+
+   u_I = s_I·v_I + s_Q·v_Q
+   u_Q = s_Q·v_I - s_I·v_Q
+
+which is s·conj(v). The update of each part of the accumulator is::
+
+   feedforward, Q1.17:   delta = round( -u · 2^(7 - MU_FF) )
+   feedforward, Q2.16:   delta = round( -u · 2^(6 - MU_FF) )
+   feedback:             delta = round( +u · 2^(12 - MU_FB) )
+   A = saturate to [-131072, 131071] of ( A + delta )
+
+where round(v·2^-m) is (v + 2^(m-1)) >> m for m > 0 and exact for m <= 0. The feedforward update has the opposite sign because feedforward products are added and feedback products are subtracted. A set FREEZE bit stops every update of its filter. A change of FREEZE, MU_FF or MU_FB applies to the updates computed from the symbols that are sliced after the core performs the write.
+
+Updates are applied with a fixed delay in symbols. The coefficients used for symbol m include exactly the updates computed from the symbols n <= m - D_FF for the feedforward filters and n <= m - D_FB for the feedback filters (see :doc:`interface`, "Design constants"). The coefficients used for one symbol are consistent, so a first-tap coefficient used in the loop's product and in any offset folded into P[n] is the same value for that symbol.
+
+After a core reset the real part of ff_xx and ff_yy tap 0 is 0x10000 (1.0) and every other accumulator is 0. With these values and the reset value of FREEZE (0xFF) the block passes both streams through, with soft = 4·input.
+
+A bus write replaces an accumulator in the ``clk`` cycle in which the core performs it and wins over an LMS update of that accumulator in the same cycle. Updates that are applied later add to the written value. Accumulators load on their own clock gate enable, so bus accesses complete whether symbols flow or not.
+
+The loop
+--------
+
+The loop register set is the decision registers of both polarizations. In one cycle the decisions of symbol n-1 are multiplied by the first taps of fb_xx, fb_yx, fb_xy and fb_yy, added to P[n], rounded and sliced, and the decisions of symbol n are registered. The loop has no pipeline stage and no timing exception. Its budget at the slow corner (1.08 V, 125 C) with 5% OCV is given below. The flip-flop figures are read from the kit's Liberty for ``sg13g2_sdfrbpq_1`` at a clock transition of 0.1 ns, a load of 24 fF and a data transition of 0.15 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - Period
+     - 7.14
+   * - Setup uncertainty
+     - 0.21
+   * - OCV, 5% of about 6 ns of path
+     - 0.30
+   * - Clock to output, ``sg13g2_sdfrbpq_1``
+     - 0.44
+   * - Setup, ``sg13g2_sdfrbpq_1``
+     - 0.36
+   * - Decision fanout, one buffer stage
+     - 0.20
+   * - Skew between loop registers
+     - 0.05
+   * - Wire between the X and Y halves
+     - 0.35
+   * - Remaining for logic
+     - 5.23
+
+Every term that does not depend on the two newest decisions, including the constant offsets of the level grid, goes into P[n] one stage earlier. The first-tap products and P[n] are summed in one carry-save tree with one fast carry-propagate adder. The slicer works on the unsaturated sum, in parallel with the saturation of the soft value. The decision register holds the decision in the form that the products use, so that no recoding lies in the loop. It is replicated so that no copy drives more than 8 inputs, because each decision bit feeds about 64 inputs. Both polarizations' loop cells are placed as one cluster at the die centre. The logic figure is an estimate until the loop is timed after placement. The loop is reported on its own at placement and at sign-off, as the worst slack over all paths from the decision registers back to themselves and the bounding box of their cells.
+
+Deskew
+------
+
+Each stream has its own FIFO made of a 256x32 SRAM (word {7'b0, frame, i[11:0], q[11:0]}) and a small flip-flop FIFO after the SRAM read. The SRAM is written on the stream's own valid. Each stream reads its SRAM ahead, independently of the other, whenever its flip-flop FIFO has room counting the reads in flight. A pair is formed, and ``sym_en`` is high, when both flip-flop FIFOs hold a symbol. An SRAM entry is read at the earliest in the cycle after it was written, and a write never goes to the address that is read in the same cycle.
+
+Alignment discards DESKEW_X symbols of X and DESKEW_Y symbols of Y, once, after the reload that follows a core reset and after every write of either register. A write while symbols flow first flushes both buffers. The leading stream's buffer then holds the skew. Symbols are accepted only once the core is ready (see :doc:`interface`, "Resets").
+
+Read ahead
+~~~~~~~~~~
+
+A buffer with a skew of 255 symbols holds more than 255 symbols, because the partner of each leading symbol still has to pass through the other stream's own SRAM. With three cycles from an input register to the flip-flop FIFO (SRAM write, SRAM read, read register) and the lagging stream's valids up to two cycles late, a leading symbol waits up to 255 + 2 + 3 = 260 cycles, so the leading buffer holds up to 260 symbols. The SRAM can hold no more than 255 of them in a cycle in which it is also read, so at least five symbols must sit in the flip-flop FIFO or in reads in flight. The flip-flop FIFOs are sized so that a skew of 255 symbols never overflows while the valids of the two streams are up to 2 cycles apart at one symbol per cycle each.
+
+Overflow, mismatch and realignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A symbol that arrives while its stream's buffer is full is an overflow. The symbol is dropped, both buffers are flushed (every SRAM and flip-flop entry), the sticky flag OVERFLOW is set, and the streams are realigned by their frame markers. Each stream discards symbols up to its next symbol with a frame marker, keeps that symbol, and pairing restarts with the two marked symbols.
+
+Every formed pair is checked. A pair whose two frame markers differ is a mismatch. It is dropped, both buffers are flushed, the sticky flag MISMATCH is set, and the streams are realigned as after an overflow. A wrong DESKEW value, or a flush that cut the streams at different symbols, is therefore corrected at the next frame marker.
+
+Realignment reaches corresponding frames when a frame is longer than the buffer capacity plus the skew. If the flush falls between the two corresponding markers, the leading stream finds the marker of the next frame and the lagging stream buffers from its current frame. With frames longer than the capacity plus the skew, that buffer overflows before the next marker comes, and the second realignment pairs corresponding frames. With shorter frames the streams can settle whole frames apart, which the markers cannot show. Frames of 1024 symbols or more meet the condition at every skew. Pairs already in the data path when a flush happens are not affected, and the data path state (histories, coefficients) carries on.
+
+Frame offset
+~~~~~~~~~~~~
+
+The unit counts the accepted symbols of each stream in 16 bits from the start of acceptance and latches the count at every frame marker of that stream. FRAME_OFFSET is the X count minus the Y count. It is valid once both streams have shown a marker since the core reset. A positive value is aligned by setting DESKEW_X to it, a negative one by setting DESKEW_Y to its magnitude.
+
+Capture
+-------
+
+A capture writes the next 256 output pairs, one per output valid, into ``u_capture_x`` and ``u_capture_y`` at entries 0 to 255. Each word holds the order code, the frame marker and the soft I and Q values. The core's ``capture_running`` is high from the start command to the 256th write.
+
+The bus side sets ``capture_busy`` in the ``aclk`` domain when the start write is accepted, after any capture read in progress. It then sends the start command. ``capture_busy`` is cleared when that transfer is complete and the synchronized ``capture_running`` is low. The core raises ``capture_running`` in the cycle in which it raises the acknowledge, so busy cannot clear before the capture has started. A core reset drops ``capture_running`` and so clears busy. While busy, capture reads complete with SLVERR, so the memory is never read on port B while port A writes it.
+
+Configuration crossings
+-----------------------
+
+The register file is in the ``aclk`` domain. Configuration, coefficient, status, clear and capture accesses reach the core as a command with held data, qualified by a four-phase request and acknowledge. The bus side holds ``cmd[2:0]``, ``addr[7:0]`` and ``data[31:0]`` and raises ``req``. The core synchronizes ``req``, acts once on its rising edge and captures the held data in that cycle, performs the command, raises ``ack`` and lowers it when the synchronized ``req`` is low. The bus side lowers ``req`` after it sees ``ack`` high, and the transfer is complete when the synchronized ``ack`` has fallen. Data returned by the core is held from the rise of ``ack`` to the next command.
+
+The held ``cmd``, ``addr`` and ``data`` registers are not reset by ``aresetn``, and after a bus reset the bus side starts no command until the synchronized ``ack`` has been low for 8 consecutive ``aclk`` cycles. A request that the core sampled just before the bus reset is therefore completed with the data that was meant. Core status returns through synchronizers. Every crossing is bounded by a maximum delay of 7.14 ns that ignores clock latency, with hold not checked.
+
+Reload
+~~~~~~
+
+The core holds ``cfg_loaded`` low from a core reset until it performs the COMMIT command, and ``cfg_loaded`` is synchronized into ``aclk``. Whenever the bus side is idle and out of reset, sees the core out of reset and sees ``cfg_loaded`` low, it sends the whole reload from the start: CTRL, MU, QAM, DESKEW_X, DESKEW_Y, COMMIT. New bus accesses wait while a reload runs. A reload that a bus reset cut short is therefore sent again in full. ``core_ready`` is high when ``cfg_loaded`` is high and at least 256 ``clk`` cycles have passed since the core reset was released, so that the first accepting cycle is fixed whenever the reload ends in time.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 30 40
+
+   * - Clock
+     - Period
+     - Uncertainty, hold and setup
+     - Domain
+   * - ``clk``
+     - 7.14 ns
+     - 0.05 ns, 0.21 ns
+     - Data path, deskew, LMS, capture write, core side of the crossing
+   * - ``aclk``
+     - 14.28 ns
+     - 0.05 ns, 0.43 ns
+     - AXI slave, register file, capture read, bus side of the crossing
+
+The two clocks are asynchronous. Each reset is asserted asynchronously and released through a two-stage synchronizer of its own domain (``core_rst_n`` from ``rst_n``, ``bus_rst_n`` from ``aresetn``). ``rst_n`` is synchronized into ``aclk`` as well, so that the bus side knows when the core is in reset.
+
+A core reset alone returns the data path, the deskew buffers, the coefficients, the capture unit, the sticky flags and ``cfg_loaded`` to reset. The bus side abandons any transfer with SLVERR and reloads the core after the reset. A bus reset alone returns the register file to its defaults, lowers the request and idles the AXI outputs. The core runs on with the configuration it holds and needs no reload. What each port shows after each reset is given in :doc:`interface`, "Resets".
+
+In ``test_mode`` every reset synchronizer passes its reset port straight through, so that the scan ports control every reset. ``test_mode`` stays 1 through scan capture, which is timed by the functional mode because ``test_mode`` only selects the reset source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - ``clk`` 7.14 ns, ``aclk`` 14.28 ns
+   * - ``shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - ``clk`` and ``aclk`` 40 ns (25 MHz)
+
+Scan and clock gating
+---------------------
+
+Every register is a scan flip-flop except the first stage of each synchronizer. There are eight chains, chains 0 to 6 on ``clk`` and chain 7 on ``aclk``, so no chain crosses a domain. The chains are stitched by the flow, and ``scan_out`` is tied low in the RTL.
+
+Clock gates are explicit ``xpic_clock_gate`` instances of ``sg13g2_slgcp_1``. They gate the data path registers on ``sym_en``, the coefficient accumulators on their update or bus enable, and the capture unit. The gate's test enable is ``scan_en``, so every clock runs during shift.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - Instance
+     - Port A
+     - Port B
+     - Content
+   * - ``u_deskew_x``, ``u_deskew_y``
+     - write, ``clk``
+     - read, ``clk``
+     - Frame marker, 12-bit I, 12-bit Q
+   * - ``u_capture_x``, ``u_capture_y``
+     - write, ``clk``
+     - read, ``aclk``
+     - Order code, frame marker, 14-bit soft I and Q
+
+Each SRAM is 702.83 x 136.97 um with its signal pins on one long edge and blocks Metal1 to Metal4. Its clock to output is 5.26 to 5.57 ns at the slow corner, so the read data is registered at the SRAM pins with no logic in between. Its input hold is up to 1.03 ns at the slow corner. The SRAM clocks are taken from the tree 0.5 to 0.7 ns ahead of the registers around them, which serves both the read path and the hold. A_DLY and B_DLY are tied to 1 and the BIST ports are tied inactive.
+
+Floorplan
+---------
+
+The die is a rectangle 1.4 times as wide as high, with the core inside at a uniform margin of 20 um. Utilization is counted as (synthesized cell area + SRAM area) / core area and starts at 56%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - 2,300 scan flip-flops at 64 um2
+     - 147,000 um2
+   * - 26,000 other cells at 11 um2
+     - 286,000 um2
+   * - Cells, rounded up
+     - 440,000 um2
+   * - Four SRAMs at 702.83 x 136.97 um
+     - 385,000 um2
+   * - Core at 56%, (440,000 + 385,000) / 0.56
+     - 1,473,000 um2
+
+A die of W x H with W = 1.4 H and a core of (W - 40) x (H - 40) gives H = 1,060 um for that core area. The die is then 1,484 x 1,060 um and the core 1,444 x 1,020 um (1,472,880 um2). The cells take 40% of the core area left beside the SRAMs. The cell figures are the plan's first estimate. The outline is recomputed from the first synthesis and fixed at RTL freeze.
+
+::
+
+                    north: aclk, aresetn, s_axi_*, irq
+    +------------------------------+-------------------------------------+
+    | AXI slave, registers,        | u_capture_y   R0, pins south        |
+    | crossing                     |   capture channel, 70 um            |
+    |                              | u_capture_x   MX, pins north        |
+    |                              +-------------------------------------+
+    |     LMS    feedforward    loop X | Y    feedback tail    LMS       |
+    |                                                     output regs    |  east: out_x_*, out_y_*
+    +------------------------------+                                     |
+    | u_deskew_y    R0, pins south |                                     |
+    |   deskew channel, 70 um      |                                     |
+    | u_deskew_x    MX, pins north |                                     |
+    +------------------------------+-------------------------------------+
+    west: clk, rst_n, in_x_*, in_y_*              south: scan_en, test_mode, scan_in, scan_out
+
+The SRAMs are placed as two pairs whose pin edges face a shared 70 um channel. The deskew pair sits in the south-west corner and the capture pair in the north-east corner, flush with the core edges. Each pair is 343.94 um high (two SRAMs and the channel) and 702.83 um wide, so the pairs leave a band of 332 um across the full core width between them. The symbol inputs enter the deskew channel from the west and its read registers feed the feedforward filters east of it. The loop sits at the die centre with the feedback tail and the LMS around it. The output registers line the east edge below the capture pair. The bus interface fills the north-west, next to the AXI pins and the read port of the capture pair. Signals cross the SRAMs on Metal5 only.
+
+Clock tree and power grid
+-------------------------
+
+``clk`` enters from the west and ``aclk`` from the north. The tree keeps every clock net at a fanout of 8 or less, as the kit's Liberty requires. The loop's decision registers share the lowest level of the tree that clustering allows, to keep their skew off the loop budget.
+
+The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps. The TopMetal1 straps are the block's supply pins, because TopMetal2 belongs to the chip. The Metal5 straps cross the Metal4 supply pins of each SRAM. Signals use Metal1 to Metal5. The static drop must stay within 3% of the supply on VDD and on VSS.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Path or size
+     - Derivation
+     - Margin
+   * - Loop, decision to decision
+     - Budget table above
+     - 5.23 ns for logic
+   * - SRAM read to read register
+     - 7.14 - 0.21 - 5.35 - 0.36 - 0.27 (OCV), before the early SRAM clock
+     - 0.95 ns
+   * - Register to SRAM input, hold
+     - 1.03 ns required, less 0.5 to 0.7 ns of early SRAM clock
+     - 0.33 to 0.53 ns of data delay needed
+   * - Symbol inputs to the first register
+     - 7.14 - 2.9 - 0.21 - 0.36
+     - 3.67 ns
+   * - Output register to output pin
+     - 7.14 - 3.6 - 0.21, including clock insertion and clock to output
+     - 3.33 ns
+   * - AXI inputs and outputs
+     - 14.28 - 6.4 - 0.43
+     - 7.45 ns
+   * - Crossings
+     - maximum delay between the domains
+     - 7.14 ns
+   * - Deskew buffer
+     - 255 + 2 + 3 symbols held, 255 of them in the SRAM
+     - 5 symbols outside the SRAM
+   * - Static IR drop
+     - 3% of 1.2 V per rail
+     - 36 mV
+
+The SRAM figures are read from the kit's Liberty for the macro at the slow corner, with 5.35 ns of clock to output at a clock transition of 0.15 ns. The cell areas are estimates. No figure in this chapter comes from a synthesis, placement or timing run of this design.
+
+Reference model
+---------------
+
+``model/xpic_model.py`` implements the data path after the deskew per symbol, with the arithmetic of this chapter in Python integers. It takes aligned pairs with frame markers and the configuration (FREEZE, MU_FF, MU_FB, QAM orders with their pending semantics, FB_TAPS, initial accumulators) and returns, per symbol, the exact sums, soft values, decision indices and levels, the frame marker, the order codes, the coefficients used and the accumulators after that symbol's updates. D_FF and D_FB are constants at the top of the file. The file also holds a symbol-level model of the deskew alignment and a channel generator for test vectors. ``make model-check`` runs its self-checks, which exit with an error on a wrong result.

@@ -1,0 +1,409 @@
+module xpic_dfe_loop (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        sym_en,
+
+  input  logic [7:0]  fb_xx_i,
+  input  logic [7:0]  fb_xx_q,
+  input  logic [7:0]  fb_yx_i,
+  input  logic [7:0]  fb_yx_q,
+  input  logic [7:0]  fb_xy_i,
+  input  logic [7:0]  fb_xy_q,
+  input  logic [7:0]  fb_yy_i,
+  input  logic [7:0]  fb_yy_q,
+
+  input  logic [23:0] partial_x_i,
+  input  logic [23:0] partial_x_q,
+  input  logic [23:0] partial_y_i,
+  input  logic [23:0] partial_y_q,
+  input  logic        partial_tag,
+  input  logic        partial_x_frame,
+  input  logic        partial_y_frame,
+
+  input  logic [2:0]  cfg_order_x,
+  input  logic [2:0]  cfg_order_y,
+  input  logic        cfg_order_now,
+  input  logic        cfg_order_load,
+
+  output logic        slice_tag,
+  output logic [2:0]  slice_x_order,
+  output logic [2:0]  slice_y_order,
+
+  output logic [4:0]  decision_x_i,
+  output logic [4:0]  decision_x_q,
+  output logic [4:0]  decision_y_i,
+  output logic [4:0]  decision_y_q,
+  output logic        decision_tag,
+  output logic [2:0]  decision_x_order,
+  output logic [2:0]  decision_y_order,
+
+  output logic        out_valid,
+  output logic        out_tag,
+  output logic        out_x_frame,
+  output logic [9:0]  out_x_dec,
+  output logic [13:0] out_x_soft_i,
+  output logic [13:0] out_x_soft_q,
+  output logic [2:0]  out_x_order,
+  output logic        out_y_frame,
+  output logic [9:0]  out_y_dec,
+  output logic [13:0] out_y_soft_i,
+  output logic [13:0] out_y_soft_q,
+  output logic [2:0]  out_y_order,
+  output logic        error_x_i_negative,
+  output logic        error_x_q_negative,
+  output logic        error_y_i_negative,
+  output logic        error_y_q_negative
+);
+
+  localparam int COPIES = 5;
+
+  logic symbol_clk;
+
+  xpic_clock_gate u_symbol_gate (
+    .clk       (clk),
+    .enable    (sym_en),
+    .scan_en   (scan_en),
+    .gated_clk (symbol_clk)
+  );
+
+  // qam order
+  logic [2:0] pending_order [2];
+  logic [2:0] active_order [2];
+  logic [2:0] cfg_order [2];
+  logic       partial_frame [2];
+  logic [2:0] entering_order [2];
+  logic [4:0] entering_mask [2];
+
+  assign cfg_order[0] = cfg_order_x;
+  assign cfg_order[1] = cfg_order_y;
+  assign partial_frame[0] = partial_x_frame;
+  assign partial_frame[1] = partial_y_frame;
+
+  for (genvar p = 0; p < 2; p++) begin : g_order
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pending_order[p] <= '0;
+        active_order[p] <= '0;
+      end else if (cfg_order_load && cfg_order_now) begin
+        pending_order[p] <= cfg_order[p];
+        active_order[p] <= cfg_order[p];
+      end else begin
+        if (cfg_order_load) begin
+          pending_order[p] <= cfg_order[p];
+        end
+        if (sym_en && partial_tag && partial_frame[p]) begin
+          active_order[p] <= pending_order[p];
+        end
+      end
+    end
+
+    assign entering_order[p] = partial_frame[p] ? pending_order[p] : active_order[p];
+
+    assign entering_mask[p][4] = partial_tag;
+
+    for (genvar i = 1; i < 5; i++) begin : g_mask
+      assign entering_mask[p][4-i] = partial_tag && (entering_order[p] >= 3'(i));
+    end
+  end
+
+  // first tap row values
+  logic signed [7:0] coefficient [4][2];
+  logic [9:0]        entering_value [4][5];
+
+  assign coefficient[0][0] = fb_xx_i;
+  assign coefficient[0][1] = fb_xx_q;
+  assign coefficient[1][0] = fb_yx_i;
+  assign coefficient[1][1] = fb_yx_q;
+  assign coefficient[2][0] = fb_xy_i;
+  assign coefficient[2][1] = fb_xy_q;
+  assign coefficient[3][0] = fb_yy_i;
+  assign coefficient[3][1] = fb_yy_q;
+
+  for (genvar f = 0; f < 4; f++) begin : g_value
+    assign entering_value[f][0] = -10'(coefficient[f][0]);
+    assign entering_value[f][1] = 10'(coefficient[f][1]);
+    assign entering_value[f][2] = 10'(coefficient[f][1]) - 10'(coefficient[f][0]);
+    assign entering_value[f][3] = -10'(coefficient[f][1]);
+    assign entering_value[f][4] = -10'(coefficient[f][0]) - 10'(coefficient[f][1]);
+  end
+
+  // slice stage
+  logic [23:0] partial [4];
+  logic [9:0]  value [4][5];
+  logic [4:0]  mask [2];
+  logic [2:0]  slice_order [2];
+  logic        slice_frame [2];
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 4; c++) begin
+        partial[c] <= '0;
+      end
+      for (int f = 0; f < 4; f++) begin
+        for (int v = 0; v < 5; v++) begin
+          value[f][v] <= '0;
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        mask[p] <= '0;
+        slice_order[p] <= '0;
+        slice_frame[p] <= 1'b0;
+      end
+      slice_tag <= 1'b0;
+    end else begin
+      partial[0] <= partial_x_i;
+      partial[1] <= partial_x_q;
+      partial[2] <= partial_y_i;
+      partial[3] <= partial_y_q;
+      value <= entering_value;
+      mask <= entering_mask;
+      slice_order <= entering_order;
+      slice_frame <= partial_frame;
+      slice_tag <= partial_tag;
+    end
+  end
+
+  assign slice_x_order = slice_order[0];
+  assign slice_y_order = slice_order[1];
+
+  // decision registers, one-hot per level bit pair {both, q only, i only}
+  logic [2:0] hot [COPIES][2][5];
+  logic [2:0] hot_next [2][5];
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    // each copy drives at most 8 row inputs, and keep stops synthesis from
+    // merging the copies back into one high-fanout register
+    (* keep *)
+    always_ff @(posedge symbol_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int p = 0; p < 2; p++) begin
+          for (int i = 0; i < 5; i++) begin
+            hot[copy][p][i] <= '0;
+          end
+        end
+      end else begin
+        hot[copy] <= hot_next;
+      end
+    end
+  end
+
+  // feedback rows and carry-save tree, per output component xi, xq, yi, yq
+  logic [23:0] tree_sum [4];
+  logic [23:0] tree_carry [4];
+
+  for (genvar c = 0; c < 4; c++) begin : g_component
+    localparam int OWN = c / 2;
+    localparam int PART = c % 2;
+    logic [23:0] row [11];
+
+    for (genvar i = 0; i < 5; i++) begin : g_position
+      for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+        localparam int SOURCE = slot == 0 ? OWN : 1 - OWN;
+        localparam int FILTER = 2 * OWN + SOURCE;
+        localparam int PICK_I = PART == 0 ? 0 : 3;
+        localparam int PICK_Q = PART == 0 ? 1 : 0;
+        localparam int PICK_BOTH = PART == 0 ? 2 : 4;
+        logic [9:0] selected;
+
+        for (genvar k = 0; k < 10; k++) begin : g_bit
+          localparam int COPY = ((PART + 2 * slot) * 10 + k) / 8;
+          logic [2:0] select;
+          logic       any;
+          assign select = hot[COPY][SOURCE][i];
+          assign any = (select[0] & value[FILTER][PICK_I][k]) | (select[1] & value[FILTER][PICK_Q][k]) | (select[2] & value[FILTER][PICK_BOTH][k]);
+          if (k == 9) begin : g_sign
+            assign selected[k] = ~any;
+          end else begin : g_magnitude
+            assign selected[k] = any;
+          end
+        end
+
+        assign row[2*i+slot] = 24'(selected) << (6 + i);
+      end
+    end
+
+    assign row[10] = partial[c];
+
+    logic [23:0] level_1 [8];
+    logic [23:0] level_2 [6];
+    logic [23:0] level_3 [4];
+    logic [23:0] level_4 [3];
+
+    assign level_1[0] = row[0] ^ row[1] ^ row[2];
+    assign level_1[1] = majority(row[0], row[1], row[2]) << 1;
+    assign level_1[2] = row[3] ^ row[4] ^ row[5];
+    assign level_1[3] = majority(row[3], row[4], row[5]) << 1;
+    assign level_1[4] = row[6] ^ row[7] ^ row[8];
+    assign level_1[5] = majority(row[6], row[7], row[8]) << 1;
+    assign level_1[6] = row[9];
+    assign level_1[7] = row[10];
+
+    assign level_2[0] = level_1[0] ^ level_1[1] ^ level_1[2];
+    assign level_2[1] = majority(level_1[0], level_1[1], level_1[2]) << 1;
+    assign level_2[2] = level_1[3] ^ level_1[4] ^ level_1[5];
+    assign level_2[3] = majority(level_1[3], level_1[4], level_1[5]) << 1;
+    assign level_2[4] = level_1[6];
+    assign level_2[5] = level_1[7];
+
+    assign level_3[0] = level_2[0] ^ level_2[1] ^ level_2[2];
+    assign level_3[1] = majority(level_2[0], level_2[1], level_2[2]) << 1;
+    assign level_3[2] = level_2[3] ^ level_2[4] ^ level_2[5];
+    assign level_3[3] = majority(level_2[3], level_2[4], level_2[5]) << 1;
+
+    assign level_4[0] = level_3[0] ^ level_3[1] ^ level_3[2];
+    assign level_4[1] = majority(level_3[0], level_3[1], level_3[2]) << 1;
+    assign level_4[2] = level_3[3];
+
+    assign tree_sum[c] = level_4[0] ^ level_4[1] ^ level_4[2];
+    assign tree_carry[c] = majority(level_4[0], level_4[1], level_4[2]) << 1;
+  end
+
+  // slicers
+  logic [4:0]  level_next [4];
+  logic [23:4] exact_next [4];
+
+  for (genvar p = 0; p < 2; p++) begin : g_slicer
+    xpic_slicer u_slicer (
+      .sum_i   (tree_sum[2*p]),
+      .carry_i (tree_carry[2*p]),
+      .sum_q   (tree_sum[2*p+1]),
+      .carry_q (tree_carry[2*p+1]),
+      .mask    (mask[p]),
+      .level_i (level_next[2*p]),
+      .level_q (level_next[2*p+1]),
+      .exact_i (exact_next[2*p]),
+      .exact_q (exact_next[2*p+1])
+    );
+
+    for (genvar i = 0; i < 5; i++) begin : g_hot
+      assign hot_next[p][i][0] = level_next[2*p][i] & ~level_next[2*p+1][i];
+      assign hot_next[p][i][1] = ~level_next[2*p][i] & level_next[2*p+1][i];
+      assign hot_next[p][i][2] = level_next[2*p][i] & level_next[2*p+1][i];
+    end
+  end
+
+  // decision stage
+  logic [23:4] exact [4];
+  logic [4:0]  decision [4];
+  logic [2:0]  decision_order [2];
+  logic        decision_frame [2];
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 4; c++) begin
+        exact[c] <= '0;
+        decision[c] <= '0;
+      end
+      for (int p = 0; p < 2; p++) begin
+        decision_order[p] <= '0;
+        decision_frame[p] <= 1'b0;
+      end
+      decision_tag <= 1'b0;
+    end else begin
+      exact <= exact_next;
+      decision <= level_next;
+      decision_order <= slice_order;
+      decision_frame <= slice_frame;
+      decision_tag <= slice_tag;
+    end
+  end
+
+  assign decision_x_i = decision[0];
+  assign decision_x_q = decision[1];
+  assign decision_y_i = decision[2];
+  assign decision_y_q = decision[3];
+  assign decision_x_order = decision_order[0];
+  assign decision_y_order = decision_order[1];
+
+  // rounding, saturation, error sign
+  logic [13:0] soft_next [4];
+  logic [4:0]  index_next [4];
+  logic        negative_next [4];
+
+  for (genvar c = 0; c < 4; c++) begin : g_soft
+    logic signed [19:0] centered;
+    logic signed [18:0] rounded;
+    logic signed [6:0]  level;
+    logic signed [15:0] scaled_level;
+    logic [2:0]         order;
+
+    assign order = decision_order[c/2];
+
+    // remove the grid offset of 2^17 carried by the exact sum
+    assign centered = $signed(exact[c]) - 20'sd8191;
+    assign rounded = 19'(centered >>> 1);
+
+    always_comb begin
+      if (rounded > 19'sd8191) begin
+        soft_next[c] = 14'h1fff;
+      end else if (rounded < -19'sd8192) begin
+        soft_next[c] = 14'h2000;
+      end else begin
+        soft_next[c] = rounded[13:0];
+      end
+    end
+
+    assign level = decision_tag ? $signed({1'b0, decision[c], 1'b0}) + $signed(7'(5'd16 >> order)) - 7'sd32 : 7'sd0;
+    assign scaled_level = 16'(level) <<< 7;
+    assign negative_next[c] = 16'($signed(soft_next[c])) < scaled_level;
+    assign index_next[c] = decision[c] >> (3'd4 - order);
+  end
+
+  // output registers
+  logic [13:0] soft_value [4];
+  logic [4:0]  index [4];
+  logic        negative [4];
+  logic [2:0]  out_order [2];
+  logic        out_frame [2];
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 4; c++) begin
+        soft_value[c] <= '0;
+        index[c] <= '0;
+        negative[c] <= 1'b0;
+      end
+      for (int p = 0; p < 2; p++) begin
+        out_order[p] <= '0;
+        out_frame[p] <= 1'b0;
+      end
+      out_tag <= 1'b0;
+    end else begin
+      soft_value <= soft_next;
+      index <= index_next;
+      negative <= negative_next;
+      out_order <= decision_order;
+      out_frame <= decision_frame;
+      out_tag <= decision_tag;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= sym_en && decision_tag;
+    end
+  end
+
+  assign out_x_frame = out_frame[0];
+  assign out_x_dec = {index[0], index[1]};
+  assign out_x_soft_i = soft_value[0];
+  assign out_x_soft_q = soft_value[1];
+  assign out_x_order = out_order[0];
+  assign out_y_frame = out_frame[1];
+  assign out_y_dec = {index[2], index[3]};
+  assign out_y_soft_i = soft_value[2];
+  assign out_y_soft_q = soft_value[3];
+  assign out_y_order = out_order[1];
+  assign error_x_i_negative = negative[0];
+  assign error_x_q_negative = negative[1];
+  assign error_y_i_negative = negative[2];
+  assign error_y_q_negative = negative[3];
+
+  function automatic logic [23:0] majority(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+endmodule
