@@ -345,7 +345,7 @@ The symbol ports accept symbols from the 256th ``clk`` cycle after the core rese
 
 A reset of the bus during the reload restarts the whole reload after the bus reset, because the core reports that it is not loaded until a complete reload has been performed.
 
-The AXI port accepts no address while the bus side is in reset. It accepts an address from the first ``aclk`` cycle after the bus reset synchronizer releases. An access that needs the core is answered only after the guard of 8 ``aclk`` cycles. While a reload is running, AWREADY, WREADY and ARREADY stay low.
+The AXI port accepts no address while the bus side is in reset. After the bus reset synchronizer releases, the bus side waits until the acknowledge from the core has been low for 8 ``aclk`` cycles (the bus guard), so that a request sampled by the core just before the reset is consumed while the held data is still stable. Every access waits for the guard, including those that only read or write the register file. The slave performs an access before it raises its ready flags. After a bus reset alone, with the core loaded, an access that is presented from the release on completes its address handshake at the 13th rising edge of ``aclk`` after ``aresetn`` rises (two edges of the synchronizer, eight of the guard, one to decode and one to raise the ready flag). While a reload is running, AWREADY, WREADY and ARREADY stay low, so after a reset of both domains the first access is accepted once the reload has completed.
 
 Design constants
 ----------------
@@ -359,10 +359,10 @@ Design constants
      - Value
    * - K
      - Pairs between a pair entering the data path and its output
-     - set by the RTL
+     - 4
    * - D_FF, D_FB
      - The coefficients used for symbol m include the updates of the symbols n <= m - D, for the feedforward and the feedback filters
-     - set by the RTL, model constants of the same names
+     - D_FF = 6, D_FB = 4 (model constants of the same names)
    * - Misalignment
      - Largest difference between the valids of the two streams at which a skew of 255 symbols never overflows
      - 2 cycles
