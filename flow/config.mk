@@ -1,0 +1,66 @@
+export DESIGN_NAME = xpic
+export DESIGN_NICKNAME = xpic
+export PLATFORM = ihp-sg13g2
+
+XPIC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export XPIC_ROOT
+
+# sources
+export VERILOG_FILES ?= $(addprefix $(XPIC_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(XPIC_ROOT)/design.json"))["files"]))'))
+export SDC_FILE = $(XPIC_ROOT)/flow/xpic.sdc
+export XPIC_SDC_FILE = $(SDC_FILE)
+
+# sram views
+SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(KIT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7140
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+-include $(XPIC_OUTLINE)
+export MAKE_TRACKS = $(XPIC_ROOT)/flow/scripts/tracks.tcl
+export FASTROUTE_TCL =
+export ROUTING_LAYER_ADJUSTMENT = 0.3
+export POST_FLOORPLAN_TCL = $(XPIC_ROOT)/flow/scripts/scan.tcl
+export MACRO_PLACEMENT_TCL = $(XPIC_ROOT)/flow/scripts/macro_place.tcl
+export MACRO_PLACE_HALO = 10 10
+export POST_MACRO_PLACE_TCL = $(XPIC_ROOT)/flow/scripts/keep_out.tcl
+export PDN_TCL = $(XPIC_ROOT)/flow/scripts/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.60
+export PRE_IO_PLACEMENT_TCL = $(XPIC_ROOT)/flow/scripts/io_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(XPIC_ROOT)/flow/scripts/scan_chains.tcl
+export XPIC_SCAN_CHAINS ?= 1
+# the one-hot decision copies; synthesis names them after the hot or select
+# wires that they drive
+export XPIC_LOOP_REGISTERS ?= u_dfe_loop/*hot* u_dfe_loop/*select*
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(XPIC_ROOT)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.08
+export SETUP_SLACK_MARGIN = 0.0
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(XPIC_ROOT)/flow/scripts/route_layers.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,14 @@
+# port budgets count from the built tree, so the constraints are read again
+# before timing repair (SDC_FILE is no longer set here)
+set ::clock_tree_built 1
+source $::env(XPIC_SDC_FILE)
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
