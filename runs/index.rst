@@ -1,0 +1,28 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at the slow corner (setup) unless stated. Figures before the clock tree use ideal clocks and placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - before 69192c7 (FB_TAPS = 2 RTL)
+     - detailed placement
+     - -3.69
+     - -1647
+     - not run
+     - not run
+     - not run
+     - 681,632 (synthesis)
+     - :doc:`r01_trial_place`
