@@ -105,7 +105,7 @@ class Symbol:
 class Xpic:
     """One symbol pair per step(), in the order in which pairs leave the deskew unit."""
 
-    def __init__(self, fb_taps=2, freeze=0xFF, mu_ff=10, mu_fb=10, order_x=0, order_y=0,
+    def __init__(self, fb_taps=1, freeze=0xFF, mu_ff=10, mu_fb=10, order_x=0, order_y=0,
                  accumulators=None):
         if not 1 <= fb_taps <= 3:
             raise ValueError("fb_taps must be 1 to 3")

@@ -1,5 +1,5 @@
 module xpic #(
-  parameter int FB_TAPS = 2
+  parameter int FB_TAPS = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -54,6 +54,9 @@ module xpic #(
 );
 
   // chains are stitched by the flow
+  logic [7:0] unused_scan_in;
+
+  assign unused_scan_in = scan_in;
   assign scan_out = '0;
 
   // resets
@@ -417,12 +420,14 @@ module xpic #(
   logic        out_tag;
   logic [2:0]  out_x_order;
   logic [2:0]  out_y_order;
-  logic        error_x_i_negative;
-  logic        error_x_q_negative;
-  logic        error_y_i_negative;
-  logic        error_y_q_negative;
+  logic [4*FB_TAPS+7:0] error_x_i_negative;
+  logic [4*FB_TAPS+7:0] error_x_q_negative;
+  logic [4*FB_TAPS+7:0] error_y_i_negative;
+  logic [4*FB_TAPS+7:0] error_y_q_negative;
 
-  xpic_dfe_loop u_dfe_loop (
+  xpic_dfe_loop #(
+    .FB_TAPS (FB_TAPS)
+  ) u_dfe_loop (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),

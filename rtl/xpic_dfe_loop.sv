@@ -1,4 +1,6 @@
-module xpic_dfe_loop (
+module xpic_dfe_loop #(
+  parameter int FB_TAPS = 2
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -50,13 +52,14 @@ module xpic_dfe_loop (
   output logic [13:0] out_y_soft_i,
   output logic [13:0] out_y_soft_q,
   output logic [2:0]  out_y_order,
-  output logic        error_x_i_negative,
-  output logic        error_x_q_negative,
-  output logic        error_y_i_negative,
-  output logic        error_y_q_negative
+  output logic [4*FB_TAPS+7:0] error_x_i_negative,
+  output logic [4*FB_TAPS+7:0] error_x_q_negative,
+  output logic [4*FB_TAPS+7:0] error_y_i_negative,
+  output logic [4*FB_TAPS+7:0] error_y_q_negative
 );
 
   localparam int COPIES = 5;
+  localparam int SIGN_COPIES = 4 * FB_TAPS + 8;
 
   logic symbol_clk;
 
@@ -350,32 +353,62 @@ module xpic_dfe_loop (
     assign index_next[c] = decision[c] >> (3'd4 - order);
   end
 
-  // output registers
+  // output registers, loaded by real symbols only so that the ports hold
+  // their values between pairs and through pipeline fill
+  logic        output_clk;
   logic [13:0] soft_value [4];
   logic [4:0]  index [4];
-  logic        negative [4];
   logic [2:0]  out_order [2];
   logic        out_frame [2];
 
-  always_ff @(posedge symbol_clk or negedge rst_n) begin
+  xpic_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (sym_en && decision_tag),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 4; c++) begin
         soft_value[c] <= '0;
         index[c] <= '0;
-        negative[c] <= 1'b0;
       end
       for (int p = 0; p < 2; p++) begin
         out_order[p] <= '0;
         out_frame[p] <= 1'b0;
       end
-      out_tag <= 1'b0;
     end else begin
       soft_value <= soft_next;
       index <= index_next;
-      negative <= negative_next;
       out_order <= decision_order;
       out_frame <= decision_frame;
+    end
+  end
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_tag <= 1'b0;
+    end else begin
       out_tag <= decision_tag;
+    end
+  end
+
+  // error signs, one copy per accumulator part that they steer
+  logic [SIGN_COPIES-1:0] negative [4];
+
+  for (genvar copy = 0; copy < SIGN_COPIES; copy++) begin : g_sign_copy
+    (* keep *)
+    always_ff @(posedge symbol_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int c = 0; c < 4; c++) begin
+          negative[c][copy] <= 1'b0;
+        end
+      end else begin
+        for (int c = 0; c < 4; c++) begin
+          negative[c][copy] <= negative_next[c];
+        end
+      end
     end
   end
 

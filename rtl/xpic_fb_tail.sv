@@ -64,7 +64,7 @@ module xpic_fb_tail #(
 
   // decision levels, newest first
   logic signed [5:0] level_now [4];
-  logic signed [5:0] history [FB_TAPS+1][4];
+  logic signed [5:0] history [FB_TAPS][4];
   logic [4:0]        decision [4];
   logic [2:0]        decision_order [2];
 
@@ -81,31 +81,26 @@ module xpic_fb_tail #(
 
   always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int m = 0; m <= FB_TAPS; m++) begin
+      for (int m = 0; m < FB_TAPS; m++) begin
         for (int c = 0; c < 4; c++) begin
           history[m][c] <= '0;
         end
       end
     end else begin
       history[0] <= level_now;
-      for (int m = 1; m <= FB_TAPS; m++) begin
+      for (int m = 1; m < FB_TAPS; m++) begin
         history[m] <= history[m-1];
       end
     end
   end
 
+  // levels for the lms, one symbol ahead of their update
   for (genvar t = 0; t < FB_TAPS; t++) begin : g_update
-    assign update_x_i[t] = history[t+1][0];
-    assign update_x_q[t] = history[t+1][1];
-    assign update_y_i[t] = history[t+1][2];
-    assign update_y_q[t] = history[t+1][3];
+    assign update_x_i[t] = history[t][0];
+    assign update_x_q[t] = history[t][1];
+    assign update_y_i[t] = history[t][2];
+    assign update_y_q[t] = history[t][3];
   end
-
-  // grid offset of the symbol in the loop
-  logic signed [5:0] offset [2];
-
-  assign offset[0] = slice_tag ? $signed(6'(5'd16 >> slice_x_order)) - 6'sd32 : 6'sd0;
-  assign offset[1] = slice_tag ? $signed(6'(5'd16 >> slice_y_order)) - 6'sd32 : 6'sd0;
 
   // coefficients by filter xx, yx, xy, yy
   logic signed [7:0] coefficient [4][FB_TAPS][2];
@@ -124,47 +119,75 @@ module xpic_fb_tail #(
   // precomputed sum per output component
   logic signed [23:0] ffe [4];
   logic signed [23:0] partial [4];
+  logic               slice_valid [2];
+  logic [2:0]         slice_order [2];
 
   assign ffe[0] = ffe_x_i;
   assign ffe[1] = ffe_x_q;
   assign ffe[2] = ffe_y_i;
   assign ffe[3] = ffe_y_q;
+  assign slice_valid[0] = slice_tag;
+  assign slice_valid[1] = slice_tag;
+  assign slice_order[0] = slice_x_order;
+  assign slice_order[1] = slice_y_order;
 
   for (genvar c = 0; c < 4; c++) begin : g_partial
     localparam int DESTINATION = c / 2;
     localparam int PART = c % 2;
 
-    always_comb begin
-      partial[c] = ffe[c] + LOOP_OFFSET;
-      for (int source = 0; source < 2; source++) begin
-        logic signed [23:0] real_part [FB_TAPS];
-        logic signed [23:0] imag_part [FB_TAPS];
+    logic signed [19:0] grid [2];
+    logic signed [19:0] tail [2];
 
-        // first tap grid offset
-        real_part[0] = 24'(coefficient[2*DESTINATION+source][0][0]) - 24'(coefficient[2*DESTINATION+source][0][1]);
-        imag_part[0] = 24'(coefficient[2*DESTINATION+source][0][0]) + 24'(coefficient[2*DESTINATION+source][0][1]);
-        if (PART == 0) begin
-          partial[c] = partial[c] - 24'(offset[source]) * real_part[0] * 24'sd32;
-        end else begin
-          partial[c] = partial[c] - 24'(offset[source]) * imag_part[0] * 24'sd32;
-        end
+    for (genvar source = 0; source < 2; source++) begin : g_source
+      localparam int FILTER = 2 * DESTINATION + source;
 
-        // taps two and up
+      logic signed [8:0] row;
+
+      // first tap against the grid offset of the symbol in the loop, which is
+      // 2^(5-k) - 32 for k bits per component
+      if (PART == 0) begin : g_real
+        assign row = 9'(coefficient[FILTER][0][0]) - 9'(coefficient[FILTER][0][1]);
+      end else begin : g_imag
+        assign row = 9'(coefficient[FILTER][0][0]) + 9'(coefficient[FILTER][0][1]);
+      end
+
+      always_comb begin
+        logic signed [19:0] scaled;
+        case (slice_order[source])
+          3'd0: scaled = 20'(row) <<< 9;
+          3'd1: scaled = 20'(row) <<< 8;
+          3'd2: scaled = 20'(row) <<< 7;
+          3'd3: scaled = 20'(row) <<< 6;
+          3'd4: scaled = 20'(row) <<< 5;
+          default: scaled = '0;
+        endcase
+        grid[source] = slice_valid[source] ? (20'(row) <<< 10) - scaled : '0;
+      end
+
+      // taps two and up
+      always_comb begin
+        tail[source] = '0;
         for (int t = 1; t < FB_TAPS; t++) begin
-          logic signed [23:0] data_i;
-          logic signed [23:0] data_q;
-          data_i = t == 1 ? 24'(level_now[2*source]) : 24'(history[t-2][2*source]);
-          data_q = t == 1 ? 24'(level_now[2*source+1]) : 24'(history[t-2][2*source+1]);
-          real_part[t] = 24'(coefficient[2*DESTINATION+source][t][0]) * data_i - 24'(coefficient[2*DESTINATION+source][t][1]) * data_q;
-          imag_part[t] = 24'(coefficient[2*DESTINATION+source][t][0]) * data_q + 24'(coefficient[2*DESTINATION+source][t][1]) * data_i;
+          logic signed [5:0]  data_i;
+          logic signed [5:0]  data_q;
+          logic signed [13:0] product_a;
+          logic signed [13:0] product_b;
+          data_i = t == 1 ? level_now[2*source] : history[t-2][2*source];
+          data_q = t == 1 ? level_now[2*source+1] : history[t-2][2*source+1];
           if (PART == 0) begin
-            partial[c] = partial[c] - real_part[t] * 24'sd32;
+            product_a = coefficient[FILTER][t][0] * data_i;
+            product_b = coefficient[FILTER][t][1] * data_q;
+            tail[source] = tail[source] + 20'(product_a) - 20'(product_b);
           end else begin
-            partial[c] = partial[c] - imag_part[t] * 24'sd32;
+            product_a = coefficient[FILTER][t][0] * data_q;
+            product_b = coefficient[FILTER][t][1] * data_i;
+            tail[source] = tail[source] + 20'(product_a) + 20'(product_b);
           end
         end
       end
     end
+
+    assign partial[c] = ffe[c] + LOOP_OFFSET + 24'(grid[0]) + 24'(grid[1]) - (24'(tail[0] + tail[1]) <<< 5);
   end
 
   assign partial_x_i = partial[0];

@@ -87,24 +87,29 @@ module xpic_ffe (
 
   for (genvar f = 0; f < 4; f++) begin : g_filter
     localparam int SOURCE = f % 2;
-    localparam int SCALE = (f == 0 || f == 3) ? 2 : 1;
+    localparam int SCALE = (f == 0 || f == 3) ? 1 : 0;
 
-    logic signed [23:0] data_i [2];
-    logic signed [23:0] data_q [2];
-    logic signed [23:0] weight_i [2];
-    logic signed [23:0] weight_q [2];
+    logic signed [11:0] data_i [2];
+    logic signed [11:0] data_q [2];
+    logic signed [19:0] product_ii [2];
+    logic signed [19:0] product_qq [2];
+    logic signed [19:0] product_iq [2];
+    logic signed [19:0] product_qi [2];
 
-    assign data_i[0] = 24'(current[2*SOURCE]);
-    assign data_q[0] = 24'(current[2*SOURCE+1]);
-    assign data_i[1] = 24'(previous[2*SOURCE]);
-    assign data_q[1] = 24'(previous[2*SOURCE+1]);
-    assign weight_i[0] = 24'(coefficient[f][0][0]) * 24'(SCALE);
-    assign weight_q[0] = 24'(coefficient[f][0][1]) * 24'(SCALE);
-    assign weight_i[1] = 24'(coefficient[f][1][0]);
-    assign weight_q[1] = 24'(coefficient[f][1][1]);
+    assign data_i[0] = current[2*SOURCE];
+    assign data_q[0] = current[2*SOURCE+1];
+    assign data_i[1] = previous[2*SOURCE];
+    assign data_q[1] = previous[2*SOURCE+1];
 
-    assign filtered_next[f][0] = weight_i[0] * data_i[0] - weight_q[0] * data_q[0] + weight_i[1] * data_i[1] - weight_q[1] * data_q[1];
-    assign filtered_next[f][1] = weight_i[0] * data_q[0] + weight_q[0] * data_i[0] + weight_i[1] * data_q[1] + weight_q[1] * data_i[1];
+    for (genvar t = 0; t < 2; t++) begin : g_tap
+      assign product_ii[t] = coefficient[f][t][0] * data_i[t];
+      assign product_qq[t] = coefficient[f][t][1] * data_q[t];
+      assign product_iq[t] = coefficient[f][t][0] * data_q[t];
+      assign product_qi[t] = coefficient[f][t][1] * data_i[t];
+    end
+
+    assign filtered_next[f][0] = ((24'(product_ii[0]) - 24'(product_qq[0])) <<< SCALE) + 24'(product_ii[1]) - 24'(product_qq[1]);
+    assign filtered_next[f][1] = ((24'(product_iq[0]) + 24'(product_qi[0])) <<< SCALE) + 24'(product_iq[1]) + 24'(product_qi[1]);
   end
 
   logic frame_first [2];

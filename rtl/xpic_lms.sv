@@ -1,54 +1,56 @@
 module xpic_lms #(
   parameter int FB_TAPS = 2
 ) (
-  input  logic                    clk,
-  input  logic                    rst_n,
-  input  logic                    scan_en,
-  input  logic                    sym_en,
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic                          sym_en,
 
-  input  logic [7:0]              cfg_freeze,
-  input  logic [3:0]              cfg_mu_ff,
-  input  logic [3:0]              cfg_mu_fb,
+  input  logic [7:0]                    cfg_freeze,
+  input  logic [3:0]                    cfg_mu_ff,
+  input  logic [3:0]                    cfg_mu_fb,
 
-  input  logic                    coef_wr,
-  input  logic                    coef_rd,
-  input  logic [5:0]              coef_index,
-  input  logic [17:0]             coef_wdata,
-  output logic [17:0]             coef_rdata,
+  input  logic                          coef_wr,
+  input  logic                          coef_rd,
+  input  logic [5:0]                    coef_index,
+  input  logic [17:0]                   coef_wdata,
+  output logic [17:0]                   coef_rdata,
 
-  input  logic [11:0]             previous_x_i,
-  input  logic [11:0]             previous_x_q,
-  input  logic [11:0]             previous_y_i,
-  input  logic [11:0]             previous_y_q,
+  input  logic [11:0]                   previous_x_i,
+  input  logic [11:0]                   previous_x_q,
+  input  logic [11:0]                   previous_y_i,
+  input  logic [11:0]                   previous_y_q,
 
-  input  logic [FB_TAPS-1:0][5:0] update_x_i,
-  input  logic [FB_TAPS-1:0][5:0] update_x_q,
-  input  logic [FB_TAPS-1:0][5:0] update_y_i,
-  input  logic [FB_TAPS-1:0][5:0] update_y_q,
+  input  logic [FB_TAPS-1:0][5:0]       update_x_i,
+  input  logic [FB_TAPS-1:0][5:0]       update_x_q,
+  input  logic [FB_TAPS-1:0][5:0]       update_y_i,
+  input  logic [FB_TAPS-1:0][5:0]       update_y_q,
 
-  input  logic                    out_tag,
-  input  logic                    error_x_i_negative,
-  input  logic                    error_x_q_negative,
-  input  logic                    error_y_i_negative,
-  input  logic                    error_y_q_negative,
+  input  logic                          out_tag,
+  input  logic [4*FB_TAPS+7:0]          error_x_i_negative,
+  input  logic [4*FB_TAPS+7:0]          error_x_q_negative,
+  input  logic [4*FB_TAPS+7:0]          error_y_i_negative,
+  input  logic [4*FB_TAPS+7:0]          error_y_q_negative,
 
-  output logic [1:0][7:0]         ff_xx_i,
-  output logic [1:0][7:0]         ff_xx_q,
-  output logic [1:0][7:0]         ff_yx_i,
-  output logic [1:0][7:0]         ff_yx_q,
-  output logic [1:0][7:0]         ff_xy_i,
-  output logic [1:0][7:0]         ff_xy_q,
-  output logic [1:0][7:0]         ff_yy_i,
-  output logic [1:0][7:0]         ff_yy_q,
-  output logic [FB_TAPS-1:0][7:0] fb_xx_i,
-  output logic [FB_TAPS-1:0][7:0] fb_xx_q,
-  output logic [FB_TAPS-1:0][7:0] fb_yx_i,
-  output logic [FB_TAPS-1:0][7:0] fb_yx_q,
-  output logic [FB_TAPS-1:0][7:0] fb_xy_i,
-  output logic [FB_TAPS-1:0][7:0] fb_xy_q,
-  output logic [FB_TAPS-1:0][7:0] fb_yy_i,
-  output logic [FB_TAPS-1:0][7:0] fb_yy_q
+  output logic [1:0][7:0]               ff_xx_i,
+  output logic [1:0][7:0]               ff_xx_q,
+  output logic [1:0][7:0]               ff_yx_i,
+  output logic [1:0][7:0]               ff_yx_q,
+  output logic [1:0][7:0]               ff_xy_i,
+  output logic [1:0][7:0]               ff_xy_q,
+  output logic [1:0][7:0]               ff_yy_i,
+  output logic [1:0][7:0]               ff_yy_q,
+  output logic [FB_TAPS-1:0][7:0]       fb_xx_i,
+  output logic [FB_TAPS-1:0][7:0]       fb_xx_q,
+  output logic [FB_TAPS-1:0][7:0]       fb_yx_i,
+  output logic [FB_TAPS-1:0][7:0]       fb_yx_q,
+  output logic [FB_TAPS-1:0][7:0]       fb_xy_i,
+  output logic [FB_TAPS-1:0][7:0]       fb_xy_q,
+  output logic [FB_TAPS-1:0][7:0]       fb_yy_i,
+  output logic [FB_TAPS-1:0][7:0]       fb_yy_q
 );
+
+  localparam int SIGN_COPIES = 4 * FB_TAPS + 8;
 
   logic symbol_clk;
 
@@ -59,12 +61,12 @@ module xpic_lms #(
     .gated_clk (symbol_clk)
   );
 
-  // input data delayed to the error of the same symbol
-  logic signed [11:0] delayed [5][4];
+  // input data delayed to the slice of the same symbol
+  logic signed [11:0] delayed [4][4];
 
   always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < 5; s++) begin
+      for (int s = 0; s < 4; s++) begin
         for (int c = 0; c < 4; c++) begin
           delayed[s][c] <= '0;
         end
@@ -74,29 +76,101 @@ module xpic_lms #(
       delayed[0][1] <= previous_x_q;
       delayed[0][2] <= previous_y_i;
       delayed[0][3] <= previous_y_q;
-      for (int s = 1; s < 5; s++) begin
+      for (int s = 1; s < 4; s++) begin
         delayed[s] <= delayed[s-1];
       end
     end
   end
 
-  // error signs by destination
-  logic negative [2][2];
+  // freeze of the symbol being sliced, and of the update after it
+  logic [7:0] freeze_slice;
+  logic [7:0] freeze_update;
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freeze_slice <= '1;
+      freeze_update <= '1;
+    end else begin
+      freeze_slice <= cfg_freeze;
+      freeze_update <= freeze_slice;
+    end
+  end
+
+  // shifted sum and difference per data sample and step, one symbol ahead.
+  // set order: ff source x tap 0 q1.17, x tap 0 q2.16, x tap 1, then the same
+  // for y, then fb source x taps, fb source y taps
+  localparam int SETS = 6 + 2 * FB_TAPS;
+
+  logic signed [18:0] floor_value [SETS][2];
+  logic               round_bit [SETS][2];
+  logic               exact_below [SETS][2];
+
+  for (genvar set = 0; set < SETS; set++) begin : g_set
+    localparam bit FEEDBACK = set >= 6;
+    localparam int SOURCE = FEEDBACK ? (set - 6) / FB_TAPS : set / 3;
+    localparam int TAP = FEEDBACK ? (set - 6) % FB_TAPS : ((set % 3) == 2 ? 1 : 0);
+    localparam int BASE = FEEDBACK ? 12 : ((set % 3) == 1 ? 6 : 7);
+
+    logic signed [12:0] data_i;
+    logic signed [12:0] data_q;
+    logic signed [12:0] term [2];
+    logic [3:0]         cfg_step;
+
+    if (FEEDBACK) begin : g_level
+      assign data_i = 13'($signed(SOURCE == 0 ? update_x_i[TAP] : update_y_i[TAP]));
+      assign data_q = 13'($signed(SOURCE == 0 ? update_x_q[TAP] : update_y_q[TAP]));
+      assign cfg_step = cfg_mu_fb;
+    end else begin : g_data
+      assign data_i = 13'(delayed[2+TAP][2*SOURCE]);
+      assign data_q = 13'(delayed[2+TAP][2*SOURCE+1]);
+      assign cfg_step = cfg_mu_ff;
+    end
+
+    assign term[0] = data_i + data_q;
+    assign term[1] = data_i - data_q;
+
+    for (genvar k = 0; k < 2; k++) begin : g_term
+      logic [3:0]         step;
+      logic signed [18:0] value;
+      logic               round;
+      logic               exact;
+
+      // step of the symbol being sliced, one copy per shifter to keep the
+      // select fanout low
+      (* keep *)
+      always_ff @(posedge symbol_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          step <= '0;
+        end else begin
+          step <= cfg_step;
+        end
+      end
+
+      always_comb begin
+        shift_term(term[k], BASE - int'(step), value, round, exact);
+      end
+
+      always_ff @(posedge symbol_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          floor_value[set][k] <= '0;
+          round_bit[set][k] <= 1'b0;
+          exact_below[set][k] <= 1'b1;
+        end else begin
+          floor_value[set][k] <= value;
+          round_bit[set][k] <= round;
+          exact_below[set][k] <= exact;
+        end
+      end
+    end
+  end
+
+  // error signs by destination and copy
+  logic [SIGN_COPIES-1:0] negative [2][2];
 
   assign negative[0][0] = error_x_i_negative;
   assign negative[0][1] = error_x_q_negative;
   assign negative[1][0] = error_y_i_negative;
   assign negative[1][1] = error_y_q_negative;
-
-  // feedback levels by source and tap
-  logic signed [5:0] level [2][FB_TAPS][2];
-
-  for (genvar t = 0; t < FB_TAPS; t++) begin : g_level
-    assign level[0][t][0] = update_x_i[t];
-    assign level[0][t][1] = update_x_q[t];
-    assign level[1][t][0] = update_y_i[t];
-    assign level[1][t][1] = update_y_q[t];
-  end
 
   // accumulators, filter order ff_xx ff_yx ff_xy ff_yy fb_xx fb_yx fb_xy fb_yy
   logic [17:0] accumulator [8][4][2];
@@ -110,45 +184,59 @@ module xpic_lms #(
 
     logic update;
 
-    assign update = out_tag && !cfg_freeze[f];
+    assign update = out_tag && !freeze_update[f];
 
     for (genvar t = 0; t < 4; t++) begin : g_tap
       if (t < TAPS) begin : g_present
-        localparam int SHIFT = FEEDBACK == 1 ? 12 : ((f == 0 || f == 3) && t == 0) ? 6 : 7;
-        localparam logic [17:0] RESET_VALUE = (FEEDBACK == 0 && t == 0 && (f == 0 || f == 3)) ? 18'h10000 : 18'h0;
-
-        // sign of the error times the conjugate data
-        logic signed [23:0] data_i;
-        logic signed [23:0] data_q;
-        logic signed [23:0] product [2];
-
-        if (FEEDBACK == 1) begin : g_decision
-          assign data_i = 24'(level[SOURCE][t][0]);
-          assign data_q = 24'(level[SOURCE][t][1]);
-        end else begin : g_data
-          assign data_i = 24'(delayed[3+t][2*SOURCE]);
-          assign data_q = 24'(delayed[3+t][2*SOURCE+1]);
-        end
-
-        assign product[0] = (negative[DESTINATION][0] ? -data_i : data_i) + (negative[DESTINATION][1] ? -data_q : data_q);
-        assign product[1] = (negative[DESTINATION][1] ? -data_i : data_i) - (negative[DESTINATION][0] ? -data_q : data_q);
+        localparam bit UNITY = FEEDBACK == 0 && t == 0 && (f == 0 || f == 3);
+        localparam int SET = FEEDBACK == 1 ? 6 + SOURCE * FB_TAPS + t : 3 * SOURCE + (t == 1 ? 2 : UNITY ? 1 : 0);
 
         for (genvar part = 0; part < 2; part++) begin : g_part
+          localparam logic [17:0] RESET_VALUE = (UNITY && part == 0) ? 18'h10000 : 18'h0;
+          localparam int COPY = FEEDBACK == 1 ? 8 + 2 * FB_TAPS * SOURCE + 2 * t + part : 4 * SOURCE + 2 * t + part;
+
           logic               hit;
           logic               load_clk;
-          logic signed [23:0] scaled;
+          logic               negative_i;
+          logic               negative_q;
+          logic               use_difference;
+          logic               invert;
+          logic signed [18:0] addend;
+          logic               carry_in;
+          logic signed [19:0] total;
           logic [17:0]        next_value;
           logic [17:0]        value;
 
           assign hit = coef_wr && coef_index == 6'({3'(f), 2'(t), 1'(part)});
 
-          if (FEEDBACK == 1) begin : g_plus
-            assign scaled = product[part] <<< SHIFT;
-          end else begin : g_minus
-            assign scaled = -(product[part] <<< SHIFT);
+          assign negative_i = negative[DESTINATION][0][COPY];
+          assign negative_q = negative[DESTINATION][1][COPY];
+
+          // the delta is +-round(sum) or +-round(difference); the sign term
+          // picks one, and a negated rounding is the complement plus a carry
+          if (part == 0) begin : g_real
+            assign use_difference = negative_i ^ negative_q;
+            assign invert = FEEDBACK == 1 ? negative_i : !negative_i;
+          end else begin : g_imag
+            assign use_difference = !(negative_i ^ negative_q);
+            assign invert = FEEDBACK == 1 ? negative_q : !negative_q;
           end
 
-          assign next_value = hit ? coef_wdata : step(accumulator[f][t][part], scaled, FEEDBACK == 1 ? cfg_mu_fb : cfg_mu_ff);
+          assign addend = invert ? ~floor_value[SET][use_difference] : floor_value[SET][use_difference];
+          assign carry_in = invert ? (!round_bit[SET][use_difference] || exact_below[SET][use_difference]) : round_bit[SET][use_difference];
+          assign total = 20'($signed(value)) + 20'(addend) + 20'(carry_in);
+
+          always_comb begin
+            if (hit) begin
+              next_value = coef_wdata;
+            end else if (total > 20'sd131071) begin
+              next_value = 18'h1ffff;
+            end else if (total < -20'sd131072) begin
+              next_value = 18'h20000;
+            end else begin
+              next_value = total[17:0];
+            end
+          end
 
           xpic_clock_gate u_gate (
             .clk       (clk),
@@ -166,7 +254,7 @@ module xpic_lms #(
           end
 
           assign accumulator[f][t][part] = value;
-          assign read_value[8*f+2*t+part] = accumulator[f][t][part];
+          assign read_value[8*f+2*t+part] = value;
         end
       end else begin : g_absent
         for (genvar part = 0; part < 2; part++) begin : g_part
@@ -218,20 +306,30 @@ module xpic_lms #(
     end
   end
 
-  // round half up to the accumulator step, then saturate
-  function automatic logic [17:0] step(input logic [17:0] current, input logic signed [23:0] scaled, input logic [3:0] shift);
-    logic signed [23:0] half;
-    logic signed [23:0] delta;
-    logic signed [24:0] total;
-    half = shift == 4'd0 ? 24'sd0 : 24'sd1 <<< (shift - 4'd1);
-    delta = (scaled + half) >>> shift;
-    total = 25'($signed(current)) + 25'(delta);
-    if (total > 25'sd131071) begin
-      return 18'h1ffff;
-    end else if (total < -25'sd131072) begin
-      return 18'h20000;
+  // floor of term * 2^shift with the rounding bit and whether all bits
+  // below it are zero. a product beyond 19 bits saturates the accumulator
+  // whatever its rounding, so it is clamped here.
+  function automatic void shift_term(input logic signed [12:0] term, input int shift,
+                                     output logic signed [18:0] value, output logic round,
+                                     output logic exact);
+    logic signed [31:0] wide;
+    logic signed [31:0] below;
+    if (shift >= 0) begin
+      wide = 32'(term) <<< shift;
+      round = 1'b0;
+      exact = 1'b1;
     end else begin
-      return total[17:0];
+      wide = 32'(term) >>> (-shift);
+      below = 32'(term) & ((32'sd1 <<< (-shift - 1)) - 32'sd1);
+      round = term[-shift - 1];
+      exact = below == 32'sd0;
+    end
+    if (wide > 32'sd262143) begin
+      value = 19'sh3ffff;
+    end else if (wide < -32'sd262144) begin
+      value = 19'sh40000;
+    end else begin
+      value = wide[18:0];
     end
   endfunction
 
