@@ -28,9 +28,8 @@ module xpic_dfe_loop #(
   input  logic        cfg_order_now,
   input  logic        cfg_order_load,
 
-  output logic        slice_tag,
-  output logic [2:0]  slice_x_order,
-  output logic [2:0]  slice_y_order,
+  output logic [3:0][5:0] slice_x_scale,
+  output logic [3:0][5:0] slice_y_scale,
 
   output logic [4:0]  decision_x_i,
   output logic [4:0]  decision_x_q,
@@ -52,14 +51,14 @@ module xpic_dfe_loop #(
   output logic [13:0] out_y_soft_i,
   output logic [13:0] out_y_soft_q,
   output logic [2:0]  out_y_order,
-  output logic [4*FB_TAPS+7:0] error_x_i_negative,
-  output logic [4*FB_TAPS+7:0] error_x_q_negative,
-  output logic [4*FB_TAPS+7:0] error_y_i_negative,
-  output logic [4*FB_TAPS+7:0] error_y_q_negative
+  output logic [8*FB_TAPS+15:0] update_x_difference,
+  output logic [8*FB_TAPS+15:0] update_x_invert,
+  output logic [8*FB_TAPS+15:0] update_y_difference,
+  output logic [8*FB_TAPS+15:0] update_y_invert
 );
 
   localparam int COPIES = 5;
-  localparam int SIGN_COPIES = 4 * FB_TAPS + 8;
+  localparam int UPDATE_COPIES = 8 * FB_TAPS + 16;
 
   logic symbol_clk;
 
@@ -77,6 +76,7 @@ module xpic_dfe_loop #(
   logic       partial_frame [2];
   logic [2:0] entering_order [2];
   logic [4:0] entering_mask [2];
+  logic [5:0] entering_scale [2];
 
   assign cfg_order[0] = cfg_order_x;
   assign cfg_order[1] = cfg_order_y;
@@ -108,6 +108,14 @@ module xpic_dfe_loop #(
     for (genvar i = 1; i < 5; i++) begin : g_mask
       assign entering_mask[p][4-i] = partial_tag && (entering_order[p] >= 3'(i));
     end
+
+    // grid offset controls for the tail, decoded here so that the tail
+    // only gates its rows
+    assign entering_scale[p][5] = partial_tag;
+
+    for (genvar q = 0; q < 5; q++) begin : g_scale
+      assign entering_scale[p][q] = partial_tag && entering_order[p] == 3'(q);
+    end
   end
 
   // first tap row values
@@ -137,6 +145,7 @@ module xpic_dfe_loop #(
   logic [4:0]  mask [2];
   logic [2:0]  slice_order [2];
   logic        slice_frame [2];
+  logic        slice_tag;
 
   always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -167,8 +176,24 @@ module xpic_dfe_loop #(
     end
   end
 
-  assign slice_x_order = slice_order[0];
-  assign slice_y_order = slice_order[1];
+  // grid controls, one copy per output component of the tail
+  logic [5:0] scale [2][4];
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_scale_copy
+    (* keep *)
+    always_ff @(posedge symbol_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        scale[0][copy] <= '0;
+        scale[1][copy] <= '0;
+      end else begin
+        scale[0][copy] <= entering_scale[0];
+        scale[1][copy] <= entering_scale[1];
+      end
+    end
+
+    assign slice_x_scale[copy] = scale[0][copy];
+    assign slice_y_scale[copy] = scale[1][copy];
+  end
 
   // decision registers, one-hot per level bit pair {both, q only, i only}
   logic [2:0] hot [COPIES][2][5];
@@ -394,19 +419,45 @@ module xpic_dfe_loop #(
     end
   end
 
-  // error signs, one copy per accumulator part that they steer
-  logic [SIGN_COPIES-1:0] negative [4];
+  // update controls, two copies per accumulator part that they steer. the
+  // delta is +-round(sum) or +-round(difference) of the data parts, so each
+  // part gets the choice and the negation rather than the two error signs
+  logic [UPDATE_COPIES-1:0] difference_next [2];
+  logic [UPDATE_COPIES-1:0] invert_next [2];
+  logic [UPDATE_COPIES-1:0] difference [2];
+  logic [UPDATE_COPIES-1:0] invert [2];
 
-  for (genvar copy = 0; copy < SIGN_COPIES; copy++) begin : g_sign_copy
+  for (genvar copy = 0; copy < UPDATE_COPIES; copy++) begin : g_update_copy
+    localparam bit FEEDBACK = copy >= 16;
+    localparam int PART = (copy / 2) % 2;
+
+    for (genvar p = 0; p < 2; p++) begin : g_destination
+      logic negative_i;
+      logic negative_q;
+
+      assign negative_i = negative_next[2*p];
+      assign negative_q = negative_next[2*p+1];
+
+      if (PART == 0) begin : g_real
+        assign difference_next[p][copy] = negative_i ^ negative_q;
+        assign invert_next[p][copy] = FEEDBACK ? negative_i : !negative_i;
+      end else begin : g_imag
+        assign difference_next[p][copy] = !(negative_i ^ negative_q);
+        assign invert_next[p][copy] = FEEDBACK ? negative_q : !negative_q;
+      end
+    end
+
     (* keep *)
     always_ff @(posedge symbol_clk or negedge rst_n) begin
       if (!rst_n) begin
-        for (int c = 0; c < 4; c++) begin
-          negative[c][copy] <= 1'b0;
+        for (int p = 0; p < 2; p++) begin
+          difference[p][copy] <= PART == 1;
+          invert[p][copy] <= !FEEDBACK;
         end
       end else begin
-        for (int c = 0; c < 4; c++) begin
-          negative[c][copy] <= negative_next[c];
+        for (int p = 0; p < 2; p++) begin
+          difference[p][copy] <= difference_next[p][copy];
+          invert[p][copy] <= invert_next[p][copy];
         end
       end
     end
@@ -430,10 +481,10 @@ module xpic_dfe_loop #(
   assign out_y_soft_i = soft_value[2];
   assign out_y_soft_q = soft_value[3];
   assign out_y_order = out_order[1];
-  assign error_x_i_negative = negative[0];
-  assign error_x_q_negative = negative[1];
-  assign error_y_i_negative = negative[2];
-  assign error_y_q_negative = negative[3];
+  assign update_x_difference = difference[0];
+  assign update_x_invert = invert[0];
+  assign update_y_difference = difference[1];
+  assign update_y_invert = invert[1];
 
   function automatic logic [23:0] majority(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
     return (a & b) | (a & c) | (b & c);

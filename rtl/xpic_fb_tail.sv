@@ -23,9 +23,8 @@ module xpic_fb_tail #(
   input  logic [FB_TAPS-1:0][7:0] fb_yy_i,
   input  logic [FB_TAPS-1:0][7:0] fb_yy_q,
 
-  input  logic                    slice_tag,
-  input  logic [2:0]              slice_x_order,
-  input  logic [2:0]              slice_y_order,
+  input  logic [3:0][5:0]         slice_x_scale,
+  input  logic [3:0][5:0]         slice_y_scale,
 
   input  logic [4:0]              decision_x_i,
   input  logic [4:0]              decision_x_q,
@@ -119,29 +118,31 @@ module xpic_fb_tail #(
   // precomputed sum per output component
   logic signed [23:0] ffe [4];
   logic signed [23:0] partial [4];
-  logic               slice_valid [2];
-  logic [2:0]         slice_order [2];
+  logic [5:0]         scale [2][4];
 
   assign ffe[0] = ffe_x_i;
   assign ffe[1] = ffe_x_q;
   assign ffe[2] = ffe_y_i;
   assign ffe[3] = ffe_y_q;
-  assign slice_valid[0] = slice_tag;
-  assign slice_valid[1] = slice_tag;
-  assign slice_order[0] = slice_x_order;
-  assign slice_order[1] = slice_y_order;
+
+  for (genvar c = 0; c < 4; c++) begin : g_scale
+    assign scale[0][c] = slice_x_scale[c];
+    assign scale[1][c] = slice_y_scale[c];
+  end
 
   for (genvar c = 0; c < 4; c++) begin : g_partial
     localparam int DESTINATION = c / 2;
     localparam int PART = c % 2;
 
-    logic signed [19:0] grid [2];
+    logic signed [19:0] grid_whole [2];
+    logic signed [19:0] grid_part [2];
     logic signed [19:0] tail [2];
 
     for (genvar source = 0; source < 2; source++) begin : g_source
       localparam int FILTER = 2 * DESTINATION + source;
 
       logic signed [8:0] row;
+      logic [5:0]        control;
 
       // first tap against the grid offset of the symbol in the loop, which is
       // 2^(5-k) - 32 for k bits per component
@@ -151,17 +152,14 @@ module xpic_fb_tail #(
         assign row = 9'(coefficient[FILTER][0][0]) + 9'(coefficient[FILTER][0][1]);
       end
 
+      assign control = scale[source][c];
+
       always_comb begin
-        logic signed [19:0] scaled;
-        case (slice_order[source])
-          3'd0: scaled = 20'(row) <<< 9;
-          3'd1: scaled = 20'(row) <<< 8;
-          3'd2: scaled = 20'(row) <<< 7;
-          3'd3: scaled = 20'(row) <<< 6;
-          3'd4: scaled = 20'(row) <<< 5;
-          default: scaled = '0;
-        endcase
-        grid[source] = slice_valid[source] ? (20'(row) <<< 10) - scaled : '0;
+        grid_whole[source] = control[5] ? 20'(row) <<< 10 : '0;
+        grid_part[source] = '0;
+        for (int q = 0; q < 5; q++) begin
+          grid_part[source] = grid_part[source] | (control[q] ? 20'(row) <<< (9 - q) : '0);
+        end
       end
 
       // taps two and up
@@ -187,7 +185,7 @@ module xpic_fb_tail #(
       end
     end
 
-    assign partial[c] = ffe[c] + LOOP_OFFSET + 24'(grid[0]) + 24'(grid[1]) - (24'(tail[0] + tail[1]) <<< 5);
+    assign partial[c] = ffe[c] + LOOP_OFFSET + 24'(grid_whole[0]) + 24'(grid_whole[1]) - 24'(grid_part[0]) - 24'(grid_part[1]) - (24'(tail[0] + tail[1]) <<< 5);
   end
 
   assign partial_x_i = partial[0];

@@ -45,27 +45,17 @@ module xpic_ffe (
 
   // data of both taps, by polarization and part
   logic signed [11:0] current [4];
-  logic signed [11:0] previous [4];
+  logic signed [11:0] previous [4][2];
 
   assign current[0] = pair_x_i;
   assign current[1] = pair_x_q;
   assign current[2] = pair_y_i;
   assign current[3] = pair_y_q;
 
-  always_ff @(posedge symbol_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 4; c++) begin
-        previous[c] <= '0;
-      end
-    end else begin
-      previous <= current;
-    end
-  end
-
-  assign previous_x_i = previous[0];
-  assign previous_x_q = previous[1];
-  assign previous_y_i = previous[2];
-  assign previous_y_q = previous[3];
+  assign previous_x_i = previous[0][0];
+  assign previous_x_q = previous[2][1];
+  assign previous_y_i = previous[1][0];
+  assign previous_y_q = previous[3][1];
 
   // coefficients by filter xx, yx, xy, yy
   logic signed [7:0] coefficient [4][2][2];
@@ -81,35 +71,52 @@ module xpic_ffe (
     assign coefficient[3][t][1] = ff_yy_q[t];
   end
 
-  // filter outputs, first stage
-  logic signed [23:0] filtered_next [4][2];
-  logic signed [23:0] filtered [4][2];
+  // products of one filter, tap and part, first stage
+  logic signed [20:0] term [4][2][2];
 
   for (genvar f = 0; f < 4; f++) begin : g_filter
     localparam int SOURCE = f % 2;
-    localparam int SCALE = (f == 0 || f == 3) ? 1 : 0;
 
-    logic signed [11:0] data_i [2];
-    logic signed [11:0] data_q [2];
-    logic signed [19:0] product_ii [2];
-    logic signed [19:0] product_qq [2];
-    logic signed [19:0] product_iq [2];
-    logic signed [19:0] product_qi [2];
-
-    assign data_i[0] = current[2*SOURCE];
-    assign data_q[0] = current[2*SOURCE+1];
-    assign data_i[1] = previous[2*SOURCE];
-    assign data_q[1] = previous[2*SOURCE+1];
-
-    for (genvar t = 0; t < 2; t++) begin : g_tap
-      assign product_ii[t] = coefficient[f][t][0] * data_i[t];
-      assign product_qq[t] = coefficient[f][t][1] * data_q[t];
-      assign product_iq[t] = coefficient[f][t][0] * data_q[t];
-      assign product_qi[t] = coefficient[f][t][1] * data_i[t];
+    // previous data, one copy per filter to share out the multiplier
+    // fanout, and keep stops synthesis from merging the copies
+    (* keep *)
+    always_ff @(posedge symbol_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        previous[f][0] <= '0;
+        previous[f][1] <= '0;
+      end else begin
+        previous[f][0] <= current[2*SOURCE];
+        previous[f][1] <= current[2*SOURCE+1];
+      end
     end
 
-    assign filtered_next[f][0] = ((24'(product_ii[0]) - 24'(product_qq[0])) <<< SCALE) + 24'(product_ii[1]) - 24'(product_qq[1]);
-    assign filtered_next[f][1] = ((24'(product_iq[0]) + 24'(product_qi[0])) <<< SCALE) + 24'(product_iq[1]) + 24'(product_qi[1]);
+    for (genvar t = 0; t < 2; t++) begin : g_tap
+      logic signed [11:0] data_i;
+      logic signed [11:0] data_q;
+      logic signed [19:0] real_next;
+      logic signed [20:0] imag_next;
+
+      if (t == 0) begin : g_current
+        assign data_i = current[2*SOURCE];
+        assign data_q = current[2*SOURCE+1];
+      end else begin : g_previous
+        assign data_i = previous[f][0];
+        assign data_q = previous[f][1];
+      end
+
+      assign real_next = 20'(coefficient[f][t][0] * data_i) - 20'(coefficient[f][t][1] * data_q);
+      assign imag_next = 21'(coefficient[f][t][0] * data_q) + 21'(coefficient[f][t][1] * data_i);
+
+      always_ff @(posedge symbol_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          term[f][t][0] <= '0;
+          term[f][t][1] <= '0;
+        end else begin
+          term[f][t][0] <= 21'(real_next);
+          term[f][t][1] <= imag_next;
+        end
+      end
+    end
   end
 
   logic frame_first [2];
@@ -117,23 +124,28 @@ module xpic_ffe (
 
   always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int f = 0; f < 4; f++) begin
-        filtered[f][0] <= '0;
-        filtered[f][1] <= '0;
-      end
       frame_first[0] <= 1'b0;
       frame_first[1] <= 1'b0;
       tag_first <= 1'b0;
     end else begin
-      filtered <= filtered_next;
       frame_first[0] <= pair_x_frame;
       frame_first[1] <= pair_y_frame;
       tag_first <= 1'b1;
     end
   end
 
-  // sum per destination, second stage
+  // sum per destination and part, second stage. tap 0 of ff_xx and ff_yy
+  // is in units of 2^-16, so it is doubled
   logic signed [23:0] sum [4];
+  logic signed [23:0] sum_next [4];
+
+  for (genvar c = 0; c < 4; c++) begin : g_sum
+    localparam int OWN = 3 * (c / 2);
+    localparam int OTHER = 1 + c / 2;
+    localparam int PART = c % 2;
+
+    assign sum_next[c] = (24'(term[OWN][0][PART]) <<< 1) + 24'(term[OWN][1][PART]) + 24'(term[OTHER][0][PART]) + 24'(term[OTHER][1][PART]);
+  end
 
   always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -144,10 +156,7 @@ module xpic_ffe (
       ffe_y_frame <= 1'b0;
       ffe_tag <= 1'b0;
     end else begin
-      sum[0] <= filtered[0][0] + filtered[1][0];
-      sum[1] <= filtered[0][1] + filtered[1][1];
-      sum[2] <= filtered[3][0] + filtered[2][0];
-      sum[3] <= filtered[3][1] + filtered[2][1];
+      sum <= sum_next;
       ffe_x_frame <= frame_first[0];
       ffe_y_frame <= frame_first[1];
       ffe_tag <= tag_first;

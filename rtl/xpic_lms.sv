@@ -27,10 +27,10 @@ module xpic_lms #(
   input  logic [FB_TAPS-1:0][5:0]       update_y_q,
 
   input  logic                          out_tag,
-  input  logic [4*FB_TAPS+7:0]          error_x_i_negative,
-  input  logic [4*FB_TAPS+7:0]          error_x_q_negative,
-  input  logic [4*FB_TAPS+7:0]          error_y_i_negative,
-  input  logic [4*FB_TAPS+7:0]          error_y_q_negative,
+  input  logic [8*FB_TAPS+15:0]         update_x_difference,
+  input  logic [8*FB_TAPS+15:0]         update_x_invert,
+  input  logic [8*FB_TAPS+15:0]         update_y_difference,
+  input  logic [8*FB_TAPS+15:0]         update_y_invert,
 
   output logic [1:0][7:0]               ff_xx_i,
   output logic [1:0][7:0]               ff_xx_q,
@@ -50,7 +50,7 @@ module xpic_lms #(
   output logic [FB_TAPS-1:0][7:0]       fb_yy_q
 );
 
-  localparam int SIGN_COPIES = 4 * FB_TAPS + 8;
+  localparam int UPDATE_COPIES = 8 * FB_TAPS + 16;
 
   logic symbol_clk;
 
@@ -164,13 +164,14 @@ module xpic_lms #(
     end
   end
 
-  // error signs by destination and copy
-  logic [SIGN_COPIES-1:0] negative [2][2];
+  // update controls by destination and copy
+  logic [UPDATE_COPIES-1:0] difference [2];
+  logic [UPDATE_COPIES-1:0] invert [2];
 
-  assign negative[0][0] = error_x_i_negative;
-  assign negative[0][1] = error_x_q_negative;
-  assign negative[1][0] = error_y_i_negative;
-  assign negative[1][1] = error_y_q_negative;
+  assign difference[0] = update_x_difference;
+  assign difference[1] = update_y_difference;
+  assign invert[0] = update_x_invert;
+  assign invert[1] = update_y_invert;
 
   // accumulators, filter order ff_xx ff_yx ff_xy ff_yy fb_xx fb_yx fb_xy fb_yy
   logic [17:0] accumulator [8][4][2];
@@ -197,10 +198,9 @@ module xpic_lms #(
 
           logic               hit;
           logic               load_clk;
-          logic               negative_i;
-          logic               negative_q;
-          logic               use_difference;
-          logic               invert;
+          logic [1:0]         use_difference;
+          logic [1:0]         negate;
+          logic signed [18:0] chosen [2];
           logic signed [18:0] addend;
           logic               carry_in;
           logic signed [19:0] total;
@@ -209,21 +209,18 @@ module xpic_lms #(
 
           assign hit = coef_wr && coef_index == 6'({3'(f), 2'(t), 1'(part)});
 
-          assign negative_i = negative[DESTINATION][0][COPY];
-          assign negative_q = negative[DESTINATION][1][COPY];
+          // the delta is +-round(sum) or +-round(difference), and a negated
+          // rounding is the complement plus a carry. the low and high bits
+          // take their controls from copies of their own
+          assign use_difference = difference[DESTINATION][2*COPY+1:2*COPY];
+          assign negate = invert[DESTINATION][2*COPY+1:2*COPY];
 
-          // the delta is +-round(sum) or +-round(difference); the sign term
-          // picks one, and a negated rounding is the complement plus a carry
-          if (part == 0) begin : g_real
-            assign use_difference = negative_i ^ negative_q;
-            assign invert = FEEDBACK == 1 ? negative_i : !negative_i;
-          end else begin : g_imag
-            assign use_difference = !(negative_i ^ negative_q);
-            assign invert = FEEDBACK == 1 ? negative_q : !negative_q;
+          for (genvar half = 0; half < 2; half++) begin : g_half
+            assign chosen[half] = negate[half] ? ~floor_value[SET][use_difference[half]] : floor_value[SET][use_difference[half]];
           end
 
-          assign addend = invert ? ~floor_value[SET][use_difference] : floor_value[SET][use_difference];
-          assign carry_in = invert ? (!round_bit[SET][use_difference] || exact_below[SET][use_difference]) : round_bit[SET][use_difference];
+          assign addend = {chosen[1][18:9], chosen[0][8:0]};
+          assign carry_in = negate[0] ? (!round_bit[SET][use_difference[0]] || exact_below[SET][use_difference[0]]) : round_bit[SET][use_difference[0]];
           assign total = 20'($signed(value)) + 20'(addend) + 20'(carry_in);
 
           always_comb begin

@@ -44,23 +44,58 @@ module xpic_slicer (
     logic       carry_out;
     logic [5:0] high_zero;
     logic [5:0] high_one;
-    logic       outside;
-    logic       negative;
+    logic [1:0] outside;
+    logic [1:0] clamp;
 
     assign carry_out = generate_bit[5][17];
     assign exact[c][17:0] = propagate_bit[0] ^ {generate_bit[5][16:0], 1'b0};
 
-    // high bits for both carries
-    assign high_zero = sum[c][23:18] + carry[c][23:18];
-    assign high_one = high_zero + 6'd1;
+    // high bits for both carries from one prefix tree, so that the range
+    // check does not wait for two ripple adders in series
+    logic [5:0] high_generate [4];
+    logic [5:0] high_propagate [4];
+    logic [5:0] high_half;
+
+    assign high_generate[0] = sum[c][23:18] & carry[c][23:18];
+    assign high_propagate[0] = sum[c][23:18] | carry[c][23:18];
+    assign high_half = sum[c][23:18] ^ carry[c][23:18];
+
+    for (genvar l = 0; l < 3; l++) begin : g_high_prefix
+      for (genvar i = 0; i < 6; i++) begin : g_bit
+        if (i >= (1 << l)) begin : g_combine
+          assign high_generate[l+1][i] = high_generate[l][i] | (high_propagate[l][i] & high_generate[l][i-(1<<l)]);
+          assign high_propagate[l+1][i] = high_propagate[l][i] & high_propagate[l][i-(1<<l)];
+        end else begin : g_pass
+          assign high_generate[l+1][i] = high_generate[l][i];
+          assign high_propagate[l+1][i] = high_propagate[l][i];
+        end
+      end
+    end
+
+    assign high_zero = high_half ^ {high_generate[3][4:0], 1'b0};
+    assign high_one = high_half ^ {high_generate[3][4:0] | high_propagate[3][4:0], 1'b1};
     assign exact[c][23:18] = carry_out ? high_one : high_zero;
 
-    // the sum carries an offset of 2^17, so the grid range is [0, 2^18)
-    assign outside = carry_out ? ~&high_zero : |high_zero;
-    assign negative = carry_out ? high_one[5] : high_zero[5];
+    // the sum carries an offset of 2^17, so the grid range is [0, 2^18).
+    // each level bit is resolved for both carries into the high bits and
+    // both carries into its own bit, and the late carries pick the result
+    assign outside[0] = |high_zero;
+    assign outside[1] = ~&high_zero;
+    assign clamp[0] = ~high_zero[5];
+    assign clamp[1] = ~high_one[5];
 
     for (genvar i = 0; i < 5; i++) begin : g_level
-      assign level[c][i] = mask[i] & (outside ? ~negative : exact[c][13+i]);
+      logic       carry_in;
+      logic [1:0] choice [2];
+
+      assign carry_in = generate_bit[5][12+i];
+
+      for (genvar v = 0; v < 2; v++) begin : g_high
+        assign choice[v][0] = outside[v] ? clamp[v] : propagate_bit[0][13+i];
+        assign choice[v][1] = outside[v] ? clamp[v] : ~propagate_bit[0][13+i];
+      end
+
+      assign level[c][i] = mask[i] & (carry_out ? choice[1][carry_in] : choice[0][carry_in]);
     end
 
   end
