@@ -26,3 +26,13 @@ Every run that decided something, newest last. Timing is at the slow corner (set
      - not run
      - 681,632 (synthesis)
      - :doc:`r01_trial_place`
+   * - r02
+     - 0d011aa
+     - detailed placement
+     - -3.32
+     - -2290
+     - not run
+     - not run
+     - not run
+     - 591,670 (synthesis)
+     - :doc:`r02_fb1_place`
