@@ -36,3 +36,13 @@ Every run that decided something, newest last. Timing is at the slow corner (set
      - not run
      - 591,670 (synthesis)
      - :doc:`r02_fb1_place`
+   * - r03
+     - 4841f23
+     - detailed placement
+     - -0.543 (func)
+     - -54.8 (func)
+     - not run
+     - not run
+     - not run
+     - 705,205 (placed)
+     - :doc:`r03_retimed_place`
