@@ -214,11 +214,11 @@ module xpic #(
 
   logic        sym_en;
   logic        pair_x_frame;
-  logic [11:0] pair_x_i;
-  logic [11:0] pair_x_q;
+  logic [3:0][11:0] pair_x_i;
+  logic [3:0][11:0] pair_x_q;
   logic        pair_y_frame;
-  logic [11:0] pair_y_i;
-  logic [11:0] pair_y_q;
+  logic [3:0][11:0] pair_y_i;
+  logic [3:0][11:0] pair_y_q;
 
   xpic_deskew u_deskew (
     .clk                (clk),

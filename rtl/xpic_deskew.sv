@@ -32,11 +32,11 @@ module xpic_deskew (
 
   output logic        sym_en,
   output logic        pair_x_frame,
-  output logic [11:0] pair_x_i,
-  output logic [11:0] pair_x_q,
+  output logic [3:0][11:0] pair_x_i,
+  output logic [3:0][11:0] pair_x_q,
   output logic        pair_y_frame,
-  output logic [11:0] pair_y_i,
-  output logic [11:0] pair_y_q,
+  output logic [3:0][11:0] pair_y_i,
+  output logic [3:0][11:0] pair_y_q,
 
   output logic        overflow_event,
   output logic        mismatch_event,
@@ -291,18 +291,30 @@ module xpic_deskew (
   always_ff @(posedge pair_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_x_frame <= 1'b0;
-      pair_x_i <= 12'd0;
-      pair_x_q <= 12'd0;
       pair_y_frame <= 1'b0;
-      pair_y_i <= 12'd0;
-      pair_y_q <= 12'd0;
     end else begin
       pair_x_frame <= head_word[0][24];
-      pair_x_i <= head_word[0][23:12];
-      pair_x_q <= head_word[0][11:0];
       pair_y_frame <= head_word[1][24];
-      pair_y_i <= head_word[1][23:12];
-      pair_y_q <= head_word[1][11:0];
+    end
+  end
+
+  // one data copy per feedforward multiplier, because a single register
+  // would need a deep buffer tree ahead of the products. keep stops
+  // synthesis from merging the copies
+  for (genvar copy = 0; copy < 4; copy++) begin : g_pair_copy
+    (* keep *)
+    always_ff @(posedge pair_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pair_x_i[copy] <= 12'd0;
+        pair_x_q[copy] <= 12'd0;
+        pair_y_i[copy] <= 12'd0;
+        pair_y_q[copy] <= 12'd0;
+      end else begin
+        pair_x_i[copy] <= head_word[0][23:12];
+        pair_x_q[copy] <= head_word[0][11:0];
+        pair_y_i[copy] <= head_word[1][23:12];
+        pair_y_q[copy] <= head_word[1][11:0];
+      end
     end
   end
 

@@ -141,7 +141,6 @@ module xpic_dfe_loop #(
 
   // slice stage
   logic [23:0] partial [4];
-  logic [9:0]  value [4][5];
   logic [4:0]  mask [2];
   logic [2:0]  slice_order [2];
   logic        slice_frame [2];
@@ -151,11 +150,6 @@ module xpic_dfe_loop #(
     if (!rst_n) begin
       for (int c = 0; c < 4; c++) begin
         partial[c] <= '0;
-      end
-      for (int f = 0; f < 4; f++) begin
-        for (int v = 0; v < 5; v++) begin
-          value[f][v] <= '0;
-        end
       end
       for (int p = 0; p < 2; p++) begin
         mask[p] <= '0;
@@ -168,11 +162,36 @@ module xpic_dfe_loop #(
       partial[1] <= partial_x_q;
       partial[2] <= partial_y_i;
       partial[3] <= partial_y_q;
-      value <= entering_value;
       mask <= entering_mask;
       slice_order <= entering_order;
       slice_frame <= partial_frame;
       slice_tag <= partial_tag;
+    end
+  end
+
+  // row values, one copy per filter and output part so that each bit drives
+  // the five rows of one component only. the copies hold the values picked
+  // by {i only, q only, both}, and keep stops synthesis from merging them
+  logic [9:0] value [4][2][3];
+
+  for (genvar f = 0; f < 4; f++) begin : g_value_copy
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      localparam int PICK_I = part == 0 ? 0 : 3;
+      localparam int PICK_Q = part == 0 ? 1 : 0;
+      localparam int PICK_BOTH = part == 0 ? 2 : 4;
+
+      (* keep *)
+      always_ff @(posedge symbol_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          value[f][part][0] <= '0;
+          value[f][part][1] <= '0;
+          value[f][part][2] <= '0;
+        end else begin
+          value[f][part][0] <= entering_value[f][PICK_I];
+          value[f][part][1] <= entering_value[f][PICK_Q];
+          value[f][part][2] <= entering_value[f][PICK_BOTH];
+        end
+      end
     end
   end
 
@@ -229,9 +248,6 @@ module xpic_dfe_loop #(
       for (genvar slot = 0; slot < 2; slot++) begin : g_slot
         localparam int SOURCE = slot == 0 ? OWN : 1 - OWN;
         localparam int FILTER = 2 * OWN + SOURCE;
-        localparam int PICK_I = PART == 0 ? 0 : 3;
-        localparam int PICK_Q = PART == 0 ? 1 : 0;
-        localparam int PICK_BOTH = PART == 0 ? 2 : 4;
         logic [9:0] selected;
 
         for (genvar k = 0; k < 10; k++) begin : g_bit
@@ -239,7 +255,7 @@ module xpic_dfe_loop #(
           logic [2:0] select;
           logic       any;
           assign select = hot[COPY][SOURCE][i];
-          assign any = (select[0] & value[FILTER][PICK_I][k]) | (select[1] & value[FILTER][PICK_Q][k]) | (select[2] & value[FILTER][PICK_BOTH][k]);
+          assign any = (select[0] & value[FILTER][PART][0][k]) | (select[1] & value[FILTER][PART][1][k]) | (select[2] & value[FILTER][PART][2][k]);
           if (k == 9) begin : g_sign
             assign selected[k] = ~any;
           end else begin : g_magnitude

@@ -5,11 +5,11 @@ module xpic_ffe (
   input  logic            sym_en,
 
   input  logic            pair_x_frame,
-  input  logic [11:0]     pair_x_i,
-  input  logic [11:0]     pair_x_q,
+  input  logic [3:0][11:0] pair_x_i,
+  input  logic [3:0][11:0] pair_x_q,
   input  logic            pair_y_frame,
-  input  logic [11:0]     pair_y_i,
-  input  logic [11:0]     pair_y_q,
+  input  logic [3:0][11:0] pair_y_i,
+  input  logic [3:0][11:0] pair_y_q,
 
   input  logic [1:0][7:0] ff_xx_i,
   input  logic [1:0][7:0] ff_xx_q,
@@ -43,19 +43,22 @@ module xpic_ffe (
     .gated_clk (symbol_clk)
   );
 
-  // data of both taps, by polarization and part
-  logic signed [11:0] current [4];
-  logic signed [11:0] previous [4][2];
+  // data of both taps, by polarization and part. the current data comes
+  // in one copy per multiplier of tap 0
+  logic signed [11:0] current [4][4];
+  logic signed [11:0] previous [4][2][2];
 
-  assign current[0] = pair_x_i;
-  assign current[1] = pair_x_q;
-  assign current[2] = pair_y_i;
-  assign current[3] = pair_y_q;
+  for (genvar copy = 0; copy < 4; copy++) begin : g_current
+    assign current[copy][0] = pair_x_i[copy];
+    assign current[copy][1] = pair_x_q[copy];
+    assign current[copy][2] = pair_y_i[copy];
+    assign current[copy][3] = pair_y_q[copy];
+  end
 
-  assign previous_x_i = previous[0][0];
-  assign previous_x_q = previous[2][1];
-  assign previous_y_i = previous[1][0];
-  assign previous_y_q = previous[3][1];
+  assign previous_x_i = previous[0][0][0];
+  assign previous_x_q = previous[2][1][1];
+  assign previous_y_i = previous[1][0][0];
+  assign previous_y_q = previous[3][1][1];
 
   // coefficients by filter xx, yx, xy, yy
   logic signed [7:0] coefficient [4][2][2];
@@ -77,35 +80,40 @@ module xpic_ffe (
   for (genvar f = 0; f < 4; f++) begin : g_filter
     localparam int SOURCE = f % 2;
 
-    // previous data, one copy per filter to share out the multiplier
+    // previous data, one copy per multiplier of tap 1 to share out the
     // fanout, and keep stops synthesis from merging the copies
-    (* keep *)
-    always_ff @(posedge symbol_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        previous[f][0] <= '0;
-        previous[f][1] <= '0;
-      end else begin
-        previous[f][0] <= current[2*SOURCE];
-        previous[f][1] <= current[2*SOURCE+1];
+    for (genvar copy = 0; copy < 2; copy++) begin : g_previous
+      (* keep *)
+      always_ff @(posedge symbol_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          previous[f][copy][0] <= '0;
+          previous[f][copy][1] <= '0;
+        end else begin
+          previous[f][copy][0] <= current[2*(f/2)+copy][2*SOURCE];
+          previous[f][copy][1] <= current[2*(f/2)+copy][2*SOURCE+1];
+        end
       end
     end
 
     for (genvar t = 0; t < 2; t++) begin : g_tap
-      logic signed [11:0] data_i;
-      logic signed [11:0] data_q;
+      logic signed [11:0] data_i [2];
+      logic signed [11:0] data_q [2];
       logic signed [19:0] real_next;
       logic signed [20:0] imag_next;
 
-      if (t == 0) begin : g_current
-        assign data_i = current[2*SOURCE];
-        assign data_q = current[2*SOURCE+1];
-      end else begin : g_previous
-        assign data_i = previous[f][0];
-        assign data_q = previous[f][1];
+      // data by the coefficient part that multiplies it
+      for (genvar part = 0; part < 2; part++) begin : g_data
+        if (t == 0) begin : g_current
+          assign data_i[part] = current[2*(f/2)+part][2*SOURCE];
+          assign data_q[part] = current[2*(f/2)+part][2*SOURCE+1];
+        end else begin : g_previous
+          assign data_i[part] = previous[f][part][0];
+          assign data_q[part] = previous[f][part][1];
+        end
       end
 
-      assign real_next = 20'(coefficient[f][t][0] * data_i) - 20'(coefficient[f][t][1] * data_q);
-      assign imag_next = 21'(coefficient[f][t][0] * data_q) + 21'(coefficient[f][t][1] * data_i);
+      assign real_next = 20'(coefficient[f][t][0] * data_i[0]) - 20'(coefficient[f][t][1] * data_q[1]);
+      assign imag_next = 21'(coefficient[f][t][0] * data_q[0]) + 21'(coefficient[f][t][1] * data_i[1]);
 
       always_ff @(posedge symbol_clk or negedge rst_n) begin
         if (!rst_n) begin
