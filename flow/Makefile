@@ -9,6 +9,9 @@ RESULTS = $(WORK)/results/ihp-sg13g2/xpic/$(VARIANT)
 REPORTS = $(WORK)/reports/ihp-sg13g2/xpic/$(VARIANT)
 OUTLINE = $(RESULTS)/outline.mk
 SCRIPTS = $(ROOT)/flow/scripts
+CONFIG = $(ROOT)/flow/config.mk
+SDC = $(ROOT)/flow/xpic.sdc
+RTL = $(ROOT)/design.json $(addprefix $(ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["files"]))'))
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 SHELL := /bin/bash
@@ -17,66 +20,121 @@ export TMPDIR = /tmp
 export QT_QPA_PLATFORM = offscreen
 
 ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
+	DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
 	NUM_CORES=$(NUM_CORES) OR_SEED=$(OR_SEED) XPIC_OUTLINE=$(OUTLINE)
 
-# a stage reruns when one of its own scripts is newer than its database
-define refresh
-	@for script in $(2); do \
-		if [ -f $(RESULTS)/$(1).odb ] && [ $$script -nt $(RESULTS)/$(1).odb ]; then \
-			echo "$$script changed: rerunning from $(1)"; rm -f $(RESULTS)/$(1).odb; \
-		fi; \
-	done
+# stage inputs: files, and settings from config.mk or the command line
+yosys.files = $(RTL)
+yosys.settings = VERILOG_FILES SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL ABC_AREA ABC_CLOCK_PERIOD_IN_PS \
+	REMOVE_ABC_BUFFERS ADDITIONAL_LIBS LIB_FILES
+synth.files = $(SDC)
+synth.settings = ADDITIONAL_LEFS CORNERS SLOW_LIB_FILES FAST_LIB_FILES
+floorplan.files = $(addprefix $(SCRIPTS)/,floorplan.tcl scan.tcl tracks.tcl macro_place.tcl keep_out.tcl pdn.tcl)
+floorplan.settings = MAKE_TRACKS FASTROUTE_TCL ROUTING_LAYER_ADJUSTMENT POST_FLOORPLAN_TCL MACRO_PLACEMENT_TCL \
+	MACRO_PLACE_HALO POST_MACRO_PLACE_TCL PDN_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+place.files = $(addprefix $(SCRIPTS)/,io_place.tcl loop_region.tcl loop_fence.tcl post_global_place.tcl scan_chains.tcl)
+place.settings = PLACE_DENSITY PRE_IO_PLACEMENT_TCL PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL \
+	XPIC_SCAN_CHAINS XPIC_LOOP_BLOCK XPIC_LOOP_DENSITY OR_SEED
+cts.files = $(SCRIPTS)/post_cts.tcl $(SCRIPTS)/sram_clock.tcl
+cts.settings = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SKIP_CTS_REPAIR_TIMING POST_CTS_TCL XPIC_SRAM_CLOCK_LEAD \
+	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+grt.files = $(SCRIPTS)/route_layers.tcl $(SCRIPTS)/antennas.tcl
+grt.settings = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR
+route.settings = FILL_CELLS MAX_REPAIR_ANTENNAS_ITER_DRT
+final.settings = USE_FILL
+
+# results of each stage, in flow order
+yosys.results = 1_1_* 1_2_* mem*.json
+synth.results = 1_synth.*
+floorplan.results = outline.mk 2_*
+place.results = 3_*
+cts.results = 4_*
+grt.results = 5_1_* route.guide
+route.results = 5_2_* 5_3_* 5_route.*
+final.results = 6_*
+STAGES = yosys synth floorplan place cts grt route final
+
+from = $(if $(filter $(1),$(firstword $(2))),$(2),$(call from,$(1),$(wordlist 2,99,$(2))))
+before = $(lastword $(filter-out $(call from,$(1),$(STAGES)),$(STAGES)))
+space := $(subst ,, )
+
+# a stage whose input hash differs from its stamp loses its results and those
+# of every later stage; the hash takes in the stamp of the stage before it
+define check
+	@mkdir -p $(RESULTS) $(REPORTS)
+	@{ cat $($(1).files) $(if $(call before,$(1)),$(RESULTS)/$(call before,$(1)).stamp) /dev/null && \
+		{ grep -E '^export ($(subst $(space),|,$(strip $($(1).settings))))\b' $(CONFIG) || true; } && \
+		echo '$(foreach name,$($(1).settings),$(name)=$($(name)))'; } | sha256sum >$(RESULTS)/$(1).hash
+	@cmp -s $(RESULTS)/$(1).hash $(RESULTS)/$(1).stamp || { \
+		echo "$(1): inputs changed, removing results from $(1) on"; \
+		cd $(RESULTS) && rm -f $(foreach stage,$(call from,$(1),$(STAGES)),$($(stage).results) $(stage).stamp); }
 endef
 
-.PHONY: synth outline floorplan global-place place cts route final gds ci-place check-floorplan loop-report clean
+# runs the ORFS steps unless the stage's result is there, then stamps it
+define run
+	@[ -f $(RESULTS)/$(2) ] || { $(ORFS) $(3); }
+	@mv $(RESULTS)/$(1).hash $(RESULTS)/$(1).stamp
+endef
 
-synth:
-	$(ORFS) synth
+.PHONY: yosys synth floorplan global-place place cts grt route final gds ci-place ci-check \
+	check-floorplan loop-report clock-report clean
 
-$(OUTLINE): $(RESULTS)/1_synth.odb $(SCRIPTS)/floorplan.tcl
-	mkdir -p $(REPORTS)
-	XPIC_SYNTH_ODB=$(RESULTS)/1_synth.odb XPIC_OUTLINE=$@ $(OPENROAD) $(SCRIPTS)/floorplan.tcl \
-		| tee $(REPORTS)/outline.txt
+yosys:
+	$(call check,yosys)
+	$(call run,yosys,1_2_yosys.v,do-yosys-canonicalize do-yosys)
 
-outline: synth
-	$(MAKE) -f $(ROOT)/flow/Makefile $(OUTLINE)
+# the constraints are read into the database here, so that a change of them
+# alone needs no new synthesis
+synth: yosys
+	$(call check,synth)
+	@[ -f $(RESULTS)/1_synth.odb ] || cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(call run,synth,1_synth.odb,do-1_synth)
 
-floorplan: outline
-	$(call refresh,2_1_floorplan,$(OUTLINE) $(SCRIPTS)/scan.tcl $(SCRIPTS)/tracks.tcl $(ROOT)/flow/xpic.sdc)
-	$(call refresh,2_2_floorplan_macro,$(SCRIPTS)/macro_place.tcl $(SCRIPTS)/keep_out.tcl)
-	$(call refresh,2_4_floorplan_pdn,$(SCRIPTS)/pdn.tcl)
-	$(ORFS) floorplan
+floorplan: synth
+	$(call check,floorplan)
+	@[ -f $(OUTLINE) ] || XPIC_SYNTH_ODB=$(RESULTS)/1_synth.odb XPIC_OUTLINE=$(OUTLINE) \
+		$(OPENROAD) $(SCRIPTS)/floorplan.tcl | tee $(REPORTS)/outline.txt
+	$(call run,floorplan,2_floorplan.odb,do-floorplan)
+
+# global placement alone, for ci and placement experiments; it leaves the
+# stage unstamped, so a later place runs the whole stage
+global-place: floorplan
+	$(call check,place)
+	@[ -f $(RESULTS)/3_3_place_gp.odb ] || { $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp; }
+	@rm -f $(RESULTS)/place.hash
 
 place: floorplan
-	$(call refresh,3_2_place_iop,$(SCRIPTS)/io_place.tcl)
-	$(call refresh,3_3_place_gp,$(SCRIPTS)/scan_chains.tcl)
-	$(ORFS) place
+	$(call check,place)
+	$(call run,place,3_place.odb,do-place)
 	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/report_place.tcl RUN_LOG_NAME_STEM=report_place
 	$(MAKE) -f $(ROOT)/flow/Makefile loop-report check-floorplan STAGE=3_place
 
 cts: place
-	$(call refresh,4_1_cts,$(SCRIPTS)/post_cts.tcl)
-	$(ORFS) cts
+	$(call check,cts)
+	$(call run,cts,4_cts.odb,do-cts)
+	$(MAKE) -f $(ROOT)/flow/Makefile clock-report loop-report STAGE=4_cts
 
-route: cts
-	$(call refresh,5_1_grt,$(SCRIPTS)/route_layers.tcl)
-	$(ORFS) route
+grt: cts
+	$(call check,grt)
+	$(call run,grt,5_1_grt.odb,do-5_1_grt)
+
+route: grt
+	$(call check,route)
+	$(call run,route,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final gds: route
-	$(ORFS) finish
+	$(call check,final)
+	$(call run,final,6_final.gds,do-finish do-gds)
 
 STAGE ?= 3_place
 loop-report:
 	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/loop_report.tcl RUN_LOG_NAME_STEM=loop_$(STAGE) XPIC_STAGE=$(STAGE)
 
+clock-report:
+	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(STAGE) XPIC_STAGE=$(STAGE)
+
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_$(STAGE) XPIC_STAGE=$(STAGE)
-
-global-place: floorplan
-	$(call refresh,3_2_place_iop,$(SCRIPTS)/io_place.tcl)
-	$(call refresh,3_3_place_gp,$(SCRIPTS)/scan_chains.tcl)
-	$(ORFS) 3_3_place_gp
 
 # ci: through global placement, then the constraint, macro, supply and floorplan checks
 ci-place:

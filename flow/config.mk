@@ -47,7 +47,12 @@ export MAX_ROUTING_LAYER = Metal5
 # placement
 export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = $(XPIC_ROOT)/flow/scripts/io_place.tcl
-export POST_GLOBAL_PLACE_TCL = $(XPIC_ROOT)/flow/scripts/scan_chains.tcl
+export PRE_GLOBAL_PLACE_TCL = $(XPIC_ROOT)/flow/scripts/loop_region.tcl
+# the loop block is off: held in rows through global placement, the loop
+# cells lost 2.1 ns of loop slack against free placement (FB_TAPS = 2 netlist)
+export XPIC_LOOP_BLOCK ?= 0
+export XPIC_LOOP_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(XPIC_ROOT)/flow/scripts/post_global_place.tcl
 export XPIC_SCAN_CHAINS ?= 1
 # the one-hot decision copies; synthesis names them after the hot or select
 # wires that they drive
@@ -58,9 +63,12 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(XPIC_ROOT)/flow/scripts/post_cts.tcl
+export XPIC_SRAM_CLOCK_LEAD = 0.6
 export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(XPIC_ROOT)/flow/scripts/route_layers.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(XPIC_ROOT)/flow/scripts/antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

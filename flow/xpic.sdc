@@ -88,6 +88,21 @@ set_input_delay {*}$core -min 0.0 $test_controls
 set_input_delay {*}$bus -max $other_input -add_delay $test_controls
 set_input_delay {*}$bus -min 0.0 -add_delay $test_controls
 
+# test controls and reset bypass in the flow's own mode
+if {$sdc_mode eq "flow"} {
+    # scan_en and test_mode are constant in func and in shift, and change only
+    # while the clocks run at the 25 MHz shift rate or stand still, so their
+    # paths get 25 ns instead of one core period (shift leaves 30 ns after its
+    # input delay)
+    set_max_delay 25.0 -from $test_controls
+
+    # the raw resets pass their synchronizers only through the test-mode
+    # bypass, which func holds off and shift times at 40 ns, so these paths
+    # get the same 25 ns
+    set bypass [get_pins -of_objects [get_nets {core_rst_n bus_rst_n u_regs/core_alive}] -filter "direction == output"]
+    set_max_delay 25.0 -from [get_ports {rst_n aresetn}] -through $bypass
+}
+
 # clk and aclk are asynchronous, and every crossing passes a synchronizer or
 # data held under the request and acknowledge handshake, so each crossing is
 # bounded by one core period and its hold check is dropped

@@ -2,8 +2,11 @@
 # before timing repair (SDC_FILE is no longer set here)
 set ::clock_tree_built 1
 source $::env(XPIC_SDC_FILE)
-
 estimate_parasitics -placement
+
+source $::env(XPIC_ROOT)/flow/scripts/sram_clock.tcl
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
@@ -11,4 +14,5 @@ estimate_parasitics -placement
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-report_tns -digits 3
+report_tns -max -digits 3
+report_tns -min -digits 3

@@ -1,0 +1,96 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(XPIC_STAGE).odb $::env(XPIC_STAGE).sdc
+set ::clock_tree_built 1
+source $::env(XPIC_SDC_FILE)
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set failures 0
+
+# tree size and fanout
+set buffers 0
+set widest 0
+set wide {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+            incr buffers
+        }
+    }
+    set widest [expr {max($widest, $loads)}]
+    if {$loads > 8} {
+        lappend wide "[$net getName] ($loads)"
+    }
+}
+puts "clock tree: $buffers buffers and inverters, largest fanout $widest"
+if {[llength $wide]} {
+    puts "FAIL  clock nets with more than 8 loads: [llength $wide] [lrange $wide 0 4]"
+    incr failures
+}
+
+# arrivals: late ones at the slow corner, early ones at the fast corner
+puts [format "\n%-5s %-6s %8s %8s %8s %8s %8s" clock corner pins mean min max spread]
+foreach clock {clk aclk} {
+    set registers {}
+    set macros {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        if {$clock ni [lmap found [get_property $pin clocks] {get_name $found}]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $pin
+        } else {
+            lappend registers $pin
+        }
+    }
+    if {![llength $registers]} {
+        puts "FAIL  clock $clock reaches no registers"
+        incr failures
+        continue
+    }
+    foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+        set arrivals [lmap pin $registers {get_property $pin $property}]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set low [tcl::mathfunc::min {*}$arrivals]
+        set high [tcl::mathfunc::max {*}$arrivals]
+        puts [format "%-5s %-6s %8d %8.3f %8.3f %8.3f %8.3f" $clock $corner [llength $arrivals] $mean $low $high [expr {$high - $low}]]
+        foreach pin $macros {
+            set arrival [get_property $pin $property]
+            puts [format "      %-6s %-32s arrival %.3f, %.3f ns ahead of the register mean" \
+                $corner [get_full_name $pin] $arrival [expr {$mean - $arrival}]]
+        }
+    }
+}
+
+# decision registers of the loop
+set loop {}
+foreach pattern $::env(XPIC_LOOP_REGISTERS) {
+    foreach cell [get_cells -quiet $pattern] {
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
+            lappend loop [get_pins -of_objects $cell -filter "direction == input && is_clock"]
+        }
+    }
+}
+if {[llength $loop]} {
+    set arrivals [lmap pin $loop {get_property $pin arrival_max_rise}]
+    set drivers [lsort -unique [lmap pin $loop {get_full_name [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]}]]
+    puts [format "\nloop registers: %d, slow arrival %.3f to %.3f ns, on %d leaf nets" [llength $loop] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $drivers]]
+}
+
+# setup and hold by corner
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s: setup %.3f ns (total %.3f), hold %.3f ns (total %.3f)" $corner \
+        [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+        [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+}
+
+puts "\nclock_report: $failures failures"
+exit [expr {$failures > 0}]
