@@ -176,8 +176,8 @@ Addresses are byte addresses. Address bits [1:0] are ignored, ``awprot`` and ``a
    * - 0x004
      - VERSION
      - RO
-     - 0x0001000N
-     - [31:16] version 1, [3:0] FB_TAPS (N)
+     - 0x00010001
+     - [31:16] version 1, [3:0] FB_TAPS (1 in this design)
    * - 0x008
      - CTRL
      - RW

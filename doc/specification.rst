@@ -300,7 +300,9 @@ Each SRAM is 702.83 x 136.97 um with its signal pins on one long edge and blocks
 Floorplan
 ---------
 
-The die is a rectangle 1.4 times as wide as high, with the core inside at a uniform margin of 20 um. Utilization is counted as (synthesized cell area + SRAM area) / core area and starts at 56%.
+The die is a rectangle 1.4 times as wide as high, with the core inside at a uniform margin. The margin is 30.24 um, the smallest value that lies on both the placement site grid and the row grid. Utilization is counted as (synthesized cell area + SRAM area) / core area and starts at 56%.
+
+The plan's first estimate was 440,000 um2 of cells (2,300 scan flip-flops at 64 um2 and 26,000 other cells at 11 um2) and 385,000 um2 of SRAM, for a core of about 1.47 mm2. The synthesized netlist is larger. The table gives the figures of the flow's synthesis of commit 0dd98a9 (run r04), with the buffers that ABC inserts left out, because the flow removes them before placement.
 
 .. list-table::
    :header-rows: 1
@@ -308,18 +310,25 @@ The die is a rectangle 1.4 times as wide as high, with the core inside at a unif
 
    * - Item
      - Area
-   * - 2,300 scan flip-flops at 64 um2
-     - 147,000 um2
-   * - 26,000 other cells at 11 um2
-     - 286,000 um2
-   * - Cells, rounded up
-     - 440,000 um2
+   * - 3,742 flip-flops
+     - 183,316 um2
+   * - 49 clock gates
+     - 1,511 um2
+   * - 45,322 other cells
+     - 425,127 um2
+   * - Cells, 49,113 in all
+     - 609,954 um2
    * - Four SRAMs at 702.83 x 136.97 um
-     - 385,000 um2
-   * - Core at 56%, (440,000 + 385,000) / 0.56
-     - 1,473,000 um2
+     - 385,067 um2
+   * - Core at 56%, (609,954 + 385,067) / 0.56
+     - 1,776,823 um2
 
-A die of W x H with W = 1.4 H and a core of (W - 40) x (H - 40) gives H = 1,060 um for that core area. The die is then 1,484 x 1,060 um and the core 1,444 x 1,020 um (1,472,880 um2). The cells take 40% of the core area left beside the SRAMs. The cell figures are the plan's first estimate. The outline is recomputed from the first synthesis and fixed at RTL freeze.
+A die of W x H with W = 1.4 H and a core of (W - 2m) x (H - 2m) gives, after rounding to the site and row grids, a die of 1650.24 x 1179.36 um and a core of 1589.76 x 1118.88 um (1,778,746 um2, 55.9%). Scan replacement, clock tree and timing repair add area after this count, so placed utilization is higher (62% to 66% after placement in runs r02 and r03). The outline is fixed at RTL freeze.
+
+Size and FB_TAPS
+~~~~~~~~~~~~~~~~
+
+FB_TAPS sets the number of feedback taps per filter and moves the area most. A flat Yosys count of the first full RTL gave 49,391 cells at FB_TAPS = 2 and 41,557 at FB_TAPS = 1, so each feedback tap costs about 7,800 cells. FB_TAPS = 1 comes nearest the planned 32,000 placed cells and is the design's value; the RTL is written for 1 to 3. With FB_TAPS = 1 the feedback tail holds only the folded grid offset of the first taps. The placed design still has about 56,000 cells (run r03), because the feedforward array alone is 32 products of 12 by 8 bits, so the block is larger than the plan's estimate.
 
 ::
 
