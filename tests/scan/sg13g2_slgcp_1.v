@@ -1,0 +1,15 @@
+// read_liberty leaves out integrated clock gates, so this model stands in
+module sg13g2_slgcp_1 (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+  reg enable;
+
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+endmodule
