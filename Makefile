@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/xpic.toml
 JOBS ?= 8
 
-.PHONY: test ci model-check vectors bench synth floorplan place cts grt route final ci-place early loop-report signoff clean
+.PHONY: test ci model-check vectors bench synth floorplan place cts grt route final ci-place early loop-report scan-check xstate-check signoff clean
 
 # the test command of the README, as run by CI
 test ci: model-check bench ci-place early
@@ -26,10 +26,21 @@ early: ci-place
 loop-report:
 	$(MAKE) -f flow/Makefile loop-report
 
-# whole rebuild to GDS and the full sign-off; hours, outside CI
+scan-check:
+	tests/scan/run.sh
+
+xstate-check:
+	tests/xstate/run.sh
+
+# whole rebuild to GDS, the full sign-off and the project's own checks;
+# hours, outside CI
+FINAL_ODB := build/flow/results/ihp-sg13g2/xpic/base/6_final.odb
+
 signoff: final
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
-	$(MAKE) -f flow/Makefile loop-report
+	$(MAKE) -f flow/Makefile loop-report clock-report STAGE=6_final
+	tests/scan/run.sh $(FINAL_ODB)
+	tests/xstate/run.sh
 
 clean:
 	rm -rf build/flow build/signoff
