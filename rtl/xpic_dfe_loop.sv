@@ -162,9 +162,11 @@ module xpic_dfe_loop #(
       partial[1] <= partial_x_q;
       partial[2] <= partial_y_i;
       partial[3] <= partial_y_q;
-      mask <= entering_mask;
-      slice_order <= entering_order;
-      slice_frame <= partial_frame;
+      for (int p = 0; p < 2; p++) begin
+        mask[p] <= entering_mask[p];
+        slice_order[p] <= entering_order[p];
+        slice_frame[p] <= partial_frame[p];
+      end
       slice_tag <= partial_tag;
     end
   end
@@ -180,18 +182,32 @@ module xpic_dfe_loop #(
       localparam int PICK_Q = part == 0 ? 1 : 0;
       localparam int PICK_BOTH = part == 0 ? 2 : 4;
 
+      // in the real part, q only is the q coefficient itself and both is a
+      // 9-bit difference, so only their low 8 and 9 bits are stored. their
+      // sign copies would be flops without loads after synthesis
+      localparam int WIDTH_Q = part == 0 ? 8 : 10;
+      localparam int WIDTH_BOTH = part == 0 ? 9 : 10;
+
+      logic [9:0]            value_i;
+      logic [WIDTH_Q-1:0]    value_q;
+      logic [WIDTH_BOTH-1:0] value_both;
+
       (* keep *)
       always_ff @(posedge symbol_clk or negedge rst_n) begin
         if (!rst_n) begin
-          value[f][part][0] <= '0;
-          value[f][part][1] <= '0;
-          value[f][part][2] <= '0;
+          value_i <= '0;
+          value_q <= '0;
+          value_both <= '0;
         end else begin
-          value[f][part][0] <= entering_value[f][PICK_I];
-          value[f][part][1] <= entering_value[f][PICK_Q];
-          value[f][part][2] <= entering_value[f][PICK_BOTH];
+          value_i <= entering_value[f][PICK_I];
+          value_q <= entering_value[f][PICK_Q][WIDTH_Q-1:0];
+          value_both <= entering_value[f][PICK_BOTH][WIDTH_BOTH-1:0];
         end
       end
+
+      assign value[f][part][0] = value_i;
+      assign value[f][part][1] = 10'($signed(value_q));
+      assign value[f][part][2] = 10'($signed(value_both));
     end
   end
 
@@ -230,7 +246,11 @@ module xpic_dfe_loop #(
           end
         end
       end else begin
-        hot[copy] <= hot_next;
+        for (int p = 0; p < 2; p++) begin
+          for (int i = 0; i < 5; i++) begin
+            hot[copy][p][i] <= hot_next[p][i];
+          end
+        end
       end
     end
   end
@@ -345,10 +365,14 @@ module xpic_dfe_loop #(
       end
       decision_tag <= 1'b0;
     end else begin
-      exact <= exact_next;
-      decision <= level_next;
-      decision_order <= slice_order;
-      decision_frame <= slice_frame;
+      for (int c = 0; c < 4; c++) begin
+        exact[c] <= exact_next[c];
+        decision[c] <= level_next[c];
+      end
+      for (int p = 0; p < 2; p++) begin
+        decision_order[p] <= slice_order[p];
+        decision_frame[p] <= slice_frame[p];
+      end
       decision_tag <= slice_tag;
     end
   end
@@ -420,10 +444,14 @@ module xpic_dfe_loop #(
         out_frame[p] <= 1'b0;
       end
     end else begin
-      soft_value <= soft_next;
-      index <= index_next;
-      out_order <= decision_order;
-      out_frame <= decision_frame;
+      for (int c = 0; c < 4; c++) begin
+        soft_value[c] <= soft_next[c];
+        index[c] <= index_next[c];
+      end
+      for (int p = 0; p < 2; p++) begin
+        out_order[p] <= decision_order[p];
+        out_frame[p] <= decision_frame[p];
+      end
     end
   end
 

@@ -86,9 +86,13 @@ module xpic_fb_tail #(
         end
       end
     end else begin
-      history[0] <= level_now;
+      for (int c = 0; c < 4; c++) begin
+        history[0][c] <= level_now[c];
+      end
       for (int m = 1; m < FB_TAPS; m++) begin
-        history[m] <= history[m-1];
+        for (int c = 0; c < 4; c++) begin
+          history[m][c] <= history[m-1][c];
+        end
       end
     end
   end

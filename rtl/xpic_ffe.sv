@@ -164,7 +164,9 @@ module xpic_ffe (
       ffe_y_frame <= 1'b0;
       ffe_tag <= 1'b0;
     end else begin
-      sum <= sum_next;
+      for (int c = 0; c < 4; c++) begin
+        sum[c] <= sum_next[c];
+      end
       ffe_x_frame <= frame_first[0];
       ffe_y_frame <= frame_first[1];
       ffe_tag <= tag_first;

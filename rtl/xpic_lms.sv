@@ -77,7 +77,9 @@ module xpic_lms #(
       delayed[0][2] <= previous_y_i;
       delayed[0][3] <= previous_y_q;
       for (int s = 1; s < 4; s++) begin
-        delayed[s] <= delayed[s-1];
+        for (int c = 0; c < 4; c++) begin
+          delayed[s][c] <= delayed[s-1][c];
+        end
       end
     end
   end
@@ -100,6 +102,12 @@ module xpic_lms #(
   // set order: ff source x tap 0 q1.17, x tap 0 q2.16, x tap 1, then the same
   // for y, then fb source x taps, fb source y taps
   localparam int SETS = 6 + 2 * FB_TAPS;
+
+  typedef struct packed {
+    logic signed [18:0] value;
+    logic               round;
+    logic               exact;
+  } shifted_term;
 
   logic signed [18:0] floor_value [SETS][2];
   logic               round_bit [SETS][2];
@@ -130,10 +138,8 @@ module xpic_lms #(
     assign term[1] = data_i - data_q;
 
     for (genvar k = 0; k < 2; k++) begin : g_term
-      logic [3:0]         step;
-      logic signed [18:0] value;
-      logic               round;
-      logic               exact;
+      logic [3:0]  step;
+      shifted_term shifted;
 
       // step of the symbol being sliced, one copy per shifter to keep the
       // select fanout low
@@ -146,9 +152,7 @@ module xpic_lms #(
         end
       end
 
-      always_comb begin
-        shift_term(term[k], BASE - int'(step), value, round, exact);
-      end
+      assign shifted = shift_term(term[k], BASE - int'(step));
 
       always_ff @(posedge symbol_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -156,9 +160,9 @@ module xpic_lms #(
           round_bit[set][k] <= 1'b0;
           exact_below[set][k] <= 1'b1;
         end else begin
-          floor_value[set][k] <= value;
-          round_bit[set][k] <= round;
-          exact_below[set][k] <= exact;
+          floor_value[set][k] <= shifted.value;
+          round_bit[set][k] <= shifted.round;
+          exact_below[set][k] <= shifted.exact;
         end
       end
     end
@@ -306,28 +310,28 @@ module xpic_lms #(
   // floor of term * 2^shift with the rounding bit and whether all bits
   // below it are zero. a product beyond 19 bits saturates the accumulator
   // whatever its rounding, so it is clamped here.
-  function automatic void shift_term(input logic signed [12:0] term, input int shift,
-                                     output logic signed [18:0] value, output logic round,
-                                     output logic exact);
+  function automatic shifted_term shift_term(input logic signed [12:0] term, input int shift);
+    shifted_term result;
     logic signed [31:0] wide;
     logic signed [31:0] below;
     if (shift >= 0) begin
       wide = 32'(term) <<< shift;
-      round = 1'b0;
-      exact = 1'b1;
+      result.round = 1'b0;
+      result.exact = 1'b1;
     end else begin
       wide = 32'(term) >>> (-shift);
       below = 32'(term) & ((32'sd1 <<< (-shift - 1)) - 32'sd1);
-      round = term[-shift - 1];
-      exact = below == 32'sd0;
+      result.round = term[-shift - 1];
+      result.exact = below == 32'sd0;
     end
     if (wide > 32'sd262143) begin
-      value = 19'sh3ffff;
+      result.value = 19'sh3ffff;
     end else if (wide < -32'sd262144) begin
-      value = 19'sh40000;
+      result.value = 19'sh40000;
     end else begin
-      value = wide[18:0];
+      result.value = wide[18:0];
     end
+    return result;
   endfunction
 
 endmodule
