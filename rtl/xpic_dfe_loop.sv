@@ -57,7 +57,7 @@ module xpic_dfe_loop #(
   output logic [8*FB_TAPS+15:0] update_y_invert
 );
 
-  localparam int COPIES = 5;
+  localparam int COPIES = 6;
   localparam int UPDATE_COPIES = 8 * FB_TAPS + 16;
 
   logic symbol_clk;
@@ -235,8 +235,9 @@ module xpic_dfe_loop #(
   logic [2:0] hot_next [2][5];
 
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
-    // each copy drives at most 8 row inputs, and keep stops synthesis from
-    // merging the copies back into one high-fanout register
+    // each copy drives at most 7 row inputs, so that with the scan chain's
+    // connection it stays within the fanout limit of 8 and needs no buffer;
+    // keep stops synthesis from merging the copies back into one register
     (* keep *)
     always_ff @(posedge symbol_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -271,7 +272,7 @@ module xpic_dfe_loop #(
         logic [9:0] selected;
 
         for (genvar k = 0; k < 10; k++) begin : g_bit
-          localparam int COPY = ((PART + 2 * slot) * 10 + k) / 8;
+          localparam int COPY = ((PART + 2 * slot) * 10 + k) / 7;
           logic [2:0] select;
           logic       any;
           assign select = hot[COPY][SOURCE][i];
