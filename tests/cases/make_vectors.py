@@ -17,6 +17,7 @@ ADDRESS = {"CTRL": 0x008, "MU": 0x00C, "QAM": 0x010}
 PAUSE = 1
 DEADLINE = 2
 NONE = 0xFFFFFFFF
+SETTLED = 16
 
 
 class Case:
@@ -34,10 +35,14 @@ class Case:
         self.least_early_errors = 0
 
     # transmitted symbols and channel, one segment at a time
-    def segment(self, count, order_x, order_y, coupling, post, corner=False):
+    def segment(self, count, order_x, order_y, coupling, post, corner=False, spread=False):
         for pol, order in (("x", order_x), ("y", order_y)):
             size = 1 << (order + 1)
             for _ in range(count):
+                if spread:
+                    self.sent[pol].append((0, 0))
+                    self.clean[pol].append(complex(self.random.uniform(-2.2, 2.2), self.random.uniform(-2.2, 2.2)))
+                    continue
                 if corner:
                     index = tuple(self.random.choice((0, 1, size - 2, size - 1)) for _ in range(2))
                 else:
@@ -130,6 +135,18 @@ class Case:
                     value = (value << 40) | word
                 handle.write(f"{value:025x}\n")
 
+        # accumulators with every update of symbols up to n applied, for the
+        # last symbols of an exact case, read back once the inputs stop
+        if self.exact_until is None:
+            with open(HERE / f"{self.name}.acc.hex", "w") as handle:
+                handle.write(BANNER + "\n")
+                for n in range(count - SETTLED, count):
+                    words = [0] * 64
+                    for (filter_index, tap), parts in outputs[n].accumulators.items():
+                        for part in range(2):
+                            words[8 * filter_index + 2 * tap + part] = parts[part] & 0x3FFFF
+                    handle.write(" ".join(f"{word:05x}" for word in words) + "\n")
+
         exact = count if self.exact_until is None else self.exact_until
         header = [count, exact, self.quiet_from, self.least_early_errors, len(self.events)]
         with open(HERE / f"{self.name}.cfg.hex", "w") as handle:
@@ -190,6 +207,8 @@ def coef():
     case.write(0, "MU", 0x909, PAUSE)
     case.write(0, "QAM", 0x202, PAUSE)
     case.write(0, "CTRL", 0x00, PAUSE)
+    # last command on the address bits of MU, with other step bits in its data
+    case.write_coefficient(0, 1, 1, 0xF20)
     return case
 
 
@@ -210,8 +229,57 @@ def qam_switch():
     return case
 
 
+# small steps from the first symbol. the feedback update rounds only for MU_FB
+# above 12, and at 2^-15 only on the odd levels of 1024-QAM
+def steps(name, seed, mu, order):
+    case = Case(name, seed, 300)
+    case.segment(900, order, order, complex(0.05, 0.02), complex(0.04, -0.01))
+    case.write(0, "MU", mu, PAUSE)
+    case.write(0, "QAM", order | order << 8, PAUSE)
+    case.write(0, "CTRL", 0x00, PAUSE)
+    return case
+
+
+# samples over the whole input range with large feedback taps, every order
+# and the largest steps, so sums leave the grid and accumulators saturate
+def extremes():
+    case = Case("extremes", 29, 60)
+    case.segment(600, 0, 0, 0, 0, spread=True)
+    starts = {(4, 0, 0): 0x1FC00, (4, 0, 1): -0x20000, (5, 0, 0): -0x1E000, (5, 0, 1): 0x1A400,
+              (6, 0, 0): 0x19000, (6, 0, 1): 0x1F000, (7, 0, 0): -0x1F400, (7, 0, 1): -0x1B800,
+              (1, 0, 1): 0x1FFF0, (2, 1, 0): -0x1FFF0}
+    for (filter_index, tap, part), value in starts.items():
+        case.write_coefficient(filter_index, tap, part, value)
+    case.write(0, "MU", 0x000, PAUSE)
+    case.write(0, "QAM", 0x000, PAUSE)
+    case.write(0, "CTRL", 0x00, PAUSE)
+    orders = [(4, 0), (3, 1), (2, 2), (1, 3), (0, 4), (4, 4), (2, 0), (0, 2), (3, 3), (1, 1)]
+    for frame, (order_x, order_y) in enumerate(orders):
+        case.write(frame * 60 + 20, "QAM", order_x | order_y << 8, PAUSE)
+    return case
+
+
+# large fixed feedback taps on the whole input range, feedforward adapting
+def wide():
+    case = Case("wide", 31, 40)
+    case.segment(800, 0, 0, 0, 0, spread=True)
+    generator = random.Random(33)
+    for filter_index in range(4, 8):
+        for part in range(2):
+            case.write_coefficient(filter_index, 0, part, generator.choice((-1, 1)) * generator.randrange(0x10000, 0x20000))
+    case.write(0, "MU", 0x404, PAUSE)
+    case.write(0, "QAM", 0x000, PAUSE)
+    case.write(0, "CTRL", 0xF0, PAUSE)
+    for frame in range(20):
+        case.write(frame * 40 + 15, "QAM", generator.randrange(5) | generator.randrange(5) << 8, PAUSE)
+    return case
+
+
 def main():
-    for build in (workload, converge, corner, coef, qam_switch):
+    builds = [workload, converge, corner, coef, qam_switch, extremes, wide,
+              lambda: steps("steps13", 41, 0xD0F, 3), lambda: steps("steps14", 43, 0xE0D, 4),
+              lambda: steps("steps15", 47, 0xF0E, 4)]
+    for build in builds:
         build().emit()
     return 0
 
