@@ -15,7 +15,7 @@ vectors:
 	$(PYTHON) tests/cases/make_vectors.py
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
 
 synth floorplan place cts grt route final ci-place:
 	$(MAKE) -f flow/Makefile $@
