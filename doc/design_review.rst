@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements. Each finding below was shown with a failing case. Findings R1 to R17 come from the first review and S1 to S5 from the second. Every fix is part of the specification, and the last column names the testbench run (``+test=NAME``) or the flow run that covers it.
+Each finding below is a fault of the plan, stated with the case in which it fails. Findings R1 to R17 come from the plan's design review and S1 to S5 from a second reading of the plan against the requirements; the cases were found by reading, and the runs named in the last column are what tests them here. Every fix is part of the specification, and the last column names the testbench run (``+test=NAME``) or the flow run that covers it.
 
 .. list-table::
    :header-rows: 1

@@ -38,9 +38,11 @@ place.settings = PLACE_DENSITY PRE_IO_PLACEMENT_TCL PRE_GLOBAL_PLACE_TCL POST_GL
 cts.files = $(SCRIPTS)/post_cts.tcl $(SCRIPTS)/sram_clock.tcl
 cts.settings = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SKIP_CTS_REPAIR_TIMING POST_CTS_TCL XPIC_SRAM_CLOCK_LEAD \
 	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
-grt.files = $(SCRIPTS)/route_layers.tcl $(SCRIPTS)/antennas.tcl
+grt.files = $(SCRIPTS)/sram_diodes.tcl $(SCRIPTS)/route_layers.tcl $(SCRIPTS)/antennas.tcl
 grt.settings = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR
 route.settings = FILL_CELLS MAX_REPAIR_ANTENNAS_ITER_DRT
+eco.files = $(SCRIPTS)/eco.tcl $(SCRIPTS)/parasitics.tcl
+eco.settings = XPIC_ECO_SETUP_MARGIN HOLD_SLACK_MARGIN FILL_CELLS
 final.settings = USE_FILL
 
 # results of each stage, in flow order
@@ -51,8 +53,9 @@ place.results = 3_*
 cts.results = 4_*
 grt.results = 5_1_* route.guide
 route.results = 5_2_* 5_3_* 5_route.*
+eco.results = 5_4_*
 final.results = 6_*
-STAGES = yosys synth floorplan place cts grt route final
+STAGES = yosys synth floorplan place cts grt route eco final
 
 from = $(if $(filter $(1),$(firstword $(2))),$(2),$(call from,$(1),$(wordlist 2,99,$(2))))
 before = $(lastword $(filter-out $(call from,$(1),$(STAGES)),$(STAGES)))
@@ -76,7 +79,7 @@ define run
 	@mv $(RESULTS)/$(1).hash $(RESULTS)/$(1).stamp
 endef
 
-.PHONY: yosys synth floorplan global-place place cts grt route final gds ci-place ci-check \
+.PHONY: yosys synth floorplan global-place place cts grt route eco final gds ci-place ci-check \
 	check-floorplan loop-report clock-report clean
 
 yosys:
@@ -122,7 +125,16 @@ route: grt
 	$(call check,route)
 	$(call run,route,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-final gds: route
+# the timing ECO starts from the router's result with fill (5_3_fillcell) and
+# its database takes the place of 5_route.odb, which the final stage reads
+eco: route
+	$(call check,eco)
+	@[ -f $(RESULTS)/5_4_eco.odb ] || { $(ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; }
+	@[ -f $(RESULTS)/5_4_eco.odb ] && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && \
+		cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+	@mv $(RESULTS)/eco.hash $(RESULTS)/eco.stamp
+
+final gds: eco
 	$(call check,final)
 	$(call run,final,6_final.gds,do-finish do-gds)
 

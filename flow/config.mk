@@ -70,5 +70,13 @@ export SETUP_SLACK_MARGIN = 0.0
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(XPIC_ROOT)/flow/scripts/route_layers.tcl
 export SKIP_ANTENNA_REPAIR = 1
+# timing repair after global routing is left to the routed ECO stage: on the
+# first global route it ran 3000 iterations without moving the worst path
+# (-0.794 ns through the feedforward sum) and did not end
+export SKIP_INCREMENTAL_REPAIR ?= 1
 export POST_GLOBAL_ROUTE_TCL = $(XPIC_ROOT)/flow/scripts/antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# timing ECO on the routed database, with extracted parasitics; the setup
+# margin covers the difference between the flow's extraction and sign-off's
+export XPIC_ECO_SETUP_MARGIN ?= 0.05

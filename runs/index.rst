@@ -46,3 +46,13 @@ Every run that decided something, newest last. Timing is at the slow corner (set
      - not run
      - 705,205 (placed)
      - :doc:`r03_retimed_place`
+   * - r04
+     - 0dd98a9
+     - global route
+     - -0.498 (func, after the tree)
+     - -4.985 (func, after the tree)
+     - +0.080
+     - 0
+     - not run
+     - 782,658 (after the tree)
+     - :doc:`r04_cts_grt`

@@ -25,3 +25,39 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; the RTL declares the ports and ties scan_out low"
+
+# clock-domain crossings in func (the interface specification, section on
+# configuration and crossings, states each handshake)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.core_ack", "u_regs.core_ready", "u_regs.cfg_loaded", "u_capture.running", "u_regs.overflow_flag", "u_regs.mismatch_flag"]
+modes = ["func"]
+reason = "request and acknowledge of the four-phase handshake, and the status levels and sticky flags, each through two flip-flops (xpic_sync); no two of the status bits are combined after the synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_regs.u_core_alive_sync.*"]
+modes = ["func"]
+reason = "the core reset, seen from aclk through a reset synchronizer, drops the bus request while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_command", "u_regs.held_address", "u_regs.held_data"]
+modes = ["func"]
+reason = "held by the bus side from before the request rises until the acknowledge has fallen; the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_return"]
+modes = ["func"]
+reason = "held by the core from before the acknowledge rises until the request has fallen; the bus side loads it on the synchronized acknowledge"
+
+# shift mode: every flop loads its scan input, chains 0 to 6 hold only clk
+# flops and chain 7 only aclk flops, and test_mode takes every reset from its
+# port past the reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_regs.request", "u_regs.core_ack", "u_regs.core_ready", "u_regs.cfg_loaded", "u_capture.running", "u_regs.overflow_flag", "u_regs.mismatch_flag", "u_regs.held_command", "u_regs.held_address", "u_regs.held_data", "u_regs.core_return"]
+modes = ["shift"]
+reason = "in shift no functional data is captured across domains, and the resets come straight from rst_n and aresetn, which the tester holds high while it shifts"

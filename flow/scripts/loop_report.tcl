@@ -4,7 +4,8 @@ if {![file exists $::env(RESULTS_DIR)/$sdc]} {
     set sdc 2_floorplan.sdc
 }
 load_design $::env(XPIC_STAGE).odb $sdc
-estimate_parasitics -placement
+source $::env(XPIC_ROOT)/flow/scripts/parasitics.tcl
+xpic_parasitics $::env(XPIC_STAGE)
 set block [ord::get_db_block]
 
 # decision registers of the feedback loop

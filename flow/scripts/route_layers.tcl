@@ -1,3 +1,5 @@
+source $::env(XPIC_ROOT)/flow/scripts/sram_diodes.tcl
+
 # crowding Metal2 slows detailed routing, so global routing leaves it room
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5

@@ -1,0 +1,102 @@
+# Timing ECO on the routed database: extracted parasitics, setup and hold
+# repair, legalization of the new and resized cells only, incremental global
+# and detailed routing of the nets that changed, fill again.
+# In: 5_3_fillcell.odb, 5_route.sdc. Out: 5_4_eco.odb, 5_4_eco.sdc.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+source $::env(XPIC_ROOT)/flow/scripts/parasitics.tcl
+
+proc summary {when} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "eco %s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f (ns)" $when $corner \
+            [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+    }
+}
+
+# every net's pins and the places of their cells, to find what the repair touched
+proc net_shapes {block} {
+    set shapes [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+                [$inst getOrient] [[$inst getMaster] getName]]
+        }
+        dict set shapes [$net getName] [lsort $pins]
+    }
+    return $shapes
+}
+
+xpic_parasitics 5_4_eco_before
+summary before
+report_checks -path_delay max -group_path_count 5 -format end -scenes slow
+report_checks -path_delay min -group_path_count 5 -format end -scenes fast
+
+set before [net_shapes $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin $::env(XPIC_ECO_SETUP_MARGIN) -skip_gate_cloning -max_passes 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# only new and resized cells move in legalization
+set fixed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend fixed $inst
+    }
+}
+detailed_placement
+foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set after [net_shapes $block]
+set rerouted 0
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental
+
+set arguments {-or_seed 1 -verbose 1}
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$arguments
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+
+xpic_parasitics 5_4_eco_after
+summary after
+report_checks -path_delay max -group_path_count 5 -format end -scenes slow
+report_checks -path_delay min -group_path_count 5 -format end -scenes fast
