@@ -39,7 +39,7 @@ cts.files = $(SCRIPTS)/post_cts.tcl $(SCRIPTS)/sram_clock.tcl
 cts.settings = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SKIP_CTS_REPAIR_TIMING POST_CTS_TCL XPIC_SRAM_CLOCK_LEAD \
 	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 grt.files = $(SCRIPTS)/sram_diodes.tcl $(SCRIPTS)/route_layers.tcl $(SCRIPTS)/antennas.tcl
-grt.settings = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR
+grt.settings = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR XPIC_GRT_REPAIR_ITERATIONS
 route.settings = FILL_CELLS MAX_REPAIR_ANTENNAS_ITER_DRT
 eco.files = $(SCRIPTS)/eco.tcl $(SCRIPTS)/parasitics.tcl
 eco.settings = XPIC_ECO_SETUP_MARGIN HOLD_SLACK_MARGIN FILL_CELLS
@@ -63,11 +63,13 @@ space := $(subst ,, )
 
 # a stage whose input hash differs from its stamp loses its results and those
 # of every later stage; the hash takes in the stamp of the stage before it
+hash = { cat $($(1).files) $(if $(call before,$(1)),$(RESULTS)/$(call before,$(1)).stamp) /dev/null && \
+		{ grep -E '^export ($(subst $(space),|,$(strip $($(1).settings))))\b' $(CONFIG) || true; } && \
+		echo '$(foreach name,$($(1).settings),$(name)=$($(name)))'; } | sha256sum
+
 define check
 	@mkdir -p $(RESULTS) $(REPORTS)
-	@{ cat $($(1).files) $(if $(call before,$(1)),$(RESULTS)/$(call before,$(1)).stamp) /dev/null && \
-		{ grep -E '^export ($(subst $(space),|,$(strip $($(1).settings))))\b' $(CONFIG) || true; } && \
-		echo '$(foreach name,$($(1).settings),$(name)=$($(name)))'; } | sha256sum >$(RESULTS)/$(1).hash
+	@$(call hash,$(1)) >$(RESULTS)/$(1).hash
 	@cmp -s $(RESULTS)/$(1).hash $(RESULTS)/$(1).stamp || { \
 		echo "$(1): inputs changed, removing results from $(1) on"; \
 		cd $(RESULTS) && rm -f $(foreach stage,$(call from,$(1),$(STAGES)),$($(stage).results) $(stage).stamp); }
@@ -106,16 +108,19 @@ global-place: floorplan
 	@[ -f $(RESULTS)/3_3_place_gp.odb ] || { $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp; }
 	@rm -f $(RESULTS)/place.hash
 
+# the reports run with the stage, not on every later make
 place: floorplan
 	$(call check,place)
-	$(call run,place,3_place.odb,do-place)
-	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/report_place.tcl RUN_LOG_NAME_STEM=report_place
-	$(MAKE) -f $(ROOT)/flow/Makefile loop-report check-floorplan STAGE=3_place
+	@[ -f $(RESULTS)/3_place.odb ] || { $(ORFS) do-place && \
+		$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/report_place.tcl RUN_LOG_NAME_STEM=report_place && \
+		$(MAKE) -f $(ROOT)/flow/Makefile loop-report check-floorplan STAGE=3_place; }
+	@mv $(RESULTS)/place.hash $(RESULTS)/place.stamp
 
 cts: place
 	$(call check,cts)
-	$(call run,cts,4_cts.odb,do-cts)
-	$(MAKE) -f $(ROOT)/flow/Makefile clock-report loop-report STAGE=4_cts
+	@[ -f $(RESULTS)/4_cts.odb ] || { $(ORFS) do-cts && \
+		$(MAKE) -f $(ROOT)/flow/Makefile clock-report loop-report STAGE=4_cts; }
+	@mv $(RESULTS)/cts.hash $(RESULTS)/cts.stamp
 
 grt: cts
 	$(call check,grt)
@@ -136,7 +141,9 @@ eco: route
 
 final gds: eco
 	$(call check,final)
-	$(call run,final,6_final.gds,do-finish do-gds)
+	@[ -f $(RESULTS)/6_final.gds ] || { $(ORFS) do-finish do-gds && \
+		$(MAKE) -f $(ROOT)/flow/Makefile clock-report loop-report STAGE=6_final; }
+	@mv $(RESULTS)/final.hash $(RESULTS)/final.stamp
 
 STAGE ?= 3_place
 loop-report:
@@ -159,3 +166,7 @@ ci-check:
 clean:
 	rm -rf $(WORK)/results/ihp-sg13g2/xpic/$(VARIANT) $(WORK)/logs/ihp-sg13g2/xpic/$(VARIANT) \
 		$(WORK)/reports/ihp-sg13g2/xpic/$(VARIANT) $(WORK)/objects/ihp-sg13g2/xpic/$(VARIANT)
+
+# prints the input hash of STAGE as check computes it
+stage-hash:
+	@$(call hash,$(STAGE))

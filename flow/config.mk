@@ -70,10 +70,11 @@ export SETUP_SLACK_MARGIN = 0.0
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(XPIC_ROOT)/flow/scripts/route_layers.tcl
 export SKIP_ANTENNA_REPAIR = 1
-# timing repair after global routing is left to the routed ECO stage: on the
-# first global route it ran 3000 iterations without moving the worst path
-# (-0.794 ns through the feedforward sum) and did not end
+# the stock repair after global routing ran 3000 iterations without moving
+# the worst path (-0.794 ns through the feedforward sum) and did not end, so
+# the grt stage runs its own bounded repair (antennas.tcl)
 export SKIP_INCREMENTAL_REPAIR ?= 1
+export XPIC_GRT_REPAIR_ITERATIONS ?= 400
 export POST_GLOBAL_ROUTE_TCL = $(XPIC_ROOT)/flow/scripts/antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

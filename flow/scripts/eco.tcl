@@ -49,7 +49,13 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# nets that the repair changes get placement estimates; the others keep
+# their extracted parasitics. the routes of the database cannot serve here
+# (RSZ-0074 on nets that the router completed without a full guide)
+est::set_parasitics_src placement
 set_dont_use $::env(DONT_USE_CELLS)
+repair_design -verbose
 repair_timing -setup -setup_margin $::env(XPIC_ECO_SETUP_MARGIN) -skip_gate_cloning -max_passes 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
