@@ -42,7 +42,7 @@ grt.files = $(SCRIPTS)/sram_diodes.tcl $(SCRIPTS)/route_layers.tcl $(SCRIPTS)/an
 grt.settings = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR XPIC_GRT_REPAIR_ITERATIONS
 route.settings = FILL_CELLS MAX_REPAIR_ANTENNAS_ITER_DRT
 eco.files = $(SCRIPTS)/eco.tcl $(SCRIPTS)/parasitics.tcl
-eco.settings = XPIC_ECO_SETUP_MARGIN HOLD_SLACK_MARGIN FILL_CELLS
+eco.settings = XPIC_ECO_SETUP_MARGIN XPIC_ECO_ITERATIONS HOLD_SLACK_MARGIN FILL_CELLS
 final.settings = USE_FILL
 
 # results of each stage, in flow order

@@ -81,3 +81,4 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # timing ECO on the routed database, with extracted parasitics; the setup
 # margin covers the difference between the flow's extraction and sign-off's
 export XPIC_ECO_SETUP_MARGIN ?= 0.05
+export XPIC_ECO_ITERATIONS ?= 300

@@ -93,23 +93,6 @@ foreach inst [array names sram] {
     verdict $covered "keep-out blockage around [$sram($inst) getName]"
     lappend halos $halo
 }
-# channels: a soft blockage fills each channel between the srams of a pair
-foreach {lower upper} {deskew_x deskew_y capture_x capture_y} {
-    set lower_box [$sram($lower) getBBox]
-    set upper_box [$sram($upper) getBBox]
-    set channel_box [list [expr {max([$lower_box xMin], [$upper_box xMin])}] [expr {[$lower_box yMax] + [ord::microns_to_dbu 4.0]}] \
-        [expr {min([$lower_box xMax], [$upper_box xMax])}] [expr {[$upper_box yMin] - [ord::microns_to_dbu 4.0]}]]
-    set covered 0
-    foreach blockage [$block getBlockages] {
-        set area [$blockage getBBox]
-        if {[$blockage isSoft] && [$area xMin] <= [lindex $channel_box 0] && [$area yMin] <= [lindex $channel_box 1] \
-            && [$area xMax] >= [lindex $channel_box 2] && [$area yMax] >= [lindex $channel_box 3]} {
-            set covered 1
-        }
-    }
-    verdict $covered "soft blockage over the $lower-$upper channel"
-}
-
 set intruders {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {

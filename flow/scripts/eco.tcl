@@ -47,16 +47,14 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-remove_fillers
-global_route -start_incremental
-
 # nets that the repair changes get placement estimates; the others keep
-# their extracted parasitics. the routes of the database cannot serve here
-# (RSZ-0074 on nets that the router completed without a full guide)
+# their extracted parasitics. incremental global routing cannot serve here:
+# the antenna diodes that the router added have no guides (GRT-0703)
+remove_fillers
 est::set_parasitics_src placement
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -verbose
-repair_timing -setup -setup_margin $::env(XPIC_ECO_SETUP_MARGIN) -skip_gate_cloning -max_passes 100 -verbose
+repair_timing -setup -setup_margin $::env(XPIC_ECO_SETUP_MARGIN) -skip_gate_cloning -max_iterations $::env(XPIC_ECO_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # only new and resized cells move in legalization
@@ -87,13 +85,23 @@ dict for {name pins} $after {
     }
 }
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental
+
+# new guides for every net; the router keeps the wires of the others
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing_layers -signal Metal2-Metal5
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 
 set arguments {-or_seed 1 -verbose 1}
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$arguments
+if {[repair_antennas]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$arguments
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
