@@ -266,7 +266,9 @@ In ``test_mode`` every reset synchronizer passes its reset port straight through
      - ``clk`` 7.14 ns, ``aclk`` 14.28 ns
    * - ``shift``
      - ``scan_en`` = 1, ``test_mode`` = 1
-     - ``clk`` and ``aclk`` 40 ns (25 MHz)
+     - ``clk`` and ``aclk`` 40 ns (25 MHz), in phase from the tester
+
+In ``shift`` the paths between the two clocks are timed at the 40 ns period, because the tester drives both clocks in phase. ``rst_n`` and ``aresetn`` then reach the registers of both domains through the reset bypass.
 
 Scan and clock gating
 ---------------------
@@ -302,7 +304,7 @@ Floorplan
 
 The die is a rectangle 1.4 times as wide as high, with the core inside at a uniform margin. The margin is 30.24 um, the smallest value that lies on both the placement site grid and the row grid. Utilization is counted as (synthesized cell area + SRAM area) / core area and starts at 56%.
 
-The plan's first estimate was 440,000 um2 of cells (2,300 scan flip-flops at 64 um2 and 26,000 other cells at 11 um2) and 385,000 um2 of SRAM, for a core of about 1.47 mm2. The synthesized netlist is larger. The table gives the figures of the flow's synthesis of commit 0dd98a9 (run r04), with the buffers that ABC inserts left out, because the flow removes them before placement.
+The plan's first estimate was 440,000 um2 of cells (2,300 scan flip-flops at 64 um2 and 26,000 other cells at 11 um2) and 385,000 um2 of SRAM, for a core of about 1.47 mm2. The synthesized netlist is larger. The table gives the figures of the flow's synthesis of commit 1c04f54 (run r05), with the buffers that ABC inserts left out, because the flow removes them before placement.
 
 .. list-table::
    :header-rows: 1
@@ -310,20 +312,20 @@ The plan's first estimate was 440,000 um2 of cells (2,300 scan flip-flops at 64 
 
    * - Item
      - Area
-   * - 3,742 flip-flops
-     - 183,316 um2
+   * - 3,772 flip-flops
+     - 184,786 um2
    * - 49 clock gates
      - 1,511 um2
-   * - 45,322 other cells
-     - 425,127 um2
-   * - Cells, 49,113 in all
-     - 609,954 um2
+   * - 45,301 other cells
+     - 426,972 um2
+   * - Cells, 49,122 in all
+     - 613,269 um2
    * - Four SRAMs at 702.83 x 136.97 um
      - 385,067 um2
-   * - Core at 56%, (609,954 + 385,067) / 0.56
-     - 1,776,823 um2
+   * - Core at 56%, (613,269 + 385,067) / 0.56
+     - 1,782,743 um2
 
-A die of W x H with W = 1.4 H and a core of (W - 2m) x (H - 2m) gives, after rounding to the site and row grids, a die of 1650.24 x 1179.36 um and a core of 1589.76 x 1118.88 um (1,778,746 um2, 55.9%). Scan replacement, clock tree and timing repair add area after this count, so placed utilization is higher (62% to 66% after placement in runs r02 and r03). The outline is fixed at RTL freeze.
+A die of W x H with W = 1.4 H and a core of (W - 2m) x (H - 2m) gives, after rounding to the site and row grids, a die of 1652.64 x 1183.14 um (1,955,304 um2, ratio 1.397) and a core of 1592.16 x 1122.66 um (1,787,454 um2, 55.9%). Scan replacement, clock tree and timing repair add area after this count, so placed utilization is higher (65% after the clock tree in run r04). The outline is fixed with the RTL freeze.
 
 Size and FB_TAPS
 ~~~~~~~~~~~~~~~~

@@ -105,8 +105,16 @@ if {$sdc_mode eq "flow"} {
 
 # clk and aclk are asynchronous, and every crossing passes a synchronizer or
 # data held under the request and acknowledge handshake, so each crossing is
-# bounded by one core period and its hold check is dropped
-set_max_delay 7.14 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks aclk]
-set_max_delay 7.14 -ignore_clock_latency -from [get_clocks aclk] -to [get_clocks clk]
+# bounded by one core period and its hold check is dropped. in shift the
+# tester drives both clocks in phase at 25 MHz, so paths between them are
+# timed at that period; test_mode then takes rst_n straight to the aclk
+# registers past their synchronizer
+if {$sdc_mode ne "shift"} {
+    set_max_delay 7.14 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks aclk]
+    set_max_delay 7.14 -ignore_clock_latency -from [get_clocks aclk] -to [get_clocks clk]
+}
+
+# no hold check across the domains: they are asynchronous in func, and in
+# shift every flop loads its scan input from a flop of its own domain
 set_false_path -hold -from [get_clocks clk] -to [get_clocks aclk]
 set_false_path -hold -from [get_clocks aclk] -to [get_clocks clk]
