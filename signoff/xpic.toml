@@ -26,6 +26,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; the RTL declares the ports and ties scan_out low"
 
+# ports that the register map leaves unused
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "protection bits carry no meaning here, registers are word aligned, and no register is wider than 18 bits"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, never EXOKAY or DECERR"
+
 # clock-domain crossings in func (the interface specification, section on
 # configuration and crossings, states each handshake)
 [[crossing]]
@@ -58,6 +69,6 @@ reason = "held by the core from before the acknowledge rises until the request h
 # port past the reset synchronizers
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "u_regs.request", "u_regs.core_ack", "u_regs.core_ready", "u_regs.cfg_loaded", "u_capture.running", "u_regs.overflow_flag", "u_regs.mismatch_flag", "u_regs.held_command", "u_regs.held_address", "u_regs.held_data", "u_regs.core_return"]
+from = ["rst_n", "u_regs.request", "u_regs.core_ack", "u_regs.core_ready", "u_regs.cfg_loaded", "u_capture.running", "u_regs.overflow_flag", "u_regs.mismatch_flag"]
 modes = ["shift"]
 reason = "in shift no functional data is captured across domains, and the resets come straight from rst_n and aresetn, which the tester holds high while it shifts"
