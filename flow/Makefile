@@ -41,8 +41,8 @@ cts.settings = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SKIP_CTS_REPAIR_TIMING POST_CTS
 grt.files = $(SCRIPTS)/sram_diodes.tcl $(SCRIPTS)/route_layers.tcl $(SCRIPTS)/antennas.tcl
 grt.settings = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR XPIC_GRT_REPAIR_ITERATIONS
 route.settings = FILL_CELLS MAX_REPAIR_ANTENNAS_ITER_DRT
-eco.files = $(SCRIPTS)/eco.tcl $(SCRIPTS)/parasitics.tcl
-eco.settings = XPIC_ECO_SETUP_MARGIN XPIC_ECO_ITERATIONS HOLD_SLACK_MARGIN FILL_CELLS
+eco.files = $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/parasitics.tcl
+eco.settings = XPIC_ECO_SETUP_MARGIN XPIC_ECO_HOLD_MARGIN XPIC_ECO_ITERATIONS XPIC_ECO_SLEW XPIC_ECO_BUFFER FILL_CELLS
 final.settings = USE_FILL
 
 # results of each stage, in flow order
@@ -134,7 +134,10 @@ route: grt
 # its database takes the place of 5_route.odb, which the final stage reads
 eco: route
 	$(call check,eco)
-	@[ -f $(RESULTS)/5_4_eco.odb ] || { $(ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; }
+	@[ -f $(RESULTS)/5_4_eco.odb ] || { \
+		$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_before XPIC_STAGE=5_3_fillcell && \
+		$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+		$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_after XPIC_STAGE=5_4_eco; }
 	@[ -f $(RESULTS)/5_4_eco.odb ] && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && \
 		cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 	@mv $(RESULTS)/eco.hash $(RESULTS)/eco.stamp

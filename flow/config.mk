@@ -78,7 +78,11 @@ export XPIC_GRT_REPAIR_ITERATIONS ?= 400
 export POST_GLOBAL_ROUTE_TCL = $(XPIC_ROOT)/flow/scripts/antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# timing ECO on the routed database, with extracted parasitics; the setup
-# margin covers the difference between the flow's extraction and sign-off's
+# timing ECO on the routed database, with extracted parasitics scaled as
+# sign-off scales them. on r05 the flow read setup within 0.03 ns of
+# sign-off, and hold at fast 0.08 ns better than sign-off
 export XPIC_ECO_SETUP_MARGIN ?= 0.05
+export XPIC_ECO_HOLD_MARGIN ?= 0.15
 export XPIC_ECO_ITERATIONS ?= 300
+export XPIC_ECO_SLEW ?= 1.0
+export XPIC_ECO_BUFFER ?= sg13g2_buf_8

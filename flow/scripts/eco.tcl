@@ -1,21 +1,14 @@
-# Timing ECO on the routed database: extracted parasitics, setup and hold
-# repair, legalization of the new and resized cells only, incremental global
-# and detailed routing of the nets that changed, fill again.
-# In: 5_3_fillcell.odb, 5_route.sdc. Out: 5_4_eco.odb, 5_4_eco.sdc.
+# Timing ECO on the routed database: setup and hold repair on extracted
+# parasitics, legalization of the new and resized cells only, new global
+# routes, detailed routing of the nets that changed, fill again.
+# In: 5_3_fillcell.odb, 5_route.sdc and the SPEF that extract.tcl wrote for
+# them. Out: 5_4_eco.odb, 5_4_eco.sdc.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-
-source $::env(XPIC_ROOT)/flow/scripts/parasitics.tcl
-
-proc summary {when} {
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        puts [format "eco %s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f (ns)" $when $corner \
-            [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
-            [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
-    }
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/5_3_fillcell_$corner.spef
 }
 
 # every net's pins and the places of their cells, to find what the repair touched
@@ -36,11 +29,6 @@ proc net_shapes {block} {
     return $shapes
 }
 
-xpic_parasitics 5_4_eco_before
-summary before
-report_checks -path_delay max -group_path_count 5 -format end -scenes slow
-report_checks -path_delay min -group_path_count 5 -format end -scenes fast
-
 set before [net_shapes $block]
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -53,9 +41,38 @@ foreach inst [$block getInsts] {
 remove_fillers
 est::set_parasitics_src placement
 set_dont_use $::env(DONT_USE_CELLS)
+
+# nets that the router took round an sram channel load their small drivers
+# far beyond what the placement estimate showed, and the resizer loses sight
+# of that once it touches the net. each such driver gets a strong buffer
+# beside it before the repair
+set slow_drivers {}
+foreach pin [get_pins -hierarchical -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || [[sta::sta_to_db_pin $pin] getNet] eq "NULL"
+        || [[[sta::sta_to_db_pin $pin] getNet] getSigType] ne "SIGNAL"} {
+        continue
+    }
+    if {[get_property $pin slew_max] > $::env(XPIC_ECO_SLEW)} {
+        lappend slow_drivers [list [get_full_name $pin] [$inst getLocation]]
+    }
+}
+set index 0
+foreach driver $slow_drivers {
+    lassign $driver name location
+    incr index
+    set net [get_nets -of_objects [get_pins $name]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign $location x y
+    insert_buffer -buffer_cell $::env(XPIC_ECO_BUFFER) -net $net -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_drive_$index -net_name eco_drive_net_$index
+}
+puts "eco: [llength $slow_drivers] drivers over $::env(XPIC_ECO_SLEW) ns of slew at slow, buffered"
+
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(XPIC_ECO_SETUP_MARGIN) -skip_gate_cloning -max_iterations $::env(XPIC_ECO_ITERATIONS) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(XPIC_ECO_HOLD_MARGIN) -verbose
 
 # only new and resized cells move in legalization
 set fixed {}
@@ -109,8 +126,3 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
-
-xpic_parasitics 5_4_eco_after
-summary after
-report_checks -path_delay max -group_path_count 5 -format end -scenes slow
-report_checks -path_delay min -group_path_count 5 -format end -scenes fast
