@@ -6,7 +6,7 @@ Integration
 Clocks
 ------
 
-``clk`` (140 MHz) enters on the west edge and ``aclk`` (70 MHz) on the north edge. They need no phase or frequency relation to each other, and every crossing between them is inside the macro. The macro's timing assumes a setup uncertainty of 0.21 ns on ``clk`` and 0.43 ns on ``aclk`` and a hold uncertainty of 0.05 ns on both. In scan shift both clocks run at 25 MHz.
+``clk`` (140 MHz) enters on the west edge and ``aclk`` (70 MHz) on the north edge. They need no phase or frequency relation to each other, and every crossing between them is inside the macro. The macro's timing assumes a setup uncertainty of 0.21 ns on ``clk`` and 0.43 ns on ``aclk`` and a hold uncertainty of 0.05 ns on both. In scan shift both clocks run at 25 MHz and in phase, because paths between them are timed at that period in shift.
 
 Resets
 ------

@@ -56,3 +56,23 @@ Every run that decided something, newest last. Timing is at the slow corner (set
      - not run
      - 782,658 (after the tree)
      - :doc:`r04_cts_grt`
+   * - r05
+     - 1c04f54
+     - GDS, sign-off before ECO
+     - -2.330 (func, sign-off)
+     - 212.7 ns over 215 endpoints (sign-off)
+     - -0.229 (fast, sign-off)
+     - 0
+     - 0
+     - 790,364 (routed)
+     - :doc:`r05_first_route`
+   * - r06
+     - 3e57a6b
+     - detailed placement (stopped)
+     - -4.749 (flow SDC)
+     - -1028.6 (flow SDC)
+     - not run
+     - not run
+     - not run
+     - not counted
+     - :doc:`r06_channel_blockage`
