@@ -4,6 +4,8 @@ WORK ?= $(ROOT)/build/flow
 VARIANT ?= base
 NUM_CORES ?= 8
 OR_SEED ?= 1
+# rounds of the routed timing ECO
+XPIC_ECO_ROUNDS ?= 2
 
 RESULTS = $(WORK)/results/ihp-sg13g2/xpic/$(VARIANT)
 REPORTS = $(WORK)/reports/ihp-sg13g2/xpic/$(VARIANT)
@@ -42,7 +44,7 @@ grt.files = $(SCRIPTS)/sram_diodes.tcl $(SCRIPTS)/route_layers.tcl $(SCRIPTS)/an
 grt.settings = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR XPIC_GRT_REPAIR_ITERATIONS
 route.settings = FILL_CELLS MAX_REPAIR_ANTENNAS_ITER_DRT
 eco.files = $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/parasitics.tcl
-eco.settings = XPIC_ECO_SETUP_MARGIN XPIC_ECO_HOLD_MARGIN XPIC_ECO_ITERATIONS XPIC_ECO_SLEW XPIC_ECO_BUFFER FILL_CELLS
+eco.settings = XPIC_ECO_ROUNDS XPIC_ECO_SETUP_MARGIN XPIC_ECO_HOLD_MARGIN XPIC_ECO_ITERATIONS XPIC_ECO_SLEW XPIC_ECO_BUFFER FILL_CELLS
 final.settings = USE_FILL
 
 # results of each stage, in flow order
@@ -130,16 +132,23 @@ route: grt
 	$(call check,route)
 	$(call run,route,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# the timing ECO starts from the router's result with fill (5_3_fillcell) and
-# its database takes the place of 5_route.odb, which the final stage reads
+# the timing ECO starts from the router's result with fill (5_3_fillcell),
+# runs XPIC_ECO_ROUNDS rounds, each on the extraction of the one before, and
+# its last database takes the place of 5_route.odb, which the final stage reads
+ECO_LAST = 5_4_eco_$(XPIC_ECO_ROUNDS)
 eco: route
 	$(call check,eco)
-	@[ -f $(RESULTS)/5_4_eco.odb ] || { \
-		$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_before XPIC_STAGE=5_3_fillcell && \
-		$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-		$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_after XPIC_STAGE=5_4_eco; }
-	@[ -f $(RESULTS)/5_4_eco.odb ] && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && \
-		cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+	@[ -f $(RESULTS)/$(ECO_LAST).odb ] || { \
+		$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_0 XPIC_STAGE=5_3_fillcell && \
+		input=5_3_fillcell && for round in $$(seq $(XPIC_ECO_ROUNDS)); do \
+			$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
+				XPIC_ECO_IN=$$input XPIC_ECO_OUT=5_4_eco_$$round && \
+			$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_$$round \
+				XPIC_STAGE=5_4_eco_$$round && \
+			input=5_4_eco_$$round || exit 1; \
+		done; }
+	@[ -f $(RESULTS)/$(ECO_LAST).odb ] && cp $(RESULTS)/$(ECO_LAST).odb $(RESULTS)/5_route.odb && \
+		cp $(RESULTS)/$(ECO_LAST).sdc $(RESULTS)/5_route.sdc
 	@mv $(RESULTS)/eco.hash $(RESULTS)/eco.stamp
 
 final gds: eco

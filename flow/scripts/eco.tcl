@@ -1,14 +1,16 @@
 # Timing ECO on the routed database: setup and hold repair on extracted
 # parasitics, legalization of the new and resized cells only, new global
 # routes, detailed routing of the nets that changed, fill again.
-# In: 5_3_fillcell.odb, 5_route.sdc and the SPEF that extract.tcl wrote for
-# them. Out: 5_4_eco.odb, 5_4_eco.sdc.
+# One round: XPIC_ECO_IN (.odb, with the SPEF that extract.tcl wrote for it)
+# to XPIC_ECO_OUT (.odb and .sdc).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+set input $::env(XPIC_ECO_IN)
+set output $::env(XPIC_ECO_OUT)
+load_design $input.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(OBJECTS_DIR)/5_3_fillcell_$corner.spef
+    read_spef -corner $corner $::env(OBJECTS_DIR)/${input}_$corner.spef
 }
 
 # every net's pins and the places of their cells, to find what the repair touched
@@ -109,20 +111,20 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal Metal2-Metal5
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+global_route -congestion_report_file $::env(REPORTS_DIR)/${output}_congestion.rpt
 
 set arguments {-or_seed 1 -verbose 1}
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$arguments
+detailed_route -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt {*}$arguments
 if {[repair_antennas]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$arguments
+    detailed_route -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt {*}$arguments
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${output}_antennas.log
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+orfs_write_db $::env(RESULTS_DIR)/$output.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc
