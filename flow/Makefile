@@ -44,7 +44,7 @@ grt.files = $(SCRIPTS)/sram_diodes.tcl $(SCRIPTS)/route_layers.tcl $(SCRIPTS)/an
 grt.settings = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR XPIC_GRT_REPAIR_ITERATIONS
 route.settings = FILL_CELLS MAX_REPAIR_ANTENNAS_ITER_DRT
 eco.files = $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/parasitics.tcl
-eco.settings = XPIC_ECO_ROUNDS XPIC_ECO_SETUP_MARGIN XPIC_ECO_HOLD_MARGIN XPIC_ECO_ITERATIONS XPIC_ECO_SLEW XPIC_ECO_BUFFER FILL_CELLS
+eco.settings = XPIC_ECO_ROUNDS XPIC_ECO_SETUP_MARGIN XPIC_ECO_HOLD_MARGIN XPIC_ECO_ITERATIONS XPIC_ECO_SLEW XPIC_ECO_BUFFER XPIC_ECO_SRAM_SLEW XPIC_ECO_SRAM_REACH XPIC_ECO_SRAM_BUFFER FILL_CELLS
 final.settings = USE_FILL
 
 # results of each stage, in flow order

@@ -86,3 +86,6 @@ export XPIC_ECO_HOLD_MARGIN ?= 0.15
 export XPIC_ECO_ITERATIONS ?= 300
 export XPIC_ECO_SLEW ?= 1.0
 export XPIC_ECO_BUFFER ?= sg13g2_buf_8
+export XPIC_ECO_SRAM_SLEW ?= 0.45
+export XPIC_ECO_SRAM_REACH ?= 200
+export XPIC_ECO_SRAM_BUFFER ?= sg13g2_buf_4

@@ -72,6 +72,43 @@ foreach driver $slow_drivers {
 }
 puts "eco: [llength $slow_drivers] drivers over $::env(XPIC_ECO_SLEW) ns of slew at slow, buffered"
 
+# the sram pins have tighter limits than the cells: an input near its slew
+# limit, or an output whose net runs far, gets a buffer at the pin
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {[$iterm isInputSignal] && [get_property $pin slew_max] > $::env(XPIC_ECO_SRAM_SLEW)} {
+            lappend sram_pins [list $pin $pin $pin_x $pin_y]
+        } elseif {[$iterm isOutputSignal]} {
+            set reach 0
+            foreach sink [$net getITerms] {
+                lassign [[$sink getInst] getLocation] x y
+                set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
+            }
+            if {$reach > [ord::microns_to_dbu $::env(XPIC_ECO_SRAM_REACH)]} {
+                lappend sram_pins [list $pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] $pin_x $pin_y]
+            }
+        }
+    }
+}
+foreach entry $sram_pins {
+    lassign $entry pin loads x y
+    incr index
+    insert_buffer -buffer_cell $::env(XPIC_ECO_SRAM_BUFFER) -net [get_nets -of_objects $pin] -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_drive_$index -net_name eco_drive_net_$index
+}
+puts "eco: [llength $sram_pins] sram pins buffered"
+
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(XPIC_ECO_SETUP_MARGIN) -skip_gate_cloning -max_iterations $::env(XPIC_ECO_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(XPIC_ECO_HOLD_MARGIN) -verbose
