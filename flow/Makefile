@@ -5,7 +5,7 @@ VARIANT ?= base
 NUM_CORES ?= 8
 OR_SEED ?= 1
 # rounds of the routed timing ECO
-XPIC_ECO_ROUNDS ?= 2
+XPIC_ECO_ROUNDS ?= 1
 
 RESULTS = $(WORK)/results/ihp-sg13g2/xpic/$(VARIANT)
 REPORTS = $(WORK)/reports/ihp-sg13g2/xpic/$(VARIANT)

@@ -110,7 +110,15 @@ foreach entry $sram_pins {
 puts "eco: [llength $sram_pins] sram pins buffered"
 
 repair_design -verbose
-repair_timing -setup -setup_margin $::env(XPIC_ECO_SETUP_MARGIN) -skip_gate_cloning -max_iterations $::env(XPIC_ECO_ITERATIONS) -verbose
+# after the first round, buffering strung chains of up to eight rebuffer
+# cells on one path (r07, second round: -1.09 ns against -0.27 before)
+# buffer removal took the buffers off scan ports (r07, port_buffers)
+set options {-skip_buffer_removal}
+if {$input ne "5_3_fillcell"} {
+    lappend options -skip_buffering
+}
+repair_timing -setup -setup_margin $::env(XPIC_ECO_SETUP_MARGIN) -skip_gate_cloning -max_iterations $::env(XPIC_ECO_ITERATIONS) \
+    {*}$options -verbose
 repair_timing -hold -hold_margin $::env(XPIC_ECO_HOLD_MARGIN) -verbose
 
 # only new and resized cells move in legalization
