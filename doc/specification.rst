@@ -325,7 +325,7 @@ The plan's first estimate was 440,000 um2 of cells (2,300 scan flip-flops at 64 
    * - Core at 56%, (613,269 + 385,067) / 0.56
      - 1,782,743 um2
 
-A die of W x H with W = 1.4 H and a core of (W - 2m) x (H - 2m) gives, after rounding to the site and row grids, a die of 1652.64 x 1183.14 um (1,955,304 um2, ratio 1.397) and a core of 1592.16 x 1122.66 um (1,787,454 um2, 55.9%). Scan replacement, clock tree and timing repair add area after this count, so placed utilization is higher (65% after the clock tree in run r04). The outline is fixed with the RTL freeze.
+A die of W x H with W = 1.4 H and a core of (W - 2m) x (H - 2m) gives, after rounding to the site and row grids, a die of 1652.64 x 1183.14 um (1,955,304 um2, ratio 1.397) and a core of 1592.16 x 1122.66 um (1,787,454 um2, 55.9%). Scan replacement, clock tree and timing repair add area after this count, so placed utilization is higher (65% after the clock tree in run r04). The RTL is frozen at the content of commit d53bdbb, after the first full pass to GDS and sign-off (runs r05 and r07), and this outline is fixed with it. A later RTL change needs a reason from a report, a review or a failing test, recorded with the change.
 
 Size and FB_TAPS
 ~~~~~~~~~~~~~~~~
