@@ -76,3 +76,13 @@ Every run that decided something, newest last. Timing is at the slow corner (set
      - not run
      - not counted
      - :doc:`r06_channel_blockage`
+   * - r07
+     - 6c1a61d, ECO of 2ad39a3
+     - GDS, one ECO round, sign-off
+     - -0.268 (func, sign-off)
+     - 7.383 ns over 79 endpoints (sign-off)
+     - met at every corner (sign-off)
+     - 0
+     - 0
+     - 809,834 (routed)
+     - :doc:`r07_eco`
