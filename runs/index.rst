@@ -86,3 +86,13 @@ Every run that decided something, newest last. Timing is at the slow corner (set
      - 0
      - 809,834 (routed)
      - :doc:`r07_eco`
+   * - r08
+     - r07 routed, ECO of b84a0c2
+     - final database, sign-off slack, electrical, clocks only
+     - -0.282 (func, sign-off)
+     - 11.82 ns over 105 endpoints (sign-off)
+     - not run
+     - 0
+     - not run
+     - not counted
+     - :doc:`r08_sram_pins`

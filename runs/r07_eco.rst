@@ -52,6 +52,6 @@ Hold passes at every corner and mode, shift mode passes after the SDC change of 
 Causes and what followed:
 
 - The SRAM pin misses and the clock pin are the channel effect again: the ECO buffered cell drivers only. It now also buffers SRAM inputs within reach of their slew limit and SRAM outputs with loads more than 200 um away (commit b4423a1).
-- The ECO's repair removed the port buffers of six scan ports. It now runs without buffer removal (commit b84a0c2).
+- The six scan ports without a port buffer were already eight in r05, before any ECO: the chains are stitched onto ``scan_in`` and ``scan_out`` after the flow has buffered the ports. Commit b84a0c2 first blamed the ECO's buffer removal and turned it off; run r08 showed that wrong, and buffer removal is on again.
 - A second ECO round with buffering strung eight ``rebuffer`` cells on a feedback tail path and lost 0.8 ns (-1.091 ns); without buffering, and with the SRAM pin buffers, it reached -0.264 ns, TNS -4.5 ns in the flow. One round stays the default.
 - Not run on r07: the ECO with the SRAM pin buffers and without buffer removal through sign-off.

@@ -112,8 +112,7 @@ puts "eco: [llength $sram_pins] sram pins buffered"
 repair_design -verbose
 # after the first round, buffering strung chains of up to eight rebuffer
 # cells on one path (r07, second round: -1.09 ns against -0.27 before)
-# buffer removal took the buffers off scan ports (r07, port_buffers)
-set options {-skip_buffer_removal}
+set options {}
 if {$input ne "5_3_fillcell"} {
     lappend options -skip_buffering
 }
