@@ -28,7 +28,8 @@ Run records are in `runs/`, with the table of runs in `runs/index.rst`. The runs
 
 ## Open items and known weaknesses
 
-- Nets from cells that the placer puts inside the 70 um channels between the SRAMs of a pair must leave through the channel mouth, because `Metal4` cannot cross an SRAM. Neither the placement estimate nor the global router shows these detours. The routed ECO buffers such drivers, which took setup at slow from -1.66 to -0.27 ns in the flow (r07). Soft placement blockages in the channels made placement much worse (r06). The second ECO round (now the make default) has not been signed off.
+- Nets from cells that the placer puts inside the 70 um channels between the SRAMs of a pair must leave through the channel mouth, because `Metal4` cannot cross an SRAM. Neither the placement estimate nor the global router shows these detours. The routed ECO buffers such drivers, which took setup at slow from -1.66 to -0.27 ns in the flow (r07). Soft placement blockages in the channels made placement much worse (r06). The ECO of the current flow also buffers SRAM pins, and a sign-off of only slack, electrical and clocks on it left 5 SRAM output loads over the limit and setup at -0.282 ns (r08); it has not had the whole sign-off.
+- The scan chains are stitched onto `scan_in` and `scan_out` after the flow buffers the ports, so six scan ports meet a flop with no port buffer.
 - The rtl check of sign-off reports the output `s_axi_awready` and 474 registers as not matching the RTL, while equiv (final against synthesized netlist) and the testbench on the final netlist pass. Synthesis merges the equal registers behind `s_axi_awready` and `s_axi_wready`; the cause of the register mismatches has not been found.
 - Three mutants survive the testbench: the return register's clock gate held open (a `FRAME_OFFSET` read then returns a value a few cycles newer, which the specification leaves open), `u_dfe_loop.hot` never reset (no port shows it, because every first-tap row is zero until the first symbol after reset), and the bus request dropped one `aclk` cycle later (the specification gives no cycle count for core accesses).
 
