@@ -41,8 +41,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($::env(XPIC_CELL_AREA) + $macro_area) / $core_area}]
 verdict [expr {$utilization >= 54.0 && $utilization <= 58.0}] [format "utilization at floorplan %.1f%% (56%% +- 2)" $utilization]
 
-# srams: corners, orientations, channels, grid
-set channel 70.0
+# srams: one in each corner of the core, pin edge toward the band
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -54,22 +53,17 @@ foreach inst [$block getInsts] {
     }
 }
 verdict [expr {[array size sram] == 4}] "four srams found: [lsort [array names sram]]"
-set expected [dict create deskew_x {MX left bottom} deskew_y {R0 left channel_above} capture_x {MX right channel_below} capture_y {R0 right top}]
+set expected [dict create deskew_y {R0 left top} capture_y {R0 right top} deskew_x {MX left bottom} capture_x {MX right bottom}]
 foreach role [lsort [array names sram]] {
     set inst $sram($role)
     set box [$inst getBBox]
     lassign [dict get $expected $role] orient side level
     set ok [expr {[$inst getOrient] eq $orient && [$inst isFixed]}]
     set ok [expr {$ok && ($side eq "left" ? [$box xMin] == [$core xMin] : [$box xMax] == [$core xMax])}]
-    switch $level {
-        bottom {set ok [expr {$ok && [$box yMin] == [$core yMin]}]}
-        top {set ok [expr {$ok && [$box yMax] == [$core yMax]}]}
-        channel_above {set ok [expr {$ok && abs([microns [expr {[$box yMin] - [[$sram(deskew_x) getBBox] yMax]}]] - $channel) < 0.01}]}
-        channel_below {set ok [expr {$ok && abs([microns [expr {[[$sram(capture_y) getBBox] yMin] - [$box yMax]}]] - $channel) < 0.01}]}
-    }
+    set ok [expr {$ok && ($level eq "bottom" ? [$box yMin] == [$core yMin] : [$box yMax] == [$core yMax])}]
     set ok [expr {$ok && [$box xMin] % 5 == 0 && [$box yMin] % 5 == 0}]
-    verdict $ok [format "%s %s %s at (%.3f %.3f), expected %s, %s edge, %s" $role [$inst getName] [$inst getOrient] \
-        [microns [$box xMin]] [microns [$box yMin]] $orient $side $level]
+    verdict $ok [format "%s %s %s at (%.3f %.3f), expected %s, %s %s corner" $role [$inst getName] [$inst getOrient] \
+        [microns [$box xMin]] [microns [$box yMin]] $orient $level $side]
 }
 
 # keep-outs: a blockage covers each sram's halo, and no cell lies in it
@@ -113,17 +107,23 @@ if {[string match *_gp* $::env(XPIC_STAGE)]} {
     verdict [expr {![llength $intruders]}] "no cell inside an sram keep-out: [llength $intruders] [lrange $intruders 0 4]"
 }
 
-# pins: side per group, symbols at the deskew channel
-set channel_bottom [[$sram(deskew_x) getBBox] yMax]
-set channel_top [[$sram(deskew_y) getBBox] yMin]
+# pins: side per group, symbols inside the band with Y above X, bus and test
+# ports inside the gaps between the srams of a row
+set band_bottom [[$sram(deskew_x) getBBox] yMax]
+set band_top [[$sram(deskew_y) getBBox] yMin]
+set middle [expr {($band_bottom + $band_top) / 2}]
+set north_gap [list [[$sram(deskew_y) getBBox] xMax] [[$sram(capture_y) getBBox] xMin]]
+set south_gap [list [[$sram(deskew_x) getBBox] xMax] [[$sram(capture_x) getBBox] xMin]]
 set groups {
-    west {clk rst_n in_x_* in_y_*}
-    east {out_x_* out_y_*}
+    west_y {in_y_*}
+    west_clock {clk rst_n}
+    west_x {in_x_*}
+    east_y {out_y_*}
+    east_x {out_x_*}
     north {aclk aresetn s_axi_* irq}
     south {scan_en test_mode scan_in* scan_out*}
 }
 array set wrong {}
-set placed 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set net [$bterm getNet]
@@ -144,20 +144,24 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
     switch $side {
-        west {set ok [expr {[$box xMin] == [$die xMin] && [$box yMin] >= $channel_bottom && [$box yMax] <= $channel_top}]}
-        east {set ok [expr {[$box xMax] == [$die xMax]}]}
-        north {set ok [expr {[$box yMax] == [$die yMax]}]}
-        south {set ok [expr {[$box yMin] == [$die yMin]}]}
+        west_y {set ok [expr {[$box xMin] == [$die xMin] && $y > $middle && [$box yMax] <= $band_top}]}
+        west_clock {set ok [expr {[$box xMin] == [$die xMin] && abs($y - $middle) <= [ord::microns_to_dbu 10.0]}]}
+        west_x {set ok [expr {[$box xMin] == [$die xMin] && $y < $middle && [$box yMin] >= $band_bottom}]}
+        east_y {set ok [expr {[$box xMax] == [$die xMax] && $y > $middle && [$box yMax] <= $band_top}]}
+        east_x {set ok [expr {[$box xMax] == [$die xMax] && $y < $middle && [$box yMin] >= $band_bottom}]}
+        north {set ok [expr {[$box yMax] == [$die yMax] && $x > [lindex $north_gap 0] && $x < [lindex $north_gap 1]}]}
+        south {set ok [expr {[$box yMin] == [$die yMin] && $x > [lindex $south_gap 0] && $x < [lindex $south_gap 1]}]}
     }
     if {!$ok} {
         lappend wrong($side) $name
     }
-    incr placed
 }
-foreach side {west east north south unplaced} {
+foreach side {west_y west_clock west_x east_y east_x north south unplaced} {
     set names [expr {[info exists wrong($side)] ? $wrong($side) : {}}]
-    verdict [expr {![llength $names]}] "pins off the $side side: [llength $names] [lrange $names 0 4]"
+    verdict [expr {![llength $names]}] "pins out of place ($side): [llength $names] [lrange $names 0 4]"
 }
 
 # scan: every flop but a synchronizer first stage is a scan flop
@@ -218,6 +222,26 @@ if {$::env(XPIC_SCAN_CHAINS) && $::env(XPIC_STAGE) ne "2_floorplan"} {
         set ok [expr {$length > 0 && $net eq $end && ![string match *meta* [$last getName]]}]
         verdict $ok "scan chain $chain: $length flops from scan_in\[$chain\] to scan_out\[$chain\]"
     }
+}
+
+# port buffers: after placement every signal port but the clocks and the
+# unread inputs meets one buffer
+if {$::env(XPIC_STAGE) ne "2_floorplan"} {
+    set bare {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getName] in {clk aclk} || ($net ne "NULL" && [$net getSigType] in {POWER GROUND})} {
+            continue
+        }
+        set iterms [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+        if {![llength $iterms] && [$bterm getIoType] eq "INPUT"} {
+            continue
+        }
+        if {[llength $iterms] != 1 || ![string match sg13g2_buf_* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+            lappend bare [$bterm getName]
+        }
+    }
+    verdict [expr {![llength $bare]}] "ports without their own buffer: [llength $bare] [lrange $bare 0 4]"
 }
 
 # routing layers

@@ -1,11 +1,7 @@
 read_db $::env(XPIC_SYNTH_ODB)
 set block [ord::get_db_block]
 
-set utilization 0.56
-set aspect 1.4
 set margin 30.24
-set site_width 0.48
-set row_height 3.78
 
 # synthesized area, buffers aside
 array set count {logic 0 flop 0 buffer 0 gate 0 macro 0}
@@ -38,15 +34,13 @@ puts [format "%-28s %8d %12.0f" "cells without buffers" $cell_count $cell_area]
 puts [format "%-28s %8d %12.0f" "synthesis buffers (removed)" $count(buffer) $area(buffer)]
 puts [format "%-28s %8d %12.0f" macros $count(macro) $area(macro)]
 
-# outline: core at the target utilization, die 1.4 times as wide as high
-set core_area [expr {($cell_area + $area(macro)) / $utilization}]
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_height [expr {ceil(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
-set core_width [expr {ceil(($aspect * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin}]
-set die_height [expr {$core_height + 2.0 * $margin}]
+# outline, fixed at RTL freeze from the synthesis of that RTL (613,269 um2 of
+# cells and 385,067 um2 of sram at 56%, die 1.4 times as wide as high); a
+# later netlist only changes the utilization reported here
+set die_width 1652.64
+set die_height 1183.14
+set core_width [expr {$die_width - 2.0 * $margin}]
+set core_height [expr {$die_height - 2.0 * $margin}]
 set used [expr {($cell_area + $area(macro)) / ($core_width * $core_height)}]
 
 puts [format "die %.2f x %.2f um (ratio %.3f), core %.2f x %.2f um, margin %.2f um, utilization %.1f%%" \

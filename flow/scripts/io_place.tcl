@@ -1,9 +1,6 @@
 set block [ord::get_db_block]
-set die [$block getDieArea]
-set die_right [ord::dbu_to_microns [$die xMax]]
-set die_top [ord::dbu_to_microns [$die yMax]]
 
-# sram pairs by instance name
+# srams by role
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -33,18 +30,22 @@ proc ports {patterns} {
     return $found
 }
 
-# symbols and the core clock enter west, into the deskew channel
-set_io_pin_constraint -pin_names [ports {clk rst_n in_x_* in_y_*}] \
-    -region left:[expr {$top(deskew_x) + 5.0}]-[expr {$bottom(deskew_y) - 5.0}]
+# the band between the sram rows, and the gaps between the srams of a row
+set band_bottom $top(deskew_x)
+set band_top $bottom(deskew_y)
+set middle [expr {($band_bottom + $band_top) / 2.0}]
+set gap_left [expr {$right(deskew_y) + 15.0}]
+set gap_right [expr {$left(capture_y) - 15.0}]
 
-# decisions and soft symbols leave east, below the capture pair
-set_io_pin_constraint -pin_names [ports {out_x_* out_y_*}] \
-    -region right:20.0-[expr {$bottom(capture_x) - 10.0}]
+# symbols enter west, Y above X, with the core clock and reset between them
+set_io_pin_constraint -pin_names [ports {in_y_*}] -region left:[expr {$middle + 20.0}]-[expr {$band_top - 20.0}]
+set_io_pin_constraint -pin_names [ports {clk rst_n}] -region left:[expr {$middle - 8.0}]-[expr {$middle + 8.0}]
+set_io_pin_constraint -pin_names [ports {in_x_*}] -region left:[expr {$band_bottom + 20.0}]-[expr {$middle - 20.0}]
 
-# bus, its clock and reset and the interrupt on the north edge, west of the capture pair
-set_io_pin_constraint -pin_names [ports {aclk aresetn s_axi_* irq}] \
-    -region top:20.0-[expr {$left(capture_y) - 10.0}]
+# decisions and soft symbols leave east, Y above X
+set_io_pin_constraint -pin_names [ports {out_y_*}] -region right:[expr {$middle + 10.0}]-[expr {$band_top - 20.0}]
+set_io_pin_constraint -pin_names [ports {out_x_*}] -region right:[expr {$band_bottom + 20.0}]-[expr {$middle - 10.0}]
 
-# test ports south, east of the deskew pair
-set_io_pin_constraint -pin_names [ports {scan_en test_mode scan_in* scan_out*}] \
-    -region bottom:[expr {$right(deskew_x) + 10.0}]-[expr {$die_right - 20.0}]
+# bus, its clock and reset and the interrupt in the north gap, test ports in the south gap
+set_io_pin_constraint -pin_names [ports {aclk aresetn s_axi_* irq}] -region top:$gap_left-$gap_right
+set_io_pin_constraint -pin_names [ports {scan_en test_mode scan_in* scan_out*}] -region bottom:$gap_left-$gap_right

@@ -5,8 +5,6 @@ set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 
-set channel 70.0
-
 # sram roles by instance name
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -27,14 +25,14 @@ set master [$sram(deskew_x) getMaster]
 set width [ord::dbu_to_microns [$master getWidth]]
 set height [ord::dbu_to_microns [$master getHeight]]
 
-# each pair faces its pins across one channel: the lower sram mirrored
-# (pins north), the upper one upright (pins south)
-set pair_height [expr {2 * $height + $channel}]
+# one sram against each corner of the core, pin edge toward the band between
+# the rows: Y above, X below, deskew west, capture east. The pins of both
+# ports interleave along the whole edge, so no orientation separates them
 set plan [list \
+    deskew_y $core_left [expr {$core_top - $height}] R0 \
+    capture_y [expr {$core_right - $width}] [expr {$core_top - $height}] R0 \
     deskew_x $core_left $core_bottom MX \
-    deskew_y $core_left [expr {$core_bottom + $height + $channel}] R0 \
-    capture_x [expr {$core_right - $width}] [expr {$core_top - $pair_height}] MX \
-    capture_y [expr {$core_right - $width}] [expr {$core_top - $height}] R0]
+    capture_x [expr {$core_right - $width}] $core_bottom MX]
 
 foreach {role x y orient} $plan {
     place_macro -macro_name [$sram($role) getName] -location [list $x $y] -orientation $orient -exact

@@ -75,3 +75,37 @@ dict for {chain flops} $chains {
     puts "scan: chain $chain has [llength $flops] flops, ends on [[lindex $flops end] getName]"
 }
 close $report
+
+# the chains reach scan_in and scan_out after the flow has buffered the
+# ports, so each scan port gets its own buffer here, placed at its pin
+set core [$block getCoreArea]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {![regexp {^scan_(in|out)\[(\d+)\]$} $name found direction chain]} {
+        continue
+    }
+    set net [$port getNet]
+    set inner [odb::dbNet_create $block "scan_${direction}_${chain}_buffered"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_${direction}_${chain}_buffer"]
+    if {$direction eq "in"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    } else {
+        $port disconnect
+        $port connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    }
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "scan: port buffer [$buffer getName] on $name"
+}
+global_connect
