@@ -334,29 +334,88 @@ FB_TAPS sets the number of feedback taps per filter and moves the area most. A f
 
 ::
 
-                    north: aclk, aresetn, s_axi_*, irq
-    +------------------------------+-------------------------------------+
-    | AXI slave, registers,        | u_capture_y   R0, pins south        |
-    | crossing                     |   capture channel, 70 um            |
-    |                              | u_capture_x   MX, pins north        |
-    |                              +-------------------------------------+
-    |     LMS    feedforward    loop X | Y    feedback tail    LMS       |
-    |                                                     output regs    |  east: out_x_*, out_y_*
-    +------------------------------+                                     |
-    | u_deskew_y    R0, pins south |                                     |
-    |   deskew channel, 70 um      |                                     |
-    | u_deskew_x    MX, pins north |                                     |
-    +------------------------------+-------------------------------------+
-    west: clk, rst_n, in_x_*, in_y_*              south: scan_en, test_mode, scan_in, scan_out
+                          north: aclk, aresetn, s_axi_*, irq
+    +-------------------------------+  gap  +-------------------------------+
+    | u_deskew_y    R0, pins south  |  bus  | u_capture_y   R0, pins south  |
+    +-------------------------------+       +-------------------------------+
+    | in_y_*   deskew Y read registers   bus logic   capture Y strip        |  out_y_*
+    |          feedforward (Y rows)      LMS         output registers Y     |
+    | clk,     ------------ loop X | Y, feedback tail --------------------- |
+    | rst_n    feedforward (X rows)      LMS         output registers X     |
+    | in_x_*   deskew X read registers               capture X strip        |  out_x_*
+    +-------------------------------+       +-------------------------------+
+    | u_deskew_x    MX, pins north  |  gap  | u_capture_x   MX, pins north  |
+    +-------------------------------+ scan  +-------------------------------+
+                          south: scan_en, test_mode, scan_in, scan_out
 
-The SRAMs are placed as two pairs whose pin edges face a shared 70 um channel. The deskew pair sits in the south-west corner and the capture pair in the north-east corner, flush with the core edges. Each pair is 343.94 um high (two SRAMs and the channel) and 702.83 um wide, so the pairs leave a band of 332 um across the full core width between them. The symbol inputs enter the deskew channel from the west and its read registers feed the feedforward filters east of it. The loop sits at the die centre with the feedback tail and the LMS around it. The output registers line the east edge below the capture pair. The bus interface fills the north-west, next to the AXI pins and the read port of the capture pair. Signals cross the SRAMs on Metal5 only.
+Each SRAM lies in one corner of the core, flush with two core edges, with its pin edge toward the logic band between the two rows. The Y polarization takes the upper half of the band and X the lower half, so each stream runs from west to east past its own deskew and capture SRAM, and the loop lies across the centre line where the halves meet. No cell can be placed where it reaches the rest of the block only around an SRAM, because every SRAM edge but the pin edge lies on the core boundary or on a gap.
+
+The abstract interleaves the data pins of both ports bit by bit along the whole pin edge, with the control pins of both ports in the middle, so no orientation separates the ports. The northern SRAMs are placed R0 (pins south) and the southern ones MX (pins north). The read registers and write drivers of both ports form one strip along each pin edge, and at the capture SRAMs the ``aclk`` read registers share that strip with the ``clk`` write logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Size
+     - Derivation
+     - Value
+   * - Band height
+     - 1122.66 - 2 x 136.97
+     - 848.72 um
+   * - Gap between the SRAMs of a row
+     - 1592.16 - 2 x 702.83
+     - 186.50 um
+   * - Gap less the two 10 um keep-outs
+     - 186.50 - 2 x 10
+     - 166.50 um
+   * - Keep-out on the pin edge
+     - room for the pin registers and drivers
+     - 4 um
+   * - Free area for cells
+     - band and both gaps, less the keep-outs
+     - about 1,385,000 um2
+   * - Band density at synthesis
+     - 613,269 / 1,385,000
+     - 44%
+   * - Band density routed
+     - about 810,000 um2 of cells after scan, tree and repair (run r07)
+     - about 58%
+
+The ports are placed at two routing tracks each, which is 0.96 um on the vertical Metal2 pins of the north and south edges and 0.84 um on the horizontal Metal3 pins of the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 15 25
+
+   * - Edge
+     - Ports
+     - Count
+     - Length needed
+   * - North gap
+     - ``aclk``, ``aresetn``, ``s_axi_*``, ``irq``
+     - 115
+     - 110 um of 166.5
+   * - South gap
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 18
+     - 17 um of 166.5
+   * - West, inside the band
+     - ``in_y_*`` above, ``clk`` and ``rst_n`` at the middle, ``in_x_*`` below
+     - 54
+     - 45 um of 848.7
+   * - East, inside the band
+     - ``out_y_*`` above, ``out_x_*`` below
+     - 80
+     - 67 um of 848.7
+
+The AXI logic sits below the north gap, and the scan ports enter the south gap, whose cells belong to any chain. Signals cross the SRAMs on Metal5 only, which runs along the rows, and no path needs to cross one. The keep-out around each SRAM is set explicitly, 10 um on its free sides and 4 um on its pin edge, because the platform's default of 40 um would take the band density to about 66%.
 
 Clock tree and power grid
 -------------------------
 
-``clk`` enters from the west and ``aclk`` from the north. The tree keeps every clock net at a fanout of 8 or less, as the kit's Liberty requires. The loop's decision registers share the lowest level of the tree that clustering allows, to keep their skew off the loop budget.
+``clk`` enters at the middle of the west edge, and its tree is taken to the centre of the band before it branches. Its branches reach the register strips along the four SRAM pin edges from the band side. ``aclk`` enters in the north gap and has branches to both capture strips and the bus logic. The targets at the slow corner are at most 1.8 ns of insertion delay and 0.3 ns of skew between registers, apart from the SRAM clock lead, as measured by the project's clock report. The tree keeps every clock net at a fanout of 8 or less, as the kit's Liberty requires. The loop's decision registers share the lowest level of the tree that clustering allows, fed from one branch, with at most 0.05 ns of skew among them at slow, because the loop budget has no room for more.
 
-The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps. The TopMetal1 straps are the block's supply pins, because TopMetal2 belongs to the chip. The Metal5 straps cross the Metal4 supply pins of each SRAM. Signals use Metal1 to Metal5. The static drop must stay within 3% of the supply on VDD and on VSS.
+The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps. The TopMetal1 straps are the block's supply pins, because TopMetal2 belongs to the chip. The Metal5 straps cross the Metal4 supply pins of each SRAM. The VDD pins of the data columns lie within 47 um of the pin edge and the array supply beyond 53 um, so each SRAM has two Metal5 straps per net on its far half and one VDD strap 44 um from its pin edge, which keeps the 42 um next to the pin edge free for signals. The SRAM supply pins whose names end in "!" have explicit global connections. Signals use Metal1 to Metal5. The static drop must stay within 3% of the supply on VDD and on VSS.
 
 Sizes and margins
 -----------------

@@ -224,8 +224,8 @@ if {$::env(XPIC_SCAN_CHAINS) && $::env(XPIC_STAGE) ne "2_floorplan"} {
     }
 }
 
-# port buffers: after placement every signal port but the clocks and the
-# unread inputs meets one buffer
+# port buffers: after placement every signal port but the clocks, the unread
+# inputs and the tied outputs meets one buffer
 if {$::env(XPIC_STAGE) ne "2_floorplan"} {
     set bare {}
     foreach bterm [$block getBTerms] {
@@ -237,7 +237,8 @@ if {$::env(XPIC_STAGE) ne "2_floorplan"} {
         if {![llength $iterms] && [$bterm getIoType] eq "INPUT"} {
             continue
         }
-        if {[llength $iterms] != 1 || ![string match sg13g2_buf_* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        set cell [expr {[llength $iterms] == 1 ? [[[[lindex $iterms 0] getInst] getMaster] getName] : ""}]
+        if {![regexp {^sg13g2_(buf_|tie)} $cell]} {
             lappend bare [$bterm getName]
         }
     }
