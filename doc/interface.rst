@@ -278,7 +278,9 @@ A write to CTRL, MU, QAM, DESKEW_X or DESKEW_Y while the core is in reset update
 Crossing to the core
 --------------------
 
-A configuration write, a coefficient access, a FRAME_OFFSET read, an IRQ_STATUS write and a capture start are carried to the core as a command. The bus side holds the command, the address and the data stable and raises a request. The core acts once on the rising edge of its synchronized request, performs the command and raises an acknowledge. The bus response is given after the acknowledge has been seen high and then low again. The core performs every command within a fixed number of ``clk`` cycles, whether symbols flow or not.
+A configuration write, a coefficient access, a FRAME_OFFSET read, an IRQ_STATUS write and a capture start are carried to the core as a command. The bus side holds the command, the address and the data stable and raises a request. The core acts once on the rising edge of its synchronized request, performs the command and raises an acknowledge. The bus response is given after the acknowledge has been seen high and then low again.
+
+The time of a core access is counted from edge A0, the rising ``aclk`` edge at which the slave first samples the access (ARVALID, or AWVALID and WVALID together) while it is idle, past the bus guard and not reloading the core, and the core is out of reset. The request to the core rises at the second ``aclk`` edge after A0. RVALID or BVALID rises later than 8 ``aclk`` periods plus 7 ``clk`` periods after A0, and no later than 10 ``aclk`` periods plus 9 ``clk`` periods after it, whether symbols flow or not. At 70 MHz and 140 MHz that is at the 12th to the 14th ``aclk`` edge after A0. These figures count two synchronizer edges for each of the four crossings of the handshake (request up, acknowledge up, request down, acknowledge down). A synchronizer that resolves a change one edge late adds one period of its own clock, so an access can take up to two ``aclk`` periods and two ``clk`` periods longer.
 
 Colliding requests
 ------------------
@@ -295,6 +297,8 @@ Colliding requests
      - The bus write wins. The updates of later cycles, including those computed from symbols before the write, are added to the written value.
    * - A coefficient read during adaptation
      - Returns the accumulator as it is in the ``clk`` cycle in which the core performs the read. Which symbol that is depends on the crossing, so the value is exact only while adaptation of that filter is frozen or no symbols flow.
+   * - A FRAME_OFFSET read and frame markers arriving during it
+     - The read counts every symbol that the ports take up to and including the third rising ``clk`` edge after the second ``aclk`` edge after A0 (defined under `Crossing to the core`_), and no later symbol. When the request synchronizer resolves late, the last counted edge is the fourth. The core holds the value until the response, so a marker taken after that edge is shown by the next read.
    * - A coefficient write during adaptation
      - Lands in the ``clk`` cycle in which the core performs it. A bit-exact comparison with the model is possible only while that filter is frozen or no symbols flow.
    * - A CAPX or CAPY read while a capture is busy

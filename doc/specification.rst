@@ -219,7 +219,7 @@ The bus side sets ``capture_busy`` in the ``aclk`` domain when the start write i
 Configuration crossings
 -----------------------
 
-The register file is in the ``aclk`` domain. Configuration, coefficient, status, clear and capture accesses reach the core as a command with held data, qualified by a four-phase request and acknowledge. The bus side holds ``cmd[2:0]``, ``addr[7:0]`` and ``data[31:0]`` and raises ``req``. The core synchronizes ``req``, acts once on its rising edge and captures the held data in that cycle, performs the command, raises ``ack`` and lowers it when the synchronized ``req`` is low. The bus side lowers ``req`` after it sees ``ack`` high, and the transfer is complete when the synchronized ``ack`` has fallen. Data returned by the core is held from the rise of ``ack`` to the next command.
+The register file is in the ``aclk`` domain. Configuration, coefficient, status, clear and capture accesses reach the core as a command with held data, qualified by a four-phase request and acknowledge. The bus side holds ``cmd[2:0]``, ``addr[7:0]`` and ``data[31:0]`` and raises ``req``. The core synchronizes ``req``, acts once on its rising edge and captures the held data in that cycle, performs the command, raises ``ack`` and lowers it when the synchronized ``req`` is low. The bus side lowers ``req`` after it sees ``ack`` high, and the transfer is complete when the synchronized ``ack`` has fallen. Data returned by the core is held from the rise of ``ack`` to the next command. The core loads it once, in the cycle in which it raises ``ack``, so a FRAME_OFFSET read returns the offset of that cycle and not a newer one. The access time and the last symbol that a FRAME_OFFSET read counts are given at the ports in :doc:`interface`, "Crossing to the core" and "Colliding requests".
 
 The held ``cmd``, ``addr`` and ``data`` registers are not reset by ``aresetn``, and after a bus reset the bus side starts no command until the synchronized ``ack`` has been low for 8 consecutive ``aclk`` cycles. A request that the core sampled just before the bus reset is therefore completed with the data that was meant. Core status returns through synchronizers. Every crossing is bounded by a maximum delay of 7.14 ns that ignores clock latency, with hold not checked.
 
