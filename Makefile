@@ -36,11 +36,15 @@ xstate-check:
 # hours, outside CI
 FINAL_ODB := build/flow/results/ihp-sg13g2/xpic/base/6_final.odb
 
+# every check runs even after a failure, and the target fails if any did
 signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
-	$(MAKE) -f flow/Makefile loop-report clock-report STAGE=6_final
-	tests/scan/run.sh $(FINAL_ODB)
-	tests/xstate/run.sh
+	@failed=""; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || failed="$$failed sign-off"; \
+	$(MAKE) -f flow/Makefile loop-report STAGE=6_final || failed="$$failed loop-report"; \
+	$(MAKE) -f flow/Makefile clock-report STAGE=6_final || failed="$$failed clock-report"; \
+	tests/scan/run.sh $(FINAL_ODB) || failed="$$failed scan-flush"; \
+	tests/xstate/run.sh || failed="$$failed xstate"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every check passed"
 
 clean:
 	rm -rf build/flow build/signoff

@@ -37,8 +37,8 @@ floorplan.settings = MAKE_TRACKS FASTROUTE_TCL ROUTING_LAYER_ADJUSTMENT POST_FLO
 place.files = $(addprefix $(SCRIPTS)/,io_place.tcl loop_region.tcl loop_fence.tcl post_global_place.tcl scan_chains.tcl)
 place.settings = PLACE_DENSITY PRE_IO_PLACEMENT_TCL PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL \
 	XPIC_SCAN_CHAINS XPIC_LOOP_BLOCK XPIC_LOOP_DENSITY OR_SEED
-cts.files = $(SCRIPTS)/post_cts.tcl $(SCRIPTS)/sram_clock.tcl
-cts.settings = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SKIP_CTS_REPAIR_TIMING POST_CTS_TCL XPIC_SRAM_CLOCK_LEAD \
+cts.files = $(SCRIPTS)/clone_gates.tcl $(SCRIPTS)/post_cts.tcl $(SCRIPTS)/sram_clock.tcl
+cts.settings = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_ARGS PRE_CTS_TCL XPIC_GATE_SINKS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL XPIC_SRAM_CLOCK_LEAD \
 	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 grt.files = $(SCRIPTS)/sram_diodes.tcl $(SCRIPTS)/route_layers.tcl $(SCRIPTS)/antennas.tcl
 grt.settings = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR XPIC_GRT_REPAIR_ITERATIONS
@@ -110,7 +110,9 @@ global-place: floorplan
 	@[ -f $(RESULTS)/3_3_place_gp.odb ] || { $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp; }
 	@rm -f $(RESULTS)/place.hash
 
-# the reports run with the stage, not on every later make
+# the reports run with the stage, not on every later make. A miss in the
+# clock or loop report is printed and leaves the stage standing; make signoff
+# runs both reports again and fails on it
 place: floorplan
 	$(call check,place)
 	@[ -f $(RESULTS)/3_place.odb ] || { $(ORFS) do-place && \
@@ -120,8 +122,9 @@ place: floorplan
 
 cts: place
 	$(call check,cts)
-	@[ -f $(RESULTS)/4_cts.odb ] || { $(ORFS) do-cts && \
-		$(MAKE) -f $(ROOT)/flow/Makefile clock-report loop-report STAGE=4_cts; }
+	@[ -f $(RESULTS)/4_cts.odb ] || { $(ORFS) do-cts && { \
+		$(MAKE) -f $(ROOT)/flow/Makefile -k clock-report loop-report STAGE=4_cts || \
+		echo "cts: the clock or loop report has failures, see its log"; }; }
 	@mv $(RESULTS)/cts.hash $(RESULTS)/cts.stamp
 
 grt: cts
@@ -153,8 +156,9 @@ eco: route
 
 final gds: eco
 	$(call check,final)
-	@[ -f $(RESULTS)/6_final.gds ] || { $(ORFS) do-finish do-gds && \
-		$(MAKE) -f $(ROOT)/flow/Makefile clock-report loop-report STAGE=6_final; }
+	@[ -f $(RESULTS)/6_final.gds ] || { $(ORFS) do-finish do-gds && { \
+		$(MAKE) -f $(ROOT)/flow/Makefile -k clock-report loop-report STAGE=6_final || \
+		echo "final: the clock or loop report has failures, see its log"; }; }
 	@mv $(RESULTS)/final.hash $(RESULTS)/final.stamp
 
 STAGE ?= 3_place

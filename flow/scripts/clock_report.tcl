@@ -61,6 +61,9 @@ foreach clock {clk aclk} {
         set low [tcl::mathfunc::min {*}$arrivals]
         set high [tcl::mathfunc::max {*}$arrivals]
         puts [format "%-5s %-6s %8d %8.3f %8.3f %8.3f %8.3f" $clock $corner [llength $arrivals] $mean $low $high [expr {$high - $low}]]
+        if {$corner eq "slow"} {
+            set spread($clock) [list $high [expr {$high - $low}]]
+        }
         foreach pin $macros {
             set arrival [get_property $pin $property]
             puts [format "      %-6s %-32s arrival %.3f, %.3f ns ahead of the register mean" \
@@ -83,6 +86,28 @@ if {[llength $loop]} {
     set drivers [lsort -unique [lmap pin $loop {get_full_name [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]}]]
     puts [format "\nloop registers: %d, slow arrival %.3f to %.3f ns, on %d leaf nets" [llength $loop] \
         [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $drivers]]
+    set spread(loop) [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+} else {
+    puts "FAIL  no loop register found for XPIC_LOOP_REGISTERS"
+    incr failures
+}
+
+# targets of the specification at the slow corner, sram clock lead aside
+proc target {ok text} {
+    global failures
+    puts "[expr {$ok ? {pass} : {FAIL}}]  $text"
+    if {!$ok} {
+        incr failures
+    }
+}
+puts ""
+if {[info exists spread(clk)]} {
+    lassign $spread(clk) latest register_skew
+    target [expr {$latest <= 1.8}] [format "clk insertion delay at slow %.3f ns (at most 1.8)" $latest]
+    target [expr {$register_skew <= 0.3}] [format "clk register skew at slow %.3f ns (at most 0.3)" $register_skew]
+}
+if {[info exists spread(loop)]} {
+    target [expr {$spread(loop) <= 0.05}] [format "loop register skew at slow %.3f ns (at most 0.05)" $spread(loop)]
 }
 
 # setup and hold by corner
