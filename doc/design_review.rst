@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each finding below is a fault of the plan, stated with the case in which it fails. Findings R1 to R17 come from the plan's design review and S1 to S5 from a second reading of the plan against the requirements; the cases were found by reading, and the runs named in the last column are what tests them here. Every fix is part of the specification, and the last column names the testbench run (``+test=NAME``) or the flow run that covers it.
+Each finding below is a fault of the plan, stated with the case in which it fails. Findings R1 to R17 come from the plan's design review, S1 to S5 from a second reading of the plan against the requirements, and F1 to F3 from the review of the floorplan revision that followed the first full pass; the cases were found by reading, and the runs named in the last column are what tests them here. Every fix is part of the specification, and the last column names the testbench run (``+test=NAME``) or the flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +45,8 @@ Each finding below is a fault of the plan, stated with the case in which it fail
    * - R7
      - Accumulators loaded only on the symbol enable, so a coefficient write with no traffic was never acknowledged and BVALID never rose.
      - high
-     - A bus access loads its accumulator on its own enable and is acknowledged within a fixed number of cycles. The bus write wins over an LMS update in the same cycle.
-     - ``coef``
+     - A bus access loads its accumulator on its own enable, and the response comes within the access time stated in the interface specification, whether symbols flow or not. The bus write wins over an LMS update in the same cycle.
+     - ``coef`` (access time checked with and without traffic)
    * - R8
      - With a toggle handshake, ``aresetn`` after an odd number of writes returned the bus toggle to 0, and the core loaded the reset values.
      - high
@@ -122,3 +122,18 @@ Each finding below is a fault of the plan, stated with the case in which it fail
      - high
      - The core reports that it is not loaded from its reset until a complete reload, and the bus side restarts the whole reload.
      - ``reset_reload`` (``aresetn`` during the reload after ``rst_n``, then symbols flow with the default configuration)
+   * - F1
+     - The abstract interleaves the data pins of both SRAM ports bit by bit along the whole pin edge, with the control pins of both ports in the middle, so no orientation puts each port's pins toward its own logic, and clock nets do run along every SRAM edge.
+     - high
+     - The northern SRAMs are placed R0 and the southern ones MX. The read registers and write drivers of both ports form one strip along each pin edge, reached by the ``clk`` and ``aclk`` trees from the band side.
+     - Floorplan check (corner and orientation of each SRAM), clock report (SRAM clock lead), run r09
+   * - F2
+     - A global skew target of 0.3 ns can put 0.3 ns between an X and a Y copy of the decision registers, which is the whole loop margin. At least 12 leaf nets are needed for them under a fanout of 8.
+     - high
+     - The decision registers get a skew target of their own, 0.05 ns at slow. Their clock gate clones are clustered apart from the rest of their gate's registers.
+     - Clock report and loop report on every routed run (run r09)
+   * - F3
+     - The first-tap coefficients change with every symbol, so a path from an LMS accumulator through the loop's products into a decision register is as deep as the loop itself.
+     - high
+     - The loop multiplies registered copies of the first-tap row values (``value_i``, ``value_q``, ``value_both`` in the loop unit), loaded from the accumulator outputs in the symbol before their use, so no accumulator lies on a path into a decision register.
+     - Worst paths into the decision registers at placement and sign-off (run r09)

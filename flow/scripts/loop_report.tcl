@@ -33,7 +33,8 @@ if {![llength $paths]} {
     exit 1
 }
 set path [lindex $paths 0]
-puts [format "loop: %d decision registers, worst slack %.3f ns at the slow corner" [llength $registers] [get_property $path slack]]
+set slack [get_property $path slack]
+puts [format "loop: %d decision registers, worst slack %.3f ns at the slow corner" [llength $registers] $slack]
 report_checks -path_delay max -corner slow -from $cells -to $cells -fields {fanout cap slew} -digits 3
 
 # loop cells: the fan-out cone of the registers that also lies in their fan-in cone
@@ -110,3 +111,7 @@ puts [format "loop: %d cells, %.0f um2, bounding box (%.1f %.1f) to (%.1f %.1f) 
     [llength $loop] $area $left $bottom $right $top [expr {$right - $left}] [expr {$top - $bottom}] \
     [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}] \
     [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]] [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]]
+if {$slack < 0} {
+    puts "FAIL  loop slack is negative"
+    exit 1
+}
