@@ -37,7 +37,7 @@ floorplan.settings = MAKE_TRACKS FASTROUTE_TCL ROUTING_LAYER_ADJUSTMENT POST_FLO
 place.files = $(addprefix $(SCRIPTS)/,io_place.tcl loop_region.tcl loop_fence.tcl post_global_place.tcl scan_chains.tcl)
 place.settings = PLACE_DENSITY PRE_IO_PLACEMENT_TCL PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL \
 	XPIC_SCAN_CHAINS XPIC_LOOP_BLOCK XPIC_LOOP_DENSITY OR_SEED
-cts.files = $(SCRIPTS)/clone_gates.tcl $(SCRIPTS)/post_cts.tcl $(SCRIPTS)/sram_clock.tcl
+cts.files = $(SCRIPTS)/clone_gates.tcl $(SCRIPTS)/clock_fanout.tcl $(SCRIPTS)/post_cts.tcl $(SCRIPTS)/sram_clock.tcl
 cts.settings = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_ARGS PRE_CTS_TCL XPIC_GATE_SINKS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL XPIC_SRAM_CLOCK_LEAD \
 	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 grt.files = $(SCRIPTS)/sram_diodes.tcl $(SCRIPTS)/route_layers.tcl $(SCRIPTS)/antennas.tcl
@@ -84,7 +84,7 @@ define run
 endef
 
 .PHONY: yosys synth floorplan global-place place cts grt route eco final gds ci-place ci-check \
-	check-floorplan loop-report clock-report clean
+	check-floorplan loop-report clock-report detour-report clean
 
 yosys:
 	$(call check,yosys)
@@ -168,6 +168,9 @@ loop-report:
 
 clock-report:
 	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(STAGE) XPIC_STAGE=$(STAGE)
+
+detour-report:
+	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/detour_report.tcl RUN_LOG_NAME_STEM=detour_$(STAGE) XPIC_STAGE=$(STAGE)
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_$(STAGE) XPIC_STAGE=$(STAGE)

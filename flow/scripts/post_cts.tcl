@@ -1,3 +1,5 @@
+source $::env(XPIC_ROOT)/flow/scripts/clock_fanout.tcl
+
 # port budgets count from the built tree, so the constraints are read again
 # before timing repair (SDC_FILE is no longer set here)
 set ::clock_tree_built 1
