@@ -4,6 +4,29 @@
 set lead $::env(XPIC_SRAM_CLOCK_LEAD)
 set block [ord::get_db_block]
 
+# true when only buffers lie between the clock port and this buffer
+proc ungated {inst} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set inst ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+            }
+        }
+        if {$inst eq "" || ![regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 0
+}
+
 foreach clock {clk aclk} {
     set arrivals {}
     set sram_pins {}
@@ -19,7 +42,8 @@ foreach clock {clk aclk} {
     }
     set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $lead}]
 
-    # taps: tree buffer outputs on this clock with room for one more load
+    # taps: tree buffer outputs on this clock, fed from the port through
+    # buffers only, since a tap behind a clock gate would gate the sram
     set taps {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} {
@@ -29,7 +53,7 @@ foreach clock {clk aclk} {
             set master [[$iterm getInst] getMaster]
             if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf} [$master getName]]} {
                 set driver [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-                if {[llength $driver] == 1 && $clock in [lmap found [get_property $driver clocks] {get_name $found}]} {
+                if {[llength $driver] == 1 && $clock in [lmap found [get_property $driver clocks] {get_name $found}] && [ungated [$iterm getInst]]} {
                     lassign [$iterm getAvgXY] found x y
                     lappend taps [list $net [get_property $driver arrival_max_rise] $x $y]
                 }
