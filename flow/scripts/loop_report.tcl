@@ -35,6 +35,24 @@ if {![llength $paths]} {
 set path [lindex $paths 0]
 set slack [get_property $path slack]
 puts [format "loop: %d decision registers, worst slack %.3f ns at the slow corner" [llength $registers] $slack]
+
+# functional paths (D, not the scan input) from the lms accumulators straight
+# into the decision registers
+set accumulators {}
+foreach cell [all_registers -cells] {
+    if {[string match u_lms/* [get_full_name $cell]]} {
+        lappend accumulators $cell
+    }
+}
+set data_pins [lmap cell $cells {get_pins [get_full_name $cell]/D}]
+set from_lms [find_timing_paths -path_delay max -corner slow -from $accumulators -to $data_pins -group_path_count 1]
+if {[llength $from_lms]} {
+    set lms_path [lindex $from_lms 0]
+    puts [format "loop: worst path from an lms register into a decision register, slack %.3f ns, from %s" \
+        [get_property $lms_path slack] [get_full_name [get_property $lms_path startpoint]]]
+} else {
+    puts "loop: no path from an lms register into a decision register"
+}
 report_checks -path_delay max -corner slow -from $cells -to $cells -fields {fanout cap slew} -digits 3
 
 # loop cells: the fan-out cone of the registers that also lies in their fan-in cone
