@@ -226,7 +226,9 @@ if {$::env(XPIC_SCAN_CHAINS) && $::env(XPIC_STAGE) ne "2_floorplan"} {
 
 # port buffers: after placement every signal port but the clocks, the unread
 # inputs and the tied outputs meets one buffer
-if {$::env(XPIC_STAGE) ne "2_floorplan"} {
+# global placement has stitched the chains to the unbuffered scan_en net and
+# the resizer buffers it after, so the check starts with the placed design
+if {$::env(XPIC_STAGE) ne "2_floorplan" && ![string match *_gp* $::env(XPIC_STAGE)]} {
     set bare {}
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
