@@ -170,5 +170,16 @@ global_connect
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/${output}_antennas.log
 
+# clock_fanout.tcl of the tree stage names each split net after its buffer,
+# and Yosys, which reads the netlist for the rtl and equiv checks of sign-off,
+# refuses a cell and a net of one name, so such nets are renamed here
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        puts "eco: net $name renamed to ${name}_net, apart from the cell of that name"
+    }
+}
+
 orfs_write_db $::env(RESULTS_DIR)/$output.odb
 orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc
