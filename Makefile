@@ -2,6 +2,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/xpic.toml
 JOBS ?= 8
+# --record for a whole run that is kept
+SIGNOFF_ARGS ?=
 
 .PHONY: test ci model-check vectors bench synth floorplan place cts grt route final ci-place early loop-report scan-check xstate-check signoff clean
 
@@ -39,7 +41,7 @@ FINAL_ODB := build/flow/results/ihp-sg13g2/xpic/base/6_final.odb
 # every check runs even after a failure, and the target fails if any did
 signoff: final
 	@failed=""; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || failed="$$failed sign-off"; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	$(MAKE) -f flow/Makefile loop-report STAGE=6_final || failed="$$failed loop-report"; \
 	$(MAKE) -f flow/Makefile clock-report STAGE=6_final || failed="$$failed clock-report"; \
 	tests/scan/run.sh $(FINAL_ODB) || failed="$$failed scan-flush"; \
