@@ -7,21 +7,16 @@ proc microns {value} {
     return [ord::dbu_to_microns $value]
 }
 
-# routed length if the net has wires, else the global route guides: each
-# guide box counts its long side less one gcell, so a path of boxes counts
-# about its centre line
-proc net_length {net} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        return [list routed [$wire getLength]]
-    }
+# global-routed length from the guides: each guide box counts its long side
+# less one gcell, so a path of boxes counts about its centre line
+proc guide_length {net} {
     set length 0
     set gcell [ord::microns_to_dbu 7.56]
     foreach guide [$net getGuides] {
         set box [$guide getBox]
         set length [expr {$length + max(0, max([$box dx], [$box dy]) - $gcell)}]
     }
-    return [list global $length]
+    return $length
 }
 
 proc pin_box {net} {
@@ -96,12 +91,49 @@ foreach kind {pin edge} {
     set length_total($kind) 0
     set worst($kind) {}
 }
-set source ""
+# routed lengths come from the router's own report, which finds a net by its
+# name without the escapes of the database
+set routed 0
+foreach name [array names group] {
+    if {[[$block findNet $name] getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+array set wire_length {}
+if {$routed} {
+    set source detailed
+    set file $::env(REPORTS_DIR)/detour_$::env(XPIC_STAGE).csv
+    report_wire_length -net [lmap name [array names group] {string map {\\ {}} $name}] -detailed_route -file $file
+    set stream [open $file]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^drt:\s+(\S+)\s+([0-9.]+)} $line found name length]} {
+            set wire_length([string map {\\ {}} $name]) [ord::microns_to_dbu $length]
+        }
+    }
+    close $stream
+} else {
+    set source global
+}
+set unrouted 0
 foreach name [array names group] {
     set net [$block findNet $name]
     set kind $group($name)
     set box [pin_box $net]
-    lassign [net_length $net] source length
+    if {$routed && [$net getWire] eq "NULL"} {
+        incr unrouted
+        continue
+    }
+    if {$routed} {
+        set key [string map {\\ {}} $name]
+        if {![info exists wire_length($key)]} {
+            puts "FAIL  no routed length reported for $name"
+            exit 1
+        }
+        set length $wire_length($key)
+    } else {
+        set length [guide_length $net]
+    }
     if {$box == 0} {
         continue
     }
@@ -110,7 +142,7 @@ foreach name [array names group] {
     set length_total($kind) [expr {$length_total($kind) + $length}]
     lappend worst($kind) [list $name [microns $box] [microns $length] [microns [expr {$length - $box}]]]
 }
-puts "detour: lengths from the $source routes of $::env(XPIC_STAGE)"
+puts "detour: lengths from the $source routes of $::env(XPIC_STAGE), $unrouted nets without wires left out"
 foreach kind {pin edge} label {"sram pin nets" "nets of cells within 30 um of a pin edge"} {
     if {!$count($kind)} {
         puts "FAIL  no $label"
