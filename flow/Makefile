@@ -84,7 +84,7 @@ define run
 endef
 
 .PHONY: yosys synth floorplan global-place place cts grt route eco final gds ci-place ci-check \
-	check-floorplan loop-report clock-report detour-report clean
+	check-floorplan loop-report clock-report detour-report path-picture clean
 
 yosys:
 	$(call check,yosys)
@@ -168,6 +168,12 @@ loop-report:
 
 clock-report:
 	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(STAGE) XPIC_STAGE=$(STAGE)
+
+# layout picture and the worst setup path drawn on it
+path-picture:
+	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/path_picture.tcl RUN_LOG_NAME_STEM=picture_$(STAGE) XPIC_STAGE=$(STAGE)
+	convert $(REPORTS)/$(STAGE)_layout.png -fill none -stroke yellow -strokewidth 3 \
+		-draw "polyline $$(sed -n 2p $(REPORTS)/$(STAGE)_worst_path.txt)" $(REPORTS)/$(STAGE)_worst_path.png
 
 detour-report:
 	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/detour_report.tcl RUN_LOG_NAME_STEM=detour_$(STAGE) XPIC_STAGE=$(STAGE)
