@@ -13,7 +13,7 @@ save_image -resolution 1.5 -area [lmap value [list [$die xMin] [$die yMin] [$die
 
 # worst setup path at slow as a line through its cells, in image pixels:
 # the image spans the die at 1.5 um a pixel with the die's top at row 0
-set path [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1] 0]
+set path [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 1] 0]
 if {$path eq ""} {
     puts "FAIL  no setup path found"
     exit 1
