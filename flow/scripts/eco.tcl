@@ -162,13 +162,21 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt {*}$arguments
-if {[repair_antennas]} {
+
+# antennas are repaired with a margin of 10% and checked again after each
+# route: one repair of r09 left an enable net at a ratio of 208.8 (limit 200)
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas -ratio_margin 10
     detailed_route -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt {*}$arguments
+    incr rounds
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/${output}_antennas.log
+if {[check_antennas -report_file $::env(REPORTS_DIR)/${output}_antennas.log]} {
+    puts "eco: antenna violations remain, see ${output}_antennas.log"
+}
 
 # clock_fanout.tcl of the tree stage names each split net after its buffer,
 # and Yosys, which reads the netlist for the rtl and equiv checks of sign-off,
