@@ -2,6 +2,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/xpic.toml
 JOBS ?= 8
+VARIANT ?= base
 # --record for a whole run that is kept
 SIGNOFF_ARGS ?=
 
@@ -36,14 +37,14 @@ xstate-check:
 
 # whole rebuild to GDS, the full sign-off and the project's own checks;
 # hours, outside CI
-FINAL_ODB := build/flow/results/ihp-sg13g2/xpic/base/6_final.odb
+FINAL_ODB = build/flow/results/ihp-sg13g2/xpic/$(VARIANT)/6_final.odb
 
 # every check runs even after a failure, and the target fails if any did
 signoff: final
 	@failed=""; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
-	$(MAKE) -f flow/Makefile loop-report STAGE=6_final || failed="$$failed loop-report"; \
-	$(MAKE) -f flow/Makefile clock-report STAGE=6_final || failed="$$failed clock-report"; \
+	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) -j $(JOBS) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	$(MAKE) -f flow/Makefile loop-report STAGE=6_final VARIANT=$(VARIANT) || failed="$$failed loop-report"; \
+	$(MAKE) -f flow/Makefile clock-report STAGE=6_final VARIANT=$(VARIANT) || failed="$$failed clock-report"; \
 	tests/scan/run.sh $(FINAL_ODB) || failed="$$failed scan-flush"; \
 	tests/xstate/run.sh || failed="$$failed xstate"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every check passed"

@@ -2,10 +2,14 @@ include = "signoff/xpic.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's variant, base unless a trial is judged (-D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/xpic/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/xpic/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/xpic/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/xpic/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/xpic/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/xpic/$variant/6_final.gds"
 
 # functional mode is the main one
 [[mode]]
