@@ -7,7 +7,7 @@ xpic_parasitics $::env(XPIC_STAGE)
 set block [ord::get_db_block]
 set failures 0
 
-# tree size and fanout
+# tree size and fanout; an antenna diode adds capacitance but is no fanout
 set buffers 0
 set widest 0
 set wide {}
@@ -17,7 +17,9 @@ foreach net [$block getNets] {
     }
     set loads 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+            continue
+        } elseif {[$iterm isInputSignal]} {
             incr loads
         } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
             incr buffers
