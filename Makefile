@@ -42,7 +42,7 @@ FINAL_ODB = build/flow/results/ihp-sg13g2/xpic/$(VARIANT)/6_final.odb
 # every check runs even after a failure, and the target fails if any did
 signoff: final
 	@failed=""; \
-	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) -j $(JOBS) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --out build/signoff/$(VARIANT) -j $(JOBS) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	$(MAKE) -f flow/Makefile loop-report STAGE=6_final VARIANT=$(VARIANT) || failed="$$failed loop-report"; \
 	$(MAKE) -f flow/Makefile clock-report STAGE=6_final VARIANT=$(VARIANT) || failed="$$failed clock-report"; \
 	tests/scan/run.sh $(FINAL_ODB) || failed="$$failed scan-flush"; \
