@@ -6,7 +6,7 @@ VARIANT ?= base
 # --record for a whole run that is kept
 SIGNOFF_ARGS ?=
 
-.PHONY: test ci model-check vectors bench synth floorplan place cts grt route final ci-place early loop-report scan-check xstate-check signoff clean
+.PHONY: test ci model-check vectors bench synth floorplan place cts grt route final ci-place early loop-report scan-check xstate-check signoff handoff handoff-selftest clean
 
 # the test command of the README, as run by CI
 test ci: model-check bench ci-place early
@@ -49,5 +49,10 @@ signoff: final
 	tests/xstate/run.sh || failed="$$failed xstate"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every check passed"
 
+# views for chip integration from the final database of signoff, each read
+# back by the tool that uses it
+handoff handoff-selftest:
+	$(MAKE) -f flow/Makefile $@ VARIANT=$(VARIANT)
+
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/handoff

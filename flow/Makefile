@@ -46,6 +46,10 @@ route.settings = FILL_CELLS MAX_REPAIR_ANTENNAS_ITER_DRT
 eco.files = $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/parasitics.tcl
 eco.settings = XPIC_ECO_ROUNDS XPIC_ECO_SETUP_MARGIN XPIC_ECO_HOLD_MARGIN XPIC_ECO_ITERATIONS XPIC_ECO_SLEW XPIC_ECO_BUFFER XPIC_ECO_SRAM_SLEW XPIC_ECO_SRAM_REACH XPIC_ECO_SRAM_BUFFER FILL_CELLS
 final.settings = USE_FILL
+handoff.files = $(addprefix $(SCRIPTS)/,handoff_load.tcl handoff_extract.tcl handoff_views.tcl handoff_lef.py \
+	handoff_sdc.tcl handoff_ports.tcl handoff_model.tcl loop_report.tcl) \
+	$(SDC) $(ROOT)/flow/xpic_func.sdc $(ROOT)/flow/xpic_shift.sdc $(wildcard $(ROOT)/tests/handoff/*)
+handoff.settings = HANDOFF_STAGE HANDOFF_CORNERS
 
 # results of each stage, in flow order
 yosys.results = 1_1_* 1_2_* mem*.json
@@ -57,7 +61,7 @@ grt.results = 5_1_* route.guide
 route.results = 5_2_* 5_3_* 5_route.*
 eco.results = 5_4_*
 final.results = 6_*
-STAGES = yosys synth floorplan place cts grt route eco final
+STAGES = yosys synth floorplan place cts grt route eco final handoff
 
 from = $(if $(filter $(1),$(firstword $(2))),$(2),$(call from,$(1),$(wordlist 2,99,$(2))))
 before = $(lastword $(filter-out $(call from,$(1),$(STAGES)),$(STAGES)))
@@ -84,7 +88,8 @@ define run
 endef
 
 .PHONY: yosys synth floorplan global-place place cts grt route eco final gds ci-place ci-check \
-	check-floorplan loop-report clock-report detour-report path-picture clean
+	check-floorplan loop-report clock-report detour-report path-picture clean handoff handoff-views handoff-check \
+	handoff-selftest handoff-parasitics handoff-netlists handoff-sdc handoff-liberty handoff-loop handoff-gds
 
 yosys:
 	$(call check,yosys)
@@ -161,6 +166,68 @@ final gds: eco
 		$(MAKE) -f $(ROOT)/flow/Makefile -k clock-report loop-report STAGE=6_final || \
 		echo "final: the clock or loop report has failures, see its log"; }; }
 	@mv $(RESULTS)/final.hash $(RESULTS)/final.stamp
+
+# views for chip integration from the final database, each read back by the
+# tool that uses it; handoff-views and handoff-check alone take the database
+# of HANDOFF_STAGE as it is, without remaking the flow
+HANDOFF ?= $(ROOT)/build/handoff
+HANDOFF_STAGE ?= 6_final
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_STEPS = handoff-parasitics handoff-netlists handoff-sdc handoff-liberty handoff-loop handoff-gds
+# the flow times slow and fast only, so the typical views are named here
+HANDOFF_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+HANDOFF_RUN = $(ORFS) run TYP_LIB_FILES="$(HANDOFF_TYP_LIBS)" XPIC_HANDOFF=$(HANDOFF) XPIC_STAGE=$(HANDOFF_STAGE)
+
+handoff: final
+	$(call check,handoff)
+	@[ -f $(RESULTS)/handoff.stamp ] && [ -f $(HANDOFF)/check/passed ] || \
+		$(MAKE) -f $(ROOT)/flow/Makefile handoff-views handoff-check
+	@mv $(RESULTS)/handoff.hash $(RESULTS)/handoff.stamp
+
+handoff-views:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/check
+	for step in $(HANDOFF_STEPS); do $(MAKE) -f $(ROOT)/flow/Makefile $$step || exit 1; done
+
+handoff-parasitics:
+	$(HANDOFF_RUN) RUN_SCRIPT=$(SCRIPTS)/handoff_extract.tcl RUN_LOG_NAME_STEM=handoff_extract XPIC_CORNERS="$(HANDOFF_CORNERS)"
+
+handoff-netlists:
+	$(HANDOFF_RUN) RUN_SCRIPT=$(SCRIPTS)/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views
+	$(HANDOFF_RUN) RUN_SCRIPT=$(SCRIPTS)/handoff_lef.py RUN_LOG_NAME_STEM=handoff_lef
+
+handoff-sdc:
+	for mode in func shift; do \
+		$(HANDOFF_RUN) RUN_SCRIPT=$(SCRIPTS)/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
+			XPIC_MODE=$$mode XPIC_CORNERS="$(HANDOFF_CORNERS)" || exit 1; \
+	done
+
+# the models are written from the functional SDC without its driving cells
+handoff-liberty:
+	grep -v '^set_driving_cell' $(HANDOFF)/xpic_func.sdc > $(HANDOFF)/check/xpic_func_model.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+		$(HANDOFF_RUN) RUN_SCRIPT=$(SCRIPTS)/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_model_$$corner XPIC_CORNER=$$corner && \
+		$(HANDOFF_RUN) RUN_SCRIPT=$(SCRIPTS)/handoff_ports.tcl RUN_LOG_NAME_STEM=handoff_ports_$$corner XPIC_CORNER=$$corner || exit 1; \
+	done
+
+# a negative loop slack is handed off as reported; the read-back check only
+# holds the report to both corners and the bounding box
+handoff-loop:
+	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/loop_report.tcl RUN_LOG_NAME_STEM=handoff_loop XPIC_STAGE=$(HANDOFF_STAGE) \
+		XPIC_LOOP_CORNERS="slow fast" >$(HANDOFF)/check/loop.log || echo "handoff: the loop report has failures, see its log"
+	sed -n '/^parasitics:/,$$p' $(HANDOFF)/check/loop.log | grep -v '^\[INFO' >$(HANDOFF)/xpic_loop.txt
+
+handoff-gds:
+	cp $(RESULTS)/$(HANDOFF_STAGE).gds $(HANDOFF)/xpic.gds
+
+handoff-check:
+	rm -f $(HANDOFF)/check/passed
+	$(ROOT)/tests/handoff/run.sh $(HANDOFF)
+	touch $(HANDOFF)/check/passed
+
+handoff-selftest:
+	$(ROOT)/tests/handoff/selftest.sh $(HANDOFF)
 
 STAGE ?= 3_place
 loop-report:

@@ -55,6 +55,23 @@ if {[llength $from_lms]} {
 }
 report_checks -path_delay max -corner slow -from $cells -to $cells -fields {fanout cap slew} -digits 3
 
+# the same at each further corner that XPIC_LOOP_CORNERS names
+if {[info exists ::env(XPIC_LOOP_CORNERS)]} {
+    foreach corner $::env(XPIC_LOOP_CORNERS) {
+        if {$corner eq "slow"} {
+            continue
+        }
+        set paths [find_timing_paths -path_delay max -corner $corner -from $cells -to $cells -group_path_count 1]
+        if {![llength $paths]} {
+            puts "loop: no path from the decision registers back to themselves at the $corner corner"
+            exit 1
+        }
+        puts [format "loop: %d decision registers, worst slack %.3f ns at the %s corner" \
+            [llength $registers] [get_property [lindex $paths 0] slack] $corner]
+        report_checks -path_delay max -corner $corner -from $cells -to $cells -fields {fanout cap slew} -digits 3
+    }
+}
+
 # loop cells: the fan-out cone of the registers that also lies in their fan-in cone
 proc cone {registers direction} {
     set found {}
