@@ -378,8 +378,8 @@ The abstract interleaves the data pins of both ports bit by bit along the whole 
      - 613,269 / 1,385,000
      - 44%
    * - Band density routed
-     - about 810,000 um2 of cells after scan, tree and repair (run r07)
-     - about 58%
+     - 788,549 um2 of cells after scan, tree and repair (run r09)
+     - 57%
 
 The ports are placed at two routing tracks each, which is 0.96 um on the vertical Metal2 pins of the north and south edges and 0.84 um on the horizontal Metal3 pins of the west and east edges.
 
