@@ -99,21 +99,21 @@ Every run that decided something, newest last. Timing is at the slow corner (set
    * - r09
      - 9383634 to a14273b (see record)
      - GDS, one ECO round, sign-off
-     - +0.018 (flow, after the ECO); SIGNOFF_R09_SLACK
+     - +0.018 (flow, after the ECO); +0.023 (func, sign-off)
      - 0.000 (flow)
      - +0.115 (fast, flow)
      - 0
-     - R09_DRC
+     - 0
      - 788,550 (routed, without fill)
      - :doc:`r09_corner_srams`
    * - r10
      - ECO of f96b50b on the route of r09
      - GDS, one ECO round, sign-off
-     - +0.041 (flow, after the ECO); SIGNOFF_R10_SLACK
+     - +0.041 (flow, after the ECO); +0.046 (func, sign-off)
      - 0.000 (flow)
      - +0.115 (fast, flow)
      - 0
-     - R10_DRC
+     - 0
      - 788,550 (routed, without fill)
      - :doc:`r10_antenna`
 
