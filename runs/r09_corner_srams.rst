@@ -96,6 +96,8 @@ Trial trees from the same placement, without timing repair:
 
 The last one is the flow's (``clone_gates.tcl`` before the tree, ``CTS_BUF_DISTANCE = 300``). It added 112 clock gate clones. With buffers 300 um apart the tree builder left one net with 16 loads (``clknet_0_aclk_regs``), which ``clock_fanout.tcl`` now splits after the tree. The first tree with clones also showed that ``sram_clock.tcl`` could hang an SRAM clock pin on a buffer behind a clock gate; taps must now reach the clock port through buffers only.
 
+The root buffer of ``clk`` (``clkbuf_0_clk``) lies at (883, 601) um, near the centre of the band at (826, 592) um, so the trunk from the west pin reaches the centre before the tree branches (read from the final database of r10).
+
 Clock report on the final database (extraction x1.12)::
 
    clk   slow       3468    1.590    1.444    1.771    0.327
