@@ -6,10 +6,13 @@ VARIANT ?= base
 # --record for a whole run that is kept
 SIGNOFF_ARGS ?=
 
-.PHONY: test ci model-check vectors bench synth floorplan place cts grt route final ci-place early loop-report scan-check xstate-check signoff handoff handoff-selftest clean
+.PHONY: test ci model-check verdict-selftest vectors bench synth floorplan place cts grt route final ci-place early loop-report scan-check xstate-check signoff handoff handoff-selftest clean
 
 # the test command of the README, as run by CI
-test ci: model-check bench ci-place early
+test ci: model-check verdict-selftest bench ci-place early
+
+verdict-selftest:
+	tests/own/selftest.sh
 
 model-check:
 	$(PYTHON) -m model.xpic_model --selftest
@@ -39,15 +42,23 @@ xstate-check:
 # hours, outside CI
 FINAL_ODB = build/flow/results/ihp-sg13g2/xpic/$(VARIANT)/6_final.odb
 
-# every check runs even after a failure, and the target fails if any did
+# every check runs even after a failure. tests/own/verdict.py then judges
+# the own checks against the pending list and prints the last lines: the
+# command's verdict, each own check as pass, open (on which rows) or FAIL,
+# and the whole. It exits 0 for pass and open, like the command
+OWN = build/signoff/$(VARIANT)-own
+own = { $(2) 2>&1; echo $$? > $(OWN)/$(1).rc; } | tee $(OWN)/$(1).log
 signoff: final
-	@failed=""; \
-	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --out build/signoff/$(VARIANT) -j $(JOBS) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
-	$(MAKE) -f flow/Makefile loop-report STAGE=6_final VARIANT=$(VARIANT) || failed="$$failed loop-report"; \
-	$(MAKE) -f flow/Makefile clock-report STAGE=6_final VARIANT=$(VARIANT) || failed="$$failed clock-report"; \
-	tests/scan/run.sh $(FINAL_ODB) || failed="$$failed scan-flush"; \
-	tests/xstate/run.sh || failed="$$failed xstate"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every check passed"
+	rm -rf $(OWN) build/signoff/$(VARIANT).log
+	mkdir -p build/signoff
+	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --out build/signoff/$(VARIANT) -j $(JOBS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(VARIANT).log
+	mkdir -p $(OWN)
+	$(call own,loop-report,$(MAKE) -f flow/Makefile loop-report STAGE=6_final VARIANT=$(VARIANT))
+	$(call own,clock-report,$(MAKE) -f flow/Makefile clock-report STAGE=6_final VARIANT=$(VARIANT))
+	$(call own,scan-flush,tests/scan/run.sh $(FINAL_ODB))
+	$(call own,xstate,tests/xstate/run.sh)
+	$(PYTHON) tests/own/verdict.py $(OWN) loop-report clock-report scan-flush xstate \
+		--pending signoff/pending --signoff-log build/signoff/$(VARIANT).log
 
 # views for chip integration from the final database of signoff, each read
 # back by the tool that uses it

@@ -34,9 +34,9 @@ synth.settings = ADDITIONAL_LEFS CORNERS SLOW_LIB_FILES FAST_LIB_FILES
 floorplan.files = $(addprefix $(SCRIPTS)/,floorplan.tcl scan.tcl tracks.tcl macro_place.tcl keep_out.tcl pdn.tcl)
 floorplan.settings = MAKE_TRACKS FASTROUTE_TCL ROUTING_LAYER_ADJUSTMENT POST_FLOORPLAN_TCL MACRO_PLACEMENT_TCL \
 	MACRO_PLACE_HALO POST_MACRO_PLACE_TCL PDN_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-place.files = $(addprefix $(SCRIPTS)/,io_place.tcl loop_region.tcl loop_fence.tcl post_global_place.tcl scan_chains.tcl)
-place.settings = PLACE_DENSITY PRE_IO_PLACEMENT_TCL PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL \
-	XPIC_SCAN_CHAINS XPIC_LOOP_BLOCK XPIC_LOOP_DENSITY OR_SEED
+place.files = $(addprefix $(SCRIPTS)/,io_place.tcl post_global_place.tcl scan_chains.tcl)
+place.settings = PLACE_DENSITY PRE_IO_PLACEMENT_TCL POST_GLOBAL_PLACE_TCL \
+	XPIC_SCAN_CHAINS OR_SEED
 cts.files = $(SCRIPTS)/clone_gates.tcl $(SCRIPTS)/clock_fanout.tcl $(SCRIPTS)/post_cts.tcl $(SCRIPTS)/sram_clock.tcl
 cts.settings = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_ARGS PRE_CTS_TCL XPIC_GATE_SINKS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL XPIC_SRAM_CLOCK_LEAD \
 	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN

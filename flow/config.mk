@@ -47,11 +47,8 @@ export MAX_ROUTING_LAYER = Metal5
 # placement
 export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = $(XPIC_ROOT)/flow/scripts/io_place.tcl
-export PRE_GLOBAL_PLACE_TCL = $(XPIC_ROOT)/flow/scripts/loop_region.tcl
-# the loop block is off: held in rows through global placement, the loop
-# cells lost 2.1 ns of loop slack against free placement (FB_TAPS = 2 netlist)
-export XPIC_LOOP_BLOCK ?= 0
-export XPIC_LOOP_DENSITY = 0.55
+# the loop cells are placed freely: the placer draws them to the output
+# registers that they feed (see the specification, floorplan)
 export POST_GLOBAL_PLACE_TCL = $(XPIC_ROOT)/flow/scripts/post_global_place.tcl
 export XPIC_SCAN_CHAINS ?= 1
 # the one-hot decision copies; synthesis names them after the hot or select

@@ -32,7 +32,7 @@ foreach net [$block getNets] {
 }
 puts "clock tree: $buffers buffers and inverters, largest fanout $widest"
 if {[llength $wide]} {
-    puts "FAIL  clock nets with more than 8 loads: [llength $wide] [lrange $wide 0 4]"
+    puts "FAIL  clock_fanout: clock nets with more than 8 loads: [llength $wide] [lrange $wide 0 4]"
     incr failures
 }
 
@@ -53,7 +53,7 @@ foreach clock {clk aclk} {
         }
     }
     if {![llength $registers]} {
-        puts "FAIL  clock $clock reaches no registers"
+        puts "FAIL  clock_reach: clock $clock reaches no registers"
         incr failures
         continue
     }
@@ -90,14 +90,14 @@ if {[llength $loop]} {
         [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $drivers]]
     set spread(loop) [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 } else {
-    puts "FAIL  no loop register found for XPIC_LOOP_REGISTERS"
+    puts "FAIL  loop_registers: no loop register found for XPIC_LOOP_REGISTERS"
     incr failures
 }
 
 # targets of the specification at the slow corner, sram clock lead aside
-proc target {ok text} {
+proc target {key ok text} {
     global failures
-    puts "[expr {$ok ? {pass} : {FAIL}}]  $text"
+    puts "[expr {$ok ? {pass} : {FAIL}}]  $key: $text"
     if {!$ok} {
         incr failures
     }
@@ -105,11 +105,11 @@ proc target {ok text} {
 puts ""
 if {[info exists spread(clk)]} {
     lassign $spread(clk) latest register_skew
-    target [expr {$latest <= 1.8}] [format "clk insertion delay at slow %.3f ns (at most 1.8)" $latest]
-    target [expr {$register_skew <= 0.3}] [format "clk register skew at slow %.3f ns (at most 0.3)" $register_skew]
+    target clock_insertion_delay [expr {$latest <= 1.8}] [format "clk insertion delay at slow %.3f ns (at most 1.8)" $latest]
+    target clock_register_skew [expr {$register_skew <= 0.3}] [format "clk register skew at slow %.3f ns (at most 0.3)" $register_skew]
 }
 if {[info exists spread(loop)]} {
-    target [expr {$spread(loop) <= 0.05}] [format "loop register skew at slow %.3f ns (at most 0.05)" $spread(loop)]
+    target loop_register_skew [expr {$spread(loop) <= 0.05}] [format "loop register skew at slow %.3f ns (at most 0.05)" $spread(loop)]
 }
 
 # setup and hold by corner

@@ -147,6 +147,6 @@ puts [format "loop: %d cells, %.0f um2, bounding box (%.1f %.1f) to (%.1f %.1f) 
     [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}] \
     [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]] [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]]
 if {$slack < 0} {
-    puts "FAIL  loop slack is negative"
+    puts "FAIL  loop_slack: loop slack is negative"
     exit 1
 }

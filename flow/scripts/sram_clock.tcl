@@ -61,6 +61,10 @@ foreach clock {clk aclk} {
         }
     }
 
+    if {[llength $sram_pins] && ![llength $taps]} {
+        error "sram clock: no buffer on $clock is fed from the port through buffers only, so [join [lmap pin $sram_pins {get_full_name $pin}] {, }] cannot be tapped"
+    }
+
     # nearest tap that drives up to 0.1 ns ahead of the target, leaving the wire to the pin
     set removed {}
     foreach pin $sram_pins {
@@ -77,6 +81,9 @@ foreach clock {clk aclk} {
             if {$best eq "" || $cost < [lindex $best 0]} {
                 set best [list $cost $net $arrival $distance]
             }
+        }
+        if {$best eq ""} {
+            error "sram clock: no ungated buffer on $clock with a free load is left for [get_full_name $pin]"
         }
         lassign $best cost net arrival distance
         set old [$iterm getNet]
