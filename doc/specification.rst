@@ -7,6 +7,8 @@ The filter structure is that of equations (3) and (4) in "A Post-Equalization Te
 
 The block is one flat hard macro ``xpic`` on IHP SG13G2 with about 32,000 placed cells and four RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs. Ports and registers are specified in :doc:`interface`.
 
+Release 1.0 of the block is the layout built from commit 213186c in run r11, from an empty build folder. The sign-off command passes it under the release bars. Two targets of Clock tree and power grid are missed there and stand open on the pending list: register skew on ``clk`` (0.327 ns against 0.3 ns) and skew among the decision registers (0.108 ns against 0.05 ns). The placed design has 58,568 cells, more than the estimate above (see Size and FB_TAPS).
+
 Structure
 ---------
 
@@ -181,7 +183,7 @@ The loop register set is the decision registers of both polarizations. In one cy
    * - Remaining for logic
      - 5.23
 
-Every term that does not depend on the two newest decisions, including the constant offsets of the level grid, goes into P[n] one stage earlier. The first-tap products and P[n] are summed in one carry-save tree with one fast carry-propagate adder. The slicer works on the unsaturated sum, in parallel with the saturation of the soft value. The decision register holds the decision in the form that the products use, so that no recoding lies in the loop. It is replicated so that no copy drives more than 8 inputs, because each decision bit feeds about 64 inputs. Both polarizations' loop cells are placed as one cluster at the die centre. The logic figure is an estimate until the loop is timed after placement. The loop is reported on its own at placement and at sign-off, as the worst slack over all paths from the decision registers back to themselves and the bounding box of their cells.
+Every term that does not depend on the two newest decisions, including the constant offsets of the level grid, goes into P[n] one stage earlier. The first-tap products and P[n] are summed in one carry-save tree with one fast carry-propagate adder. The slicer works on the unsaturated sum, in parallel with the saturation of the soft value. The decision register holds the decision in the form that the products use, so that no recoding lies in the loop. It is replicated so that no copy drives more than 8 inputs, because each decision bit feeds about 64 inputs. Both polarizations' loop cells form one cluster, which the placer positions freely, without a region or fence. The loop takes P[n] from the feedforward and feedback-tail stages and drives the output registers, whose ports are fixed on the east edge, so the cluster is drawn east toward them. As built in run r10, its 4,564 cells lie centred at (1465, 578) um on the horizontal centre line, beside the output registers and 639 um east of the die centre, in a bounding box of 309 x 620 um, and the loop report gives +0.323 ns of loop slack at slow with no path from an LMS register into a decision register. A region at the die centre, with the loop cells held in rows through global placement, lost 2.1 ns of loop slack against free placement on an earlier FB_TAPS = 2 netlist; that trial was not kept as a run, and the option is no longer in the flow. The logic figure is an estimate until the loop is timed after placement. The loop is reported on its own at placement and at sign-off, as the worst slack over all paths from the decision registers back to themselves and the bounding box of their cells.
 
 Deskew
 ------
@@ -340,7 +342,7 @@ FB_TAPS sets the number of feedback taps per filter and moves the area most. A f
     +-------------------------------+       +-------------------------------+
     | in_y_*   deskew Y read registers   bus logic   capture Y strip        |  out_y_*
     |          feedforward (Y rows)      LMS         output registers Y     |
-    | clk,     ------------ loop X | Y, feedback tail --------------------- |
+    | clk,     ---------- feedback tail -------------------- loop X | Y --- |
     | rst_n    feedforward (X rows)      LMS         output registers X     |
     | in_x_*   deskew X read registers               capture X strip        |  out_x_*
     +-------------------------------+       +-------------------------------+
@@ -348,7 +350,7 @@ FB_TAPS sets the number of feedback taps per filter and moves the area most. A f
     +-------------------------------+ scan  +-------------------------------+
                           south: scan_en, test_mode, scan_in, scan_out
 
-Each SRAM lies in one corner of the core, flush with two core edges, with its pin edge toward the logic band between the two rows. The Y polarization takes the upper half of the band and X the lower half, so each stream runs from west to east past its own deskew and capture SRAM, and the loop lies across the centre line where the halves meet. No cell can be placed where it reaches the rest of the block only around an SRAM, because every SRAM edge but the pin edge lies on the core boundary or on a gap.
+Each SRAM lies in one corner of the core, flush with two core edges, with its pin edge toward the logic band between the two rows. The Y polarization takes the upper half of the band and X the lower half, so each stream runs from west to east past its own deskew and capture SRAM, and the loop lies across the centre line where the halves meet, at the east end of the band next to the output registers (see The loop). No cell can be placed where it reaches the rest of the block only around an SRAM, because every SRAM edge but the pin edge lies on the core boundary or on a gap.
 
 The abstract interleaves the data pins of both ports bit by bit along the whole pin edge, with the control pins of both ports in the middle, so no orientation separates the ports. The northern SRAMs are placed R0 (pins south) and the southern ones MX (pins north). The read registers and write drivers of both ports form one strip along each pin edge, and at the capture SRAMs the ``aclk`` read registers share that strip with the ``clk`` write logic.
 
@@ -378,7 +380,7 @@ The abstract interleaves the data pins of both ports bit by bit along the whole 
      - 613,269 / 1,385,000
      - 44%
    * - Band density routed
-     - 788,549 um2 of cells after scan, tree and repair (run r09)
+     - 788,555 um2 of cells after scan, tree and repair (run r11, the release build)
      - 57%
 
 The ports are placed at two routing tracks each, which is 0.96 um on the vertical Metal2 pins of the north and south edges and 0.84 um on the horizontal Metal3 pins of the west and east edges.

@@ -117,3 +117,13 @@ Every run that decided something, newest last. Timing is at the slow corner (set
      - 788,550 (routed, without fill)
      - :doc:`r10_antenna`
 
+   * - r11
+     - 213186c (release 1.0), fresh clone, empty build folder
+     - GDS, one ECO round, sign-off under the release bars, hand-off
+     - +0.041 (flow, after the ECO); +0.046 (func, sign-off)
+     - 0.000 (flow)
+     - +0.115 (fast, flow)
+     - 0
+     - 0
+     - 788,550 (routed, without fill)
+     - :doc:`r11_release`
