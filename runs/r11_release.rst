@@ -43,7 +43,17 @@ The command's lines for the main checks and its verdict, then the last lines of 
 The record run
 --------------
 
-@RECORD_LINES@
+``signoff run signoff/xpic.toml --record --out build/signoff/record -j 5``, 15:29 to 17:02 UTC, the main and extra DRC rules::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 560 s
+   PASS  clocks       16 of 16 items passed, 1068 s
+   PASS  lvs          10 of 10 items passed, 1379 s
+   PASS  drc          3 of 3 items passed, 5563 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The 15 figures it wrote into ``runs/signoff.csv`` are byte for byte those recorded from r10, so the committed file is r11's record unchanged. The release runs' record check compared with it: 17 of 17 passed.
 
 Against r10
 -----------
