@@ -37,9 +37,9 @@ floorplan.settings = MAKE_TRACKS FASTROUTE_TCL ROUTING_LAYER_ADJUSTMENT POST_FLO
 place.files = $(addprefix $(SCRIPTS)/,io_place.tcl post_global_place.tcl scan_chains.tcl)
 place.settings = PLACE_DENSITY PRE_IO_PLACEMENT_TCL POST_GLOBAL_PLACE_TCL \
 	XPIC_SCAN_CHAINS OR_SEED
-cts.files = $(SCRIPTS)/clone_gates.tcl $(SCRIPTS)/clock_fanout.tcl $(SCRIPTS)/post_cts.tcl $(SCRIPTS)/sram_clock.tcl
+cts.files = $(SCRIPTS)/clone_gates.tcl $(SCRIPTS)/clock_fanout.tcl $(SCRIPTS)/post_cts.tcl $(SCRIPTS)/sram_clock.tcl $(SCRIPTS)/clock_trim.tcl
 cts.settings = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_ARGS PRE_CTS_TCL XPIC_GATE_SINKS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL XPIC_SRAM_CLOCK_LEAD \
-	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+	XPIC_CLOCK_TRIM HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 grt.files = $(SCRIPTS)/sram_diodes.tcl $(SCRIPTS)/route_layers.tcl $(SCRIPTS)/antennas.tcl
 grt.settings = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR XPIC_GRT_REPAIR_ITERATIONS
 route.settings = FILL_CELLS MAX_REPAIR_ANTENNAS_ITER_DRT

@@ -65,6 +65,9 @@ export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(XPIC_ROOT)/flow/scripts/post_cts.tcl
 export XPIC_SRAM_CLOCK_LEAD = 0.6
+# empty: no trim of the clk tree after it is built (release 1.0, run r11);
+# "SKEW LOOP" in ns turns clock_trim.tcl on (trial run r12)
+export XPIC_CLOCK_TRIM ?=
 export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.0
 

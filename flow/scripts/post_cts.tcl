@@ -9,6 +9,13 @@ estimate_parasitics -placement
 source $::env(XPIC_ROOT)/flow/scripts/sram_clock.tcl
 estimate_parasitics -placement
 
+# optional trim of the clk tree toward the skew targets (off unless
+# XPIC_CLOCK_TRIM names the two skews, see clock_trim.tcl)
+if {$::env(XPIC_CLOCK_TRIM) ne ""} {
+    source $::env(XPIC_ROOT)/flow/scripts/clock_trim.tcl
+    estimate_parasitics -placement
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
