@@ -127,3 +127,13 @@ Every run that decided something, newest last. Timing is at the slow corner (set
      - 0
      - 788,550 (routed, without fill)
      - :doc:`r11_release`
+   * - r12
+     - aeea21f with XPIC_CLOCK_TRIM="0.26 0.02", on the placement of r11
+     - GDS, one ECO round, sign-off under the release bars
+     - +0.061 (flow, after the ECO); +0.065 (func, sign-off)
+     - 0.000 (flow)
+     - +0.114 (fast, flow)
+     - 0
+     - 0
+     - 790,353 (routed, without fill)
+     - :doc:`r12_clock_trim`

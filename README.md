@@ -16,7 +16,7 @@ signoff: xstate: pass
 signoff: OPEN
 ```
 
-So the block is signed off by the command, and two of the specification's clock tree targets stay open in the project's own clock report (rows `clock_register_skew` and `loop_register_skew` of `signoff/pending`, with figures and causes under Open items). `make handoff` built every view from r11 and read each one back (16 passed), and `make handoff-selftest` caught all 12 damaged views. The run record is `runs/r11_release.rst`.
+So the block is signed off by the command, and two of the specification's clock tree targets stay open in the project's own clock report (rows `clock_register_skew` and `loop_register_skew` of `signoff/pending`, with figures and causes under Open items). `make handoff` built every view from r11 and read each one back (16 passed), and `make handoff-selftest` caught all 12 damaged views. A sign-off run of r11 with `--record` (the command takes it only in a run of its own) wrote the 15 figures of `runs/signoff.csv`, which are equal to those committed from r10. The run record is `runs/r11_release.rst`. Later commits add documents, run records and the tree trim option `XPIC_CLOCK_TRIM` of trial run r12, which is off by default. With it off the flow does what it did at 213186c, but a clone of a later commit builds the stages from the tree on again, because their input files changed; that rebuild has not been run.
 
 The RTL is frozen at the content of commit d53bdbb. A later RTL change needs a reason from a report, a review or a failing test, and the commit that makes it records that reason. None was needed after the freeze.
 
@@ -53,8 +53,8 @@ The power figure is the sign-off power check's own simulation of the testbench r
 
 Each item gives its figure from run r11 and its cause.
 
-- `clock_register_skew` (pending row, own clock report): 0.327 ns of register skew on `clk` at slow, against the specification's 0.3 ns. The stock tree had 0.541 ns, `-balance_levels` changed nothing, wider buffer spacing alone made it worse (0.583 ns), and cloning the clock gates per 32 registers with the loop registers clustered apart gave the present figure (run r09). The spread is set by 18 registers behind one clone of the LMS clock gate, the only gated branch one tree level deeper than the rest (1.768 to 1.771 ns), and by 9 ungated registers one level shallower (from 1.444 ns); without those 18 it would be 0.265 ns. A trial that downsized early leaf drivers made it worse (0.339 to 0.389 ns on the tree database) and was not kept (see the r11 record). Setup and hold pass at every corner with this tree.
-- `loop_register_skew` (pending row, own clock report): 0.108 ns among the 180 decision registers at slow, against 0.05 ns. They sit on 32 leaf nets behind their own gate clones, which the tree builder does not balance to each other; the same trial made it 0.121 ns. The loop itself has +0.323 ns of slack.
+- `clock_register_skew` (pending row, own clock report): 0.327 ns of register skew on `clk` at slow, against the specification's 0.3 ns. The stock tree had 0.541 ns, `-balance_levels` changed nothing, wider buffer spacing alone made it worse (0.583 ns), and cloning the clock gates per 32 registers with the loop registers clustered apart gave the present figure (run r09). The spread is set by 18 registers behind one clone of the LMS clock gate, the only gated branch one tree level deeper than the rest (1.768 to 1.771 ns), and by 9 ungated registers one level shallower (from 1.444 ns); without those 18 it would be 0.265 ns. A trial that downsized early leaf drivers made it worse (0.339 to 0.389 ns on the tree database) and was not kept (see the r11 record). Trial run r12 puts a buffer of their own in front of the early registers (`flow/scripts/clock_trim.tcl`, on with `XPIC_CLOCK_TRIM`, off in the release) and met the target there, at 0.267 ns with 1.774 ns of insertion delay; it is not released. Setup and hold pass at every corner with this tree.
+- `loop_register_skew` (pending row, own clock report): 0.108 ns among the 180 decision registers at slow, against 0.05 ns. They sit on 32 leaf nets behind their own gate clones, which the tree builder does not balance to each other; the leaf-sizing trial made it 0.121 ns, and the buffers of trial run r12 brought it to 0.066 ns, still over the target, because the buffer sizes step the lift too coarsely. The loop itself has +0.323 ns of slack.
 - Cells: the specification estimates about 32,000 placed cells; r11 has 58,568 (49,122 after synthesis without buffers, FB_TAPS = 1). The feedforward array alone is 32 products of 12 by 8 bits, and scan, the clock tree and repair add the rest. The outline was sized from the real count (see the specification, floorplan).
 - Mutant 18 (`u_dfe_loop.hot` never reset) survives, because the tool's equivalence proof does not finish. It is argued equivalent, not proven: `hot` and the first-tap row values share one gated clock and one reset, `hot` is read only through `select & value`, and the rows reset to zero, so no row depends on `hot` until the first symbol edge after a reset, at which both versions load the same value.
 - The Liberty models of the hand-off carry no on-chip variation (up to 0.27 ns optimistic for input hold at slow and 0.09 ns at fast against the block, r11) and leave out the paths between the clocks (see the integration notes).
