@@ -1,5 +1,5 @@
 r12: trial of a trim of the clk tree toward the skew targets
-===========================================================
+============================================================
 
 Run r12 is a trial after the release, not a release. It asks whether the two clock tree targets that release 1.0 misses (register skew 0.327 ns against 0.3, and 0.108 ns against 0.05 among the decision registers, run r11) can be met by a script after the tree is built.
 
