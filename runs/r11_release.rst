@@ -150,4 +150,4 @@ A trial on the tree, not kept
 
 The clock report's two misses were traced on the final database of r10 (slow arrivals of all 3,468 ``clk`` register pins, counted by cells on the tree path from the port). The 9 earliest registers (1.444 to 1.490 ns) are the only ungated ones that sit one tree level higher than the other 301 ungated registers (1.557 to 1.635 ns). The 18 latest registers (1.768 to 1.771 ns) all hang on one clone of the LMS clock gate (``u_lms/symbol_clk_clone_8``), the only gated branch with nine cells from the port; the 953 registers on branches of eight cells arrive at 1.613 to 1.709 ns and the 2,187 on branches of seven at 1.506 to 1.628 ns. Only 4 registers arrive before 1.471 ns, the bound that a latest arrival of 1.771 ns leaves for 0.3 ns of skew, and without the 18 the skew would be 0.265 ns.
 
-A script that downsized early leaf drivers after the tree (``buf_16`` to ``buf_8``, ``buf_4`` or ``buf_2``) was tried on the tree database of r09/r11 in a scratch session, with placement parasitics. It made both skews worse, from 0.339 to 0.389 ns and from 0.098 to 0.121 ns among the decision registers: the early registers share their leaf nets with buffers of the next level, so their drivers cannot be sized alone, and a smaller leaf driver lightens its parent net, which makes its sibling leaves earlier. The script was not kept. A fix needs buffers inserted for the early registers alone (``insert_buffer -load_pins``) and a shallower branch behind that one gate clone.
+A script that downsized early leaf drivers after the tree (``buf_16`` to ``buf_8``, ``buf_4`` or ``buf_2``) was tried on the tree database of r09/r11 in a scratch session, with placement parasitics. It made both skews worse, from 0.339 to 0.389 ns and from 0.098 to 0.121 ns among the decision registers: the early registers share their leaf nets with buffers of the next level, so their drivers cannot be sized alone, and a smaller leaf driver lightens its parent net, which makes its sibling leaves earlier. The script was not kept. A fix needs buffers inserted for the early registers alone (``insert_buffer -load_pins``) and a shallower branch behind that one gate clone. Trial run r12 (:doc:`r12_clock_trim`) puts in such buffers.
