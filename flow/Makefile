@@ -37,13 +37,15 @@ floorplan.settings = MAKE_TRACKS FASTROUTE_TCL ROUTING_LAYER_ADJUSTMENT POST_FLO
 place.files = $(addprefix $(SCRIPTS)/,io_place.tcl post_global_place.tcl scan_chains.tcl)
 place.settings = PLACE_DENSITY PRE_IO_PLACEMENT_TCL POST_GLOBAL_PLACE_TCL \
 	XPIC_SCAN_CHAINS OR_SEED
-cts.files = $(SCRIPTS)/clone_gates.tcl $(SCRIPTS)/clock_fanout.tcl $(SCRIPTS)/post_cts.tcl $(SCRIPTS)/sram_clock.tcl $(SCRIPTS)/clock_trim.tcl
+cts.files = $(addprefix $(SCRIPTS)/,clone_gates.tcl clock_fanout.tcl post_cts.tcl clock_taps.tcl loop_branch.tcl \
+	sram_clock.tcl clock_trim.tcl)
 cts.settings = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_ARGS PRE_CTS_TCL XPIC_GATE_SINKS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL XPIC_SRAM_CLOCK_LEAD \
-	XPIC_CLOCK_TRIM HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+	XPIC_LOOP_BRANCH XPIC_LOOP_BRANCH_CELL XPIC_LOOP_ROOT_CELLS XPIC_LOOP_TAP_REACH XPIC_CLOCK_SKEW \
+	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 grt.files = $(SCRIPTS)/sram_diodes.tcl $(SCRIPTS)/route_layers.tcl $(SCRIPTS)/antennas.tcl
 grt.settings = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR XPIC_GRT_REPAIR_ITERATIONS
 route.settings = FILL_CELLS MAX_REPAIR_ANTENNAS_ITER_DRT
-eco.files = $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/parasitics.tcl
+eco.files = $(addprefix $(SCRIPTS)/,eco.tcl extract.tcl parasitics.tcl name_check.tcl)
 eco.settings = XPIC_ECO_ROUNDS XPIC_ECO_SETUP_MARGIN XPIC_ECO_HOLD_MARGIN XPIC_ECO_ITERATIONS XPIC_ECO_SLEW XPIC_ECO_BUFFER XPIC_ECO_SRAM_SLEW XPIC_ECO_SRAM_REACH XPIC_ECO_SRAM_BUFFER FILL_CELLS
 final.settings = USE_FILL
 handoff.files = $(addprefix $(SCRIPTS)/,handoff_load.tcl handoff_extract.tcl handoff_views.tcl handoff_lef.py \

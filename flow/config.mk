@@ -65,9 +65,15 @@ export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(XPIC_ROOT)/flow/scripts/post_cts.tcl
 export XPIC_SRAM_CLOCK_LEAD = 0.6
-# empty: no trim of the clk tree after it is built (release 1.0, run r11);
-# "SKEW LOOP" in ns turns clock_trim.tcl on (trial run r12)
-export XPIC_CLOCK_TRIM ?=
+# the decision registers' branch (loop_branch.tcl): fanouts from its root
+# down, the buffer at every level, the root sizes and the reach of its tap
+export XPIC_LOOP_BRANCH = 6 5 6
+export XPIC_LOOP_BRANCH_CELL = sg13g2_buf_16
+export XPIC_LOOP_ROOT_CELLS = sg13g2_buf_16 sg13g2_buf_8
+export XPIC_LOOP_TAP_REACH = 600
+# register skew bound of clock_trim.tcl at slow with placement parasitics,
+# below the specification's 0.3 ns for the change after routing
+export XPIC_CLOCK_SKEW = 0.26
 export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.0
 

@@ -25,9 +25,12 @@ foreach net [$block getNets] {
     set size [expr {int(ceil([llength $loads] / double($groups)))}]
     for {set index 0} {$index < $groups} {incr index} {
         set group [lrange $loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+        # the net is named apart from its buffer: Yosys, which reads the
+        # netlist for sign-off's rtl and equivalence checks, refuses a cell
+        # and a net of one name
         set name "[$net getName]_split_$index"
         set buffer [odb::dbInst_create $block $master $name]
-        set output [odb::dbNet_create $block $name]
+        set output [odb::dbNet_create $block ${name}_net]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $output

@@ -4,6 +4,12 @@ set ::clock_tree_built 1
 source $::env(XPIC_SDC_FILE)
 source $::env(XPIC_ROOT)/flow/scripts/parasitics.tcl
 xpic_parasitics $::env(XPIC_STAGE)
+# timing runs on one thread. In r11's first sign-off this report aborted
+# inside OpenROAD (ORD-2018, a pin of no known kind, in a worker thread of the
+# arrival search while it seeded the input delays that count from a reference
+# pin); the same report on the same database ran cleanly before and after.
+# With one thread the search runs no worker threads
+set_thread_count 1
 set block [ord::get_db_block]
 set failures 0
 

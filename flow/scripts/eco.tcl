@@ -13,6 +13,42 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(OBJECTS_DIR)/${input}_$corner.spef
 }
 
+# the clock tree's figures on the extracted parasitics of the routed input,
+# at slow: the tree stage judged them on placement parasitics
+proc eco_clock_lines {when} {
+    set loop {}
+    foreach pattern $::env(XPIC_LOOP_REGISTERS) {
+        foreach cell [get_cells -quiet $pattern] {
+            lappend loop [get_full_name $cell]
+        }
+    }
+    set all {}
+    set decision {}
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {"clk" ni [lmap found [get_property $pin clocks] {get_name $found}]
+            || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        lappend all $arrival
+        if {[get_full_name $cell] in $loop} {
+            lappend decision $arrival
+        }
+    }
+    if {![llength $all] || ![llength $decision]} {
+        error "eco: no clk register or no decision register found"
+    }
+    foreach {name list} [list all $all decision $decision] {
+        set low($name) [tcl::mathfunc::min {*}$list]
+        set high($name) [tcl::mathfunc::max {*}$list]
+    }
+    puts [format "eco clock: %s, slow, register skew %.3f ns (%.3f to %.3f), decision register skew %.3f ns (%.3f to %.3f)" \
+        $when [expr {$high(all) - $low(all)}] $low(all) $high(all) \
+        [expr {$high(decision) - $low(decision)}] $low(decision) $high(decision)]
+}
+eco_clock_lines "extracted parasitics of $input"
+
 # every net's pins and the places of their cells, to find what the repair touched
 proc net_shapes {block} {
     set shapes [dict create]
@@ -178,16 +214,8 @@ if {[check_antennas -report_file $::env(REPORTS_DIR)/${output}_antennas.log]} {
     puts "eco: antenna violations remain, see ${output}_antennas.log"
 }
 
-# clock_fanout.tcl of the tree stage names each split net after its buffer,
-# and Yosys, which reads the netlist for the rtl and equiv checks of sign-off,
-# refuses a cell and a net of one name, so such nets are renamed here
-foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
-        $net rename ${name}_net
-        puts "eco: net $name renamed to ${name}_net, apart from the cell of that name"
-    }
-}
+source $::env(XPIC_ROOT)/flow/scripts/name_check.tcl
+check_names [ord::get_db_block]
 
 orfs_write_db $::env(RESULTS_DIR)/$output.odb
 orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc

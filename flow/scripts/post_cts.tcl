@@ -6,15 +6,14 @@ set ::clock_tree_built 1
 source $::env(XPIC_SDC_FILE)
 estimate_parasitics -placement
 
+# the decision registers' own branch, then the sram taps, then the trim of
+# the rest toward the register skew target
+source $::env(XPIC_ROOT)/flow/scripts/loop_branch.tcl
+estimate_parasitics -placement
 source $::env(XPIC_ROOT)/flow/scripts/sram_clock.tcl
 estimate_parasitics -placement
-
-# optional trim of the clk tree toward the skew targets (off unless
-# XPIC_CLOCK_TRIM names the two skews, see clock_trim.tcl)
-if {$::env(XPIC_CLOCK_TRIM) ne ""} {
-    source $::env(XPIC_ROOT)/flow/scripts/clock_trim.tcl
-    estimate_parasitics -placement
-}
+source $::env(XPIC_ROOT)/flow/scripts/clock_trim.tcl
+estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement

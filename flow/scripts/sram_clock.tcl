@@ -4,28 +4,7 @@
 set lead $::env(XPIC_SRAM_CLOCK_LEAD)
 set block [ord::get_db_block]
 
-# true when only buffers lie between the clock port and this buffer
-proc ungated {inst} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [[$inst findITerm A] getNet]
-        if {$net eq "NULL"} {
-            return 0
-        }
-        if {[llength [$net getBTerms]]} {
-            return 1
-        }
-        set inst ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set inst [$iterm getInst]
-            }
-        }
-        if {$inst eq "" || ![regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
-            return 0
-        }
-    }
-    return 0
-}
+source $::env(XPIC_ROOT)/flow/scripts/clock_taps.tcl
 
 foreach clock {clk aclk} {
     set arrivals {}
@@ -44,22 +23,7 @@ foreach clock {clk aclk} {
 
     # taps: tree buffer outputs on this clock, fed from the port through
     # buffers only, since a tap behind a clock gate would gate the sram
-    set taps {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf} [$master getName]]} {
-                set driver [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-                if {[llength $driver] == 1 && $clock in [lmap found [get_property $driver clocks] {get_name $found}] && [ungated [$iterm getInst]]} {
-                    lassign [$iterm getAvgXY] found x y
-                    lappend taps [list $net [get_property $driver arrival_max_rise] $x $y]
-                }
-            }
-        }
-    }
+    set taps [clock_taps $block $clock]
 
     if {[llength $sram_pins] && ![llength $taps]} {
         error "sram clock: no buffer on $clock is fed from the port through buffers only, so [join [lmap pin $sram_pins {get_full_name $pin}] {, }] cannot be tapped"
@@ -93,14 +57,6 @@ foreach clock {clk aclk} {
             [get_full_name $pin] $clock [$net getName] $arrival $target [ord::dbu_to_microns $distance]]
 
         # drop the buffers that were left without loads
-        while {$old ne "NULL" && [llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
-            set driver [[lindex [$old getITerms] 0] getInst]
-            set input [[$driver findITerm A] getNet]
-            puts "sram clock: [$driver getName] lost its loads, removed"
-            odb::dbInst_destroy $driver
-            lappend removed $old
-            odb::dbNet_destroy $old
-            set old $input
-        }
+        lappend removed {*}[prune_clock $old "sram clock"]
     }
 }
