@@ -137,3 +137,13 @@ Every run that decided something, newest last. Timing is at the slow corner (set
      - 0
      - 790,353 (routed, without fill)
      - :doc:`r12_clock_trim`
+   * - r13
+     - b476e42 (tree stage), on the placement of r11
+     - tree stage and global route, judged on placement parasitics
+     - +0.050 (global route, placement parasitics)
+     - 0.000
+     - +0.031 (fast)
+     - 0
+     - not run
+     - 1,159,895 with the SRAMs (global route; r11 1,160,011)
+     - :doc:`r13_tree`
