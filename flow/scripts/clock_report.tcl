@@ -80,6 +80,31 @@ foreach clock {clk aclk} {
     }
 }
 
+# slew at the registers' clock pins at slow, and the cells that drive them;
+# for information, the limits are sign-off's
+set worst {0 "" ""}
+set drivers [dict create]
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    set slew [get_property $pin slew_max]
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [[[$other getInst] getMaster] getName]
+        }
+    }
+    dict incr drivers $driver
+    if {$slew > [lindex $worst 0]} {
+        set worst [list $slew [get_full_name $pin] $driver]
+    }
+}
+puts [format "\nregister clock pins: worst slew at slow %.1f ps at %s, driven by %s" \
+    [expr {[lindex $worst 0] * 1e3}] [lindex $worst 1] [lindex $worst 2]]
+puts "register clock pins by driving cell: [join [lmap {cell count} [lsort -stride 2 $drivers] {format "%s %d" $cell $count}] {, }]"
+
 # decision registers of the loop
 set loop {}
 foreach pattern $::env(XPIC_LOOP_REGISTERS) {

@@ -30,6 +30,24 @@ proc net_driver {net} {
     return ""
 }
 
+# the clock gate within the given number of levels above a clock input, or ""
+proc gate_above {iterm levels} {
+    for {set depth 0} {$depth < $levels} {incr depth} {
+        set inst [net_driver [$iterm getNet]]
+        if {$inst eq ""} {
+            return ""
+        }
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+            return $inst
+        }
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
 # inputs on a net, antenna diodes aside
 proc net_loads {net} {
     set loads 0

@@ -65,21 +65,7 @@ proc trim_report {when loop_cells} {
 
 # the gate clone within two levels above a register's clock pin, or ""
 proc trim_gate {pin} {
-    set iterm [sta::sta_to_db_pin $pin]
-    for {set depth 0} {$depth < 3} {incr depth} {
-        set inst [net_driver [$iterm getNet]]
-        if {$inst eq ""} {
-            return ""
-        }
-        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-            return $inst
-        }
-        set iterm [$inst findITerm A]
-        if {$iterm eq "NULL"} {
-            return ""
-        }
-    }
-    return ""
+    return [gate_above [sta::sta_to_db_pin $pin] 3]
 }
 
 lassign [trim_report before $loop_cells] low high

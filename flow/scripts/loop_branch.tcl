@@ -52,20 +52,7 @@ if {!$count} {
 
 # the gate clones above them; each must drive decision registers only
 proc branch_gate {iterm} {
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set inst [net_driver [$iterm getNet]]
-        if {$inst eq ""} {
-            return ""
-        }
-        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-            return $inst
-        }
-        set iterm [$inst findITerm A]
-        if {$iterm eq "NULL"} {
-            return ""
-        }
-    }
-    return ""
+    return [gate_above $iterm 16]
 }
 # buffers, nets and register pins below a gate output; the tree builder's
 # dummy loads (an inverter with its output open) count as buffers
