@@ -130,8 +130,8 @@ Each finding below is a fault of the plan, stated with the case in which it fail
    * - F2
      - A global skew target of 0.3 ns can put 0.3 ns between an X and a Y copy of the decision registers, which is the whole loop margin. At least 12 leaf nets are needed for them under a fanout of 8.
      - high
-     - The decision registers get a skew target of their own, 0.05 ns at slow. Their clock gate clones are clustered apart from the rest of their gate's registers.
-     - Clock report and loop report on every routed run. The fix's target is missed: run r10 has 0.108 ns of skew among the 180 decision registers at slow (open as ``loop_register_skew`` on the pending list), and the loop report gives +0.323 ns of loop slack with it
+     - The decision registers get a skew target of their own, 0.05 ns at slow, and a clock branch of their own behind one clone of their gate (see the specification, Clock tree and power grid).
+     - Clock report and loop report on every routed run. Clustering the clones apart missed the target: runs r10 and r11 had 0.108 ns of skew among the 180 decision registers at slow, because their 8 clones hung on different leaves of the tree, one a level deeper. Since release 1.1 the decision registers have one clone and a branch of their own with equal levels and leaves of 6 registers: run r14 has 0.018 ns of skew among them at slow on the final database (1.618 to 1.636 ns), and the loop report gives +0.295 ns of loop slack
    * - F3
      - The first-tap coefficients change with every symbol, so a path from an LMS accumulator through the loop's products into a decision register is as deep as the loop itself.
      - high

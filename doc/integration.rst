@@ -55,7 +55,7 @@ The pin placement confines each group to a region of the fixed floorplan. The ba
      - x 748.07 to 904.57
      - gap between ``u_deskew_x`` and ``u_capture_x``
 
-Within its region the pin placer orders the pins by the placed cells that they connect to. The order follows neither the bit index nor the bus, and it can change whenever the block is placed again, so the LEF of the hand-off is the reference for every pin position. The positions of run r11 are listed under `Pin positions`_.
+Within its region the pin placer orders the pins by the placed cells that they connect to. The order follows neither the bit index nor the bus, and it can change whenever the block is placed again, so the LEF of the hand-off is the reference for every pin position. The positions of run r14, the build of release 1.1, are listed under `Pin positions`_; they are those of run r11 (release 1.0).
 
 Layers and obstructions
 -----------------------
@@ -127,7 +127,7 @@ The grid has Metal1 rails along the cell rows, horizontal Metal5 straps and vert
 
 The straps over each SRAM cross its Metal4 supply pins, and the 42 um next to its pin edge is kept free of straps for signals. The chip grid must contact every TopMetal1 strap from TopMetal2, because the drop inside the block is counted from these pins.
 
-The specification's limit for the block's own static drop is 3% of the supply on each rail, 36 mV at 1.2 V. The sign-off of run r11, the build of release 1.0, measured 1.27 mV on VDD and 1.31 mV on VSS (0.11%) at a total power of 62.7 mW. The drop of the chip grid up to the TopMetal1 pins adds to the drop inside the block, so the chip grid must keep its own drop to these pins within the chip's limit less the block's figure.
+The specification's limit for the block's own static drop is 3% of the supply on each rail, 36 mV at 1.2 V. The sign-off of run r14, the build of release 1.1, measured 1.30 mV on VDD and 1.63 mV on VSS (0.14%) at a total power of 62.7 mW (release 1.0, run r11: 1.27 and 1.31 mV). The drop of the chip grid up to the TopMetal1 pins adds to the drop inside the block, so the chip grid must keep its own drop to these pins within the chip's limit less the block's figure.
 
 Clocks
 ------
@@ -163,7 +163,7 @@ Clocks
 
 The two clocks need no phase or frequency relation to each other, and every crossing between them is inside the block. ``aclk`` can be derived from the source of ``clk`` (for example divided by two), and the block still treats the two as asynchronous. The block is timed with 5% on-chip variation on cell and net delays.
 
-Each clock has its own tree inside the block, from its pin to the registers. The clock report of run r11 gives a mean insertion delay of 1.590 ns on ``clk`` and 1.384 ns on ``aclk`` at the slow corner, and 0.582 ns and 0.508 ns at the fast corner, with extracted parasitics.
+Each clock has its own tree inside the block, from its pin to the registers. The clock report of run r14 gives a mean insertion delay of 1.594 ns on ``clk`` (latest register 1.734 ns) and 1.387 ns on ``aclk`` at the slow corner, and 0.582 ns and 0.508 ns at the fast corner, with extracted parasitics (run r11: 1.590, 1.384, 0.582 and 0.508 ns). The SRAM clock pins are reached earlier than the registers, by design: on ``clk`` at 1.017 to 1.063 ns at slow (0.53 to 0.58 ns ahead of the register mean) and 0.354 to 0.368 ns at fast, and the capture SRAMs' read clocks on ``aclk`` at 0.652 and 0.658 ns at slow and 0.222 and 0.224 ns at fast.
 
 Port timing
 -----------
@@ -233,7 +233,7 @@ At power-up both resets are asserted and released in any order. The first access
 Scan
 ----
 
-Every register is a scan flip-flop, except the first stage of each synchronizer. The flow stitches eight chains between ``scan_in`` and ``scan_out`` after placement, chains 0 to 6 on ``clk`` and chain 7 on ``aclk``, so that no chain changes clock. The ``clk`` registers are cut into seven stripes across the block and each stripe is walked from south to north. The chain order is written to the flow's report ``scan_chains.txt``. The lengths below are from the placement of run r11 (the same as in run r09).
+Every register is a scan flip-flop, except the first stage of each synchronizer. The flow stitches eight chains between ``scan_in`` and ``scan_out`` after placement, chains 0 to 6 on ``clk`` and chain 7 on ``aclk``, so that no chain changes clock. The ``clk`` registers are cut into seven stripes across the block and each stripe is walked from south to north. The chain order is written to the flow's report ``scan_chains.txt``. The lengths below are from the placement of run r14 (the same as in runs r11 and r09).
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +314,7 @@ The views are built from a clean checkout by ``make signoff``, which builds the 
 
 The fast corner combines the standard cells at -40 C with the SRAM model at -55 C, because the kit has no SRAM model at -40 C.
 
-The Liberty models carry no on-chip variation, because ``write_timing_model`` takes neither the derate nor the clock uncertainty into its arcs. Against the block's own timing they are up to 0.27 ns optimistic for input hold at slow and 0.09 ns at fast (run r11). The models must be timed with propagated clocks, because their arcs include the block's clock tree, and the port budgets then count from the mean clock arrival inside the block. The paths between ``clk`` and ``aclk`` are bounded in the block by a maximum delay that ignores clock latency, which the models cannot express, so they are left out of the models.
+The Liberty models carry no on-chip variation, because ``write_timing_model`` takes neither the derate nor the clock uncertainty into its arcs. Against the block's own timing they are up to 0.27 ns optimistic for input hold at slow and 0.09 ns at fast (run r14, as in r11). The models must be timed with propagated clocks, because their arcs include the block's clock tree, and the port budgets then count from the mean clock arrival inside the block. The paths between ``clk`` and ``aclk`` are bounded in the block by a maximum delay that ignores clock latency, which the models cannot express, so they are left out of the models.
 
 Not checked
 -----------
@@ -329,9 +329,9 @@ Not checked
 Pin positions
 -------------
 
-The tables below are generated by ``flow/scripts/pin_table.tcl`` from a database of the flow, here the final database of run r11. The pins do not move after placement. To write them again from another database::
+The tables below are generated by ``flow/scripts/pin_table.tcl`` from a database of the flow, here the final database of run r14. The pins do not move after placement. To write them again from another database::
 
-   XPIC_PIN_DATABASE=build/flow/results/ihp-sg13g2/xpic/base/6_final.odb XPIC_PIN_RUN=r11 \
+   XPIC_PIN_DATABASE=build/flow/results/ihp-sg13g2/xpic/base/6_final.odb XPIC_PIN_RUN=r14 \
        openroad -no_init -exit flow/scripts/pin_table.tcl
 
 .. include:: integration_pins.inc

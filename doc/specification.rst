@@ -7,7 +7,7 @@ The filter structure is that of equations (3) and (4) in "A Post-Equalization Te
 
 The block is one flat hard macro ``xpic`` on IHP SG13G2 with about 32,000 placed cells and four RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs. Ports and registers are specified in :doc:`interface`.
 
-Release 1.0 of the block is the layout built from commit 213186c in run r11, from an empty build folder. The sign-off command passes it under the release bars. Two targets of Clock tree and power grid are missed there and stand open on the pending list: register skew on ``clk`` (0.327 ns against 0.3 ns) and skew among the decision registers (0.108 ns against 0.05 ns). The placed design has 58,568 cells, more than the estimate above (see Size and FB_TAPS).
+Release 1.1 of the block is the layout built from commit b476e42 in run r14, from an empty build folder. The sign-off command passes it under the release bars, and the project's own checks pass with nothing on the pending list, so the whole ``make signoff`` ends in pass and the block is signed off. Release 1.0 (commit 213186c, run r11) missed two targets of Clock tree and power grid, register skew on ``clk`` (0.327 ns against 0.3 ns) and skew among the decision registers (0.108 ns against 0.05 ns); release 1.1 meets them with 0.211 ns and 0.018 ns. The placed design has 58,539 cells, more than the estimate above (see Size and FB_TAPS).
 
 Structure
 ---------
@@ -183,7 +183,7 @@ The loop register set is the decision registers of both polarizations. In one cy
    * - Remaining for logic
      - 5.23
 
-Every term that does not depend on the two newest decisions, including the constant offsets of the level grid, goes into P[n] one stage earlier. The first-tap products and P[n] are summed in one carry-save tree with one fast carry-propagate adder. The slicer works on the unsaturated sum, in parallel with the saturation of the soft value. The decision register holds the decision in the form that the products use, so that no recoding lies in the loop. It is replicated so that no copy drives more than 8 inputs, because each decision bit feeds about 64 inputs. Both polarizations' loop cells form one cluster, which the placer positions freely, without a region or fence. The loop takes P[n] from the feedforward and feedback-tail stages and drives the output registers, whose ports are fixed on the east edge, so the cluster is drawn east toward them. As built in run r10, its 4,564 cells lie centred at (1465, 578) um on the horizontal centre line, beside the output registers and 639 um east of the die centre, in a bounding box of 309 x 620 um, and the loop report gives +0.323 ns of loop slack at slow with no path from an LMS register into a decision register. A region at the die centre, with the loop cells held in rows through global placement, lost 2.1 ns of loop slack against free placement on an earlier FB_TAPS = 2 netlist; that trial was not kept as a run, and the option is no longer in the flow. The logic figure is an estimate until the loop is timed after placement. The loop is reported on its own at placement and at sign-off, as the worst slack over all paths from the decision registers back to themselves and the bounding box of their cells.
+Every term that does not depend on the two newest decisions, including the constant offsets of the level grid, goes into P[n] one stage earlier. The first-tap products and P[n] are summed in one carry-save tree with one fast carry-propagate adder. The slicer works on the unsaturated sum, in parallel with the saturation of the soft value. The decision register holds the decision in the form that the products use, so that no recoding lies in the loop. It is replicated so that no copy drives more than 8 inputs, because each decision bit feeds about 64 inputs. Both polarizations' loop cells form one cluster, which the placer positions freely, without a region or fence. The loop takes P[n] from the feedforward and feedback-tail stages and drives the output registers, whose ports are fixed on the east edge, so the cluster is drawn east toward them. As built in run r14 (release 1.1), its 4,555 cells lie centred at (1465, 578) um on the horizontal centre line, beside the output registers and 639 um east of the die centre, in a bounding box of 309 x 620 um, and the loop report gives +0.295 ns of loop slack at slow with no path from an LMS register into a decision register (+0.323 ns in release 1.0, run r11). A region at the die centre, with the loop cells held in rows through global placement, lost 2.1 ns of loop slack against free placement on an earlier FB_TAPS = 2 netlist; that trial was not kept as a run, and the option is no longer in the flow. The logic figure is an estimate until the loop is timed after placement. The loop is reported on its own at placement and at sign-off, as the worst slack over all paths from the decision registers back to themselves and the bounding box of their cells.
 
 Deskew
 ------
@@ -380,7 +380,7 @@ The abstract interleaves the data pins of both ports bit by bit along the whole 
      - 613,269 / 1,385,000
      - 44%
    * - Band density routed
-     - 788,555 um2 of cells after scan, tree and repair (run r11, the release build)
+     - 788,199 um2 of cells after scan, tree and repair (run r14, the build of release 1.1)
      - 57%
 
 The ports are placed at two routing tracks each, which is 0.96 um on the vertical Metal2 pins of the north and south edges and 0.84 um on the horizontal Metal3 pins of the west and east edges.
@@ -416,6 +416,8 @@ Clock tree and power grid
 -------------------------
 
 ``clk`` enters at the middle of the west edge, and its tree is taken to the centre of the band before it branches. Its branches reach the register strips along the four SRAM pin edges from the band side. ``aclk`` enters in the north gap and has branches to both capture strips and the bus logic. The targets at the slow corner are at most 1.8 ns of insertion delay and 0.3 ns of skew between registers, apart from the SRAM clock lead, as measured by the project's clock report. The tree keeps every clock net at a fanout of 8 or less, as the kit's Liberty requires. The loop's decision registers share the lowest level of the tree that clustering allows, fed from one branch, with at most 0.05 ns of skew among them at slow, because the loop budget has no room for more.
+
+As built in release 1.1 (run r14), the decision registers, which all lie behind one clock gate, have a branch of their own after the tree builder (``flow/scripts/loop_branch.tcl``): one clone of that gate at the centre of the 180 registers, and behind it three levels of ``sg13g2_buf_16`` with fanouts 6, 5 and 6, so that each of the 30 leaves drives 6 registers. Each group is cut in halves along its longer side with equal numbers of registers, and each buffer stands at the centre of what it drives. The clone is fed from the ungated tree net, within 600 um, that puts the branch's mean arrival nearest the mean of the other ``clk`` registers, which moves the whole branch and sizes no leaf on its own. The rest of the ``clk`` tree is then trimmed (``flow/scripts/clock_trim.tcl``): gate clones that the tree builder left late behind its balancing buffers move one level up, and registers still more than 0.26 ns before the latest get a buffer of their own, no smaller than ``buf_2``. Run r14 gives, at slow on the final database, an insertion delay of 1.734 ns, 0.211 ns of register skew and 0.018 ns among the decision registers, with +0.295 ns of loop slack.
 
 The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps. The TopMetal1 straps are the block's supply pins, because TopMetal2 belongs to the chip. The Metal5 straps cross the Metal4 supply pins of each SRAM. The VDD pins of the data columns lie within 47 um of the pin edge and the array supply beyond 53 um, so each SRAM has two Metal5 straps per net on its far half and one VDD strap 44 um from its pin edge, which keeps the 42 um next to the pin edge free for signals. The SRAM supply pins whose names end in "!" have explicit global connections. Signals use Metal1 to Metal5. The static drop must stay within 3% of the supply on VDD and on VSS.
 

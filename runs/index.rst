@@ -147,3 +147,13 @@ Every run that decided something, newest last. Timing is at the slow corner (set
      - not run
      - 1,159,895 with the SRAMs (global route; r11 1,160,011)
      - :doc:`r13_tree`
+   * - r14
+     - b476e42 (release 1.1), fresh clone, empty build folder
+     - GDS, one ECO round, sign-off under the release bars, hand-off, record
+     - +0.060 (flow, after the ECO); +0.064 (func, sign-off)
+     - 0.000 (flow)
+     - +0.113 (fast, flow); +0.111 (fast, sign-off)
+     - 0
+     - 0
+     - 788,199 (sign-off)
+     - :doc:`r14_release`
