@@ -72,7 +72,17 @@ The own loop report: ``loop: 180 decision registers, worst slack 0.295 ns at the
 The record run
 --------------
 
-@RECORD_SECTION@
+``signoff run signoff/xpic.toml --record --out build/signoff/record -j 5`` in the release clone, 02:01 to 03:50 UTC, beside the sign-off under the release bars, the own checks and the hand-off, without the release bars, so with the kit's extra DRC rules::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 670 s
+   PASS  clocks       16 of 16 items passed, 1385 s
+   PASS  lvs          10 of 10 items passed, 2097 s
+   PASS  drc          3 of 3 items passed, 6481 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote the 15 figures of ``runs/signoff.csv``, committed from it unchanged. Against r11's record, 6 changed: cell area 788,199 um2 (788,555), hold slack 0.111 ns (0.113), power 62.72 mW (62.68), setup slack 0.064 ns (0.046), timed endpoints 23,406 (23,420), wire length 2,219,120 um (2,219,370); the other figures are equal. The sign-off under the release bars had compared r14 with r11's record: 17 of 17 passed.
 
 Against r11
 -----------

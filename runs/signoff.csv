@@ -1,16 +1,16 @@
 name,figure,value
 xpic,bench_symbols_per_cycle,2
-xpic,cell_area_um2,788555
+xpic,cell_area_um2,788199
 xpic,core_area_um2,1.78745e+06
 xpic,die_area_um2,1.9553e+06
 xpic,die_aspect,1.39683
 xpic,excepted_endpoints,299
 xpic,exceptions,8
-xpic,hold_slack_ns,0.113219
+xpic,hold_slack_ns,0.111305
 xpic,max_delays_ns,7.14
 xpic,period_ns,7.14
-xpic,power_mw,62.6822
-xpic,setup_slack_ns,0.045844
+xpic,power_mw,62.7174
+xpic,setup_slack_ns,0.064237
 xpic,synth_cells,56427
-xpic,timed_endpoints,23420
-xpic,wire_length_um,2.21937e+06
+xpic,timed_endpoints,23406
+xpic,wire_length_um,2.21912e+06

@@ -16,7 +16,7 @@ signoff: xstate: pass
 signoff: PASS
 ```
 
-The block is signed off only when the whole `make signoff` ends in pass: SIGNOFF PASS from the command and a pass from each own check. Release 1.1 meets that. `make handoff` built every view from r14 and read each one back (16 passed), and `make handoff-selftest` caught all 12 damaged views. A sign-off run of r14 with `--record`, which the command takes only in a run of its own, wrote the figures of `runs/signoff.csv` (@RECORD@). The run record is `runs/r14_release.rst`. Commit 80d61cd, after the release, merges two copies of a clock script procedure; its tree stage wrote a DEF byte for byte equal to the release build's (variant r13b in the r14 record), but a clone of it builds the stages from the tree on again, and that whole rebuild was not run.
+The block is signed off only when the whole `make signoff` ends in pass: SIGNOFF PASS from the command and a pass from each own check. Release 1.1 meets that. `make handoff` built every view from r14 and read each one back (16 passed), and `make handoff-selftest` caught all 12 damaged views. A sign-off run of r14 with `--record`, which the command takes only in a run of its own, wrote the 15 figures of `runs/signoff.csv` (SIGNOFF PASS, 29 passed, with the kit's extra DRC rules, which the release bars leave out above 10,000 cells). The run record is `runs/r14_release.rst`. Commit 80d61cd, after the release, merges two copies of a clock script procedure; its tree stage wrote a DEF byte for byte equal to the release build's (variant r13b in the r14 record), but a clone of it builds the stages from the tree on again, and that whole rebuild was not run.
 
 | Release | Commit | Run | Sign-off command (release bars) | Own checks | Signed off |
 |---|---|---|---|---|---|
@@ -61,7 +61,7 @@ The power figure is the sign-off power check's own simulation of the testbench r
 Each item gives its figure from run r14, the build of release 1.1, and its cause. Nothing is on the pending list.
 
 - Cells: the specification estimates about 32,000 placed cells; r14 has 58,539 (49,122 after synthesis without buffers, FB_TAPS = 1). The feedforward array alone is 32 products of 12 by 8 bits, and scan, the clock tree and repair add the rest. The outline was sized from the real count (see the specification, floorplan).
-- Loop slack fell from +0.323 ns (r11) to +0.295 ns. The worst loop path of r14 (decision register `g_component[0].g_position[3].g_slot[1].g_bit[8].select[1]` to `g_component[3].g_position[3].g_slot[1].g_bit[5].select[1]`) has 6.248 ns of data path against 6.040 ns for the same pair in r11, while its clock terms are 0.08 ns better; the decision registers' branch puts 37 `buf_16` into the loop cluster, and legalizing them moved loop cells. This was read from the two paths, not traced cell by cell.
+- Loop slack fell from +0.323 ns (r11) to +0.295 ns. The worst loop path of r14 (decision register `g_component[0].g_position[3].g_slot[1].g_bit[8].select[1]` to `g_component[3].g_position[3].g_slot[1].g_bit[5].select[1]`) runs through the placement buffer `u_dfe_loop/place14554` (`buf_1`, 5 loads, 0.325 ns) after the launching register and has 6.248 ns of data path; in r11 the worst path of the same pair took another branch, with 6.040 ns. Its clock terms are 0.13 ns better than in r11. The tree stage moved only 126 of the loop unit's cells, by 4.8 um on average, so the longer path arose in routing or in the repairs after it; which of them was not traced.
 - Hold at fast fell from +0.113 ns to +0.111 ns on the same path as in r11 (an SRAM read address register into `u_deskew_y`): its output load after the ECO's routing is 2 fF lighter, so the data arrives 3 ps earlier.
 - Static IR drop rose from 0.110% to 0.136% (1.63 mV on VSS). The worst node moved from (1605, 680) um to (1512, 681) um, inside the decision register cluster where the branch's buffers now stand; this was not analysed further.
 - The branch's tap is a fourth-level tree net 411 um from its clock gate clone, and that wire delays the net's other branches by a few picoseconds. The SRAM clock taps changed with the tree: `u_capture_y/u_macro/A_CLK` shares its tap with `u_capture_x`, 591 um from its pin.
