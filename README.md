@@ -110,6 +110,6 @@ The project needs these tools installed on the machine: the `signoff` command (t
 make test
 ```
 
-This is what CI runs (`.ci/run`). From a clean clone of commit 213186c it passed in 15 minutes (`.ci/run` as committed, beside the release flow). It runs the model's self-check, the selftest of the own checks' verdict, `signoff run signoff/xpic.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, `signoff run --early` on the placed database, and the floorplan and scan check of the placed design.
+This is what CI runs (`.ci/run`). From a clean clone of commit 80d61cd, with an empty HOME, it passed in 26 minutes, beside the record run of r14 (15 minutes for 213186c with the machine to itself). It runs the model's self-check, the selftest of the own checks' verdict, `signoff run signoff/xpic.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, `signoff run --early` on the placed database, and the floorplan and scan check of the placed design.
 
 `make place` runs the flow through detailed placement with a timing report and the loop report. `make signoff` rebuilds the design from a clean checkout to GDS, with the routed ECO, and runs the whole sign-off, the loop and clock reports, the scan flush and the four-state simulation. Every check runs, and `tests/own/verdict.py` then prints the last lines: the command's verdict, each own check as pass, open (with its rows) or FAIL, and the whole. It exits 0 when the whole is pass or open, as the command does. `SIGNOFF_ARGS=--release` applies the release bars and `SIGNOFF_ARGS=--record` rewrites `runs/signoff.csv`; the command takes only one of the two in a run. In r14, from an empty build folder with 8 threads, the flow took 2 hours 27 minutes (r11: 1 hour 57 minutes), the sign-off under the release bars 31 minutes and the own checks 9 minutes; a sign-off without the release bars also runs the kit's extra DRC rules and takes about 1 hour 40 minutes. `make handoff` then writes the views for chip integration into `build/handoff/` (about 15 minutes). A stage of the flow runs again only when the content of its inputs changes. `VARIANT=NAME` builds and judges a trial in its own folder.
