@@ -376,3 +376,96 @@ Design constants
    * - Bus guard
      - ``aclk`` cycles of low acknowledge after a bus reset before a new command
      - 8
+
+Capture-done interrupt (release 1.2)
+------------------------------------
+
+Release 1.2 adds an interrupt at the end of a capture. It is built from the same commit as release 1.1, as a patch of the RTL (``eco/capture_done/``) applied to release 1.1's routed layout. Everything in this chapter holds for both releases except what this section changes. The ports, their timing budgets and the access times are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 10 14 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields in release 1.2
+   * - 0x004
+     - VERSION
+     - RO
+     - 0x00010101
+     - [31:16] version 1, [11:8] REVISION (1 in release 1.2, 0 in release 1.1), [3:0] FB_TAPS (1)
+   * - 0x024
+     - IRQ_STATUS
+     - RW1C
+     - 0x00000000
+     - [0] OVERFLOW, [1] MISMATCH, [2] CAPTURE_DONE
+   * - 0x028
+     - IRQ_ENABLE
+     - RW
+     - 0x00000003
+     - [0] OVERFLOW, [1] MISMATCH, [2] CAPTURE_DONE (reset 0)
+
+``irq`` is the registered OR of IRQ_STATUS AND IRQ_ENABLE over the three bits. A write to IRQ_STATUS is still a core access: writing 1 to bit 2 clears the flag, writing 0 leaves it, and the write completes with SLVERR while the core is in reset.
+
+The flag
+~~~~~~~~
+
+The flag CAPTURE_DONE is held in the core, in the ``clk`` domain, beside OVERFLOW and MISMATCH.
+
+- The core sets it at the end of the ``clk`` cycle in which a capture writes its 256th entry (entry 255) into both capture SRAMs: the completion.
+- A capture that the core restarts before its 256th write has no completion. This holds when the core performs the start in the cycle in which the capture takes its 256th pair, whose write into entry 255 follows in the next cycle; that write sets nothing.
+- The core clears the flag at the end of the cycle in which it performs a capture start. A start wins over a completion in the same cycle, so the flag is 0 from the start of every capture until that capture completes, and is never 1 while the core captures.
+- The core clears the flag at the end of the cycle in which it performs an IRQ_STATUS write with bit 2 set. A completion in that cycle wins, and the flag stays set, as for OVERFLOW and MISMATCH.
+- A core reset clears it, together with the capture unit, so a capture cut short by a core reset never sets it. A bus reset alone leaves it as it is.
+
+The flag crosses into ``aclk`` through the status synchronizer, two flip-flops, as the other status bits do.
+
+What the bus side shows
+~~~~~~~~~~~~~~~~~~~~~~~
+
+STATUS.CAPTURE_BUSY (and CAPTURE[0]) in release 1.2 is the bus side's busy register OR the synchronized capture status of the core. The busy register is set when a start write is accepted and follows the synchronized capture status after that transfer (see the specification's "Capture" section). With the OR, CAPTURE_BUSY is 1 in every ``aclk`` cycle in which the synchronized capture status is 1, also in the first cycles after a bus reset alone, when the busy register has just been reset. A CAPX or CAPY read is refused with SLVERR whenever CAPTURE_BUSY is 1.
+
+IRQ_STATUS[2] and its term in ``irq`` are the synchronized flag AND NOT CAPTURE_BUSY. The two status bits are synchronized separately and may resolve one ``aclk`` edge apart; the mask orders them. Hence:
+
+- when IRQ_STATUS reads CAPTURE_DONE = 1, STATUS.CAPTURE_BUSY reads 0 in the same cycle, and a CAPX or CAPY read accepted from then on completes with OKAY and returns the completed capture, until the next start write is accepted;
+- when ``irq`` has risen because of CAPTURE_DONE, a CAPX or CAPY read presented in the next cycle or later completes with OKAY, under the same condition;
+- from the acceptance of a start write until the end of that capture, IRQ_STATUS[2] reads 0 and ``irq`` has no CAPTURE_DONE term, even while a flag left by an earlier capture has not yet been cleared by the core.
+
+IRQ_STATUS[2] reads 1 no later than the 4th rising ``aclk`` edge after the ``clk`` edge that sets the flag, and ``irq``, where enabled, rises one ``aclk`` edge later. A synchronizer that resolves late adds an ``aclk`` period, which the figure includes.
+
+Colliding requests of the flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - A completion and an IRQ_STATUS clear of bit 2 in the same ``clk`` cycle
+     - The flag stays set. A completion in any later cycle sets it again. After the write response IRQ_STATUS and ``irq`` show the state after the clear.
+   * - A completion and a capture start performed in the same ``clk`` cycle
+     - The flag is 0 after that cycle and is set only when the restarted capture completes.
+   * - A capture start while the capture takes or writes its last entries
+     - The capture restarts at entry 0. A start performed in or before the cycle of the 256th take cancels that capture's completion; one performed in the cycle of the 256th write wins over it. Either way the flag is set only when the restarted capture completes, and IRQ_STATUS[2] stays 0 in between.
+   * - A start write while a flag from an earlier capture is set
+     - CAPTURE_BUSY masks the flag from the acceptance of the start write, and the core clears it when it performs the start. IRQ_STATUS[2] reads 0 and the term of ``irq`` is 0 until the new capture completes.
+   * - A core reset during a capture
+     - The capture ends without completion, the flag is 0 and stays 0 until a later capture completes. CAPTURE_BUSY falls once the synchronized capture status falls.
+   * - A bus reset alone during a capture
+     - The capture goes on. CAPTURE_BUSY follows the synchronized capture status from the first cycle after the reset, so a CAPX or CAPY read presented after the reset, which waits for the bus guard, completes with SLVERR while the capture runs. IRQ_ENABLE is reset, so bit 2 is 0 and ``irq`` stays low until software enables it again. The flag of a capture that completes after the reset shows in IRQ_STATUS.
+   * - A bus reset alone after a completion
+     - The flag stays in the core. IRQ_STATUS[2] reads 1 again a few ``aclk`` cycles after the reset, once the synchronizer has passed it, and ``irq`` follows once IRQ_ENABLE[2] is written with 1.
+
+Software of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 accepted a write of 1 to IRQ_ENABLE bit 2 and ignored it, and read both IRQ_ENABLE[2] and IRQ_STATUS[2] as 0. On release 1.2:
+
+- ``irq`` behaves as in release 1.1 as long as software never writes 1 to IRQ_ENABLE bit 2. A driver that writes 0xFFFFFFFF to IRQ_ENABLE and clears only bits 0 and 1 keeps ``irq`` high after a capture ends, until it writes 1 to IRQ_STATUS bit 2 or 0 to IRQ_ENABLE bit 2.
+- IRQ_STATUS[2] reads 1 after every completed capture, whatever IRQ_ENABLE holds. Software that compares IRQ_STATUS with a value that it expects, rather than testing bits 0 and 1, sees that bit. IRQ_ENABLE[2] reads back what was written.
+- VERSION reads 0x00010101 instead of 0x00010001.
+
+No other register, response or time changes.
