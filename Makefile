@@ -1,12 +1,16 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/xpic.toml
+# release 1.2: the capture-done change, a patch of rtl/ and tb/ applied to a
+# copy under build/ (eco/capture_done/)
+CD_CONFIG := signoff/xpic_capture_done.toml
+CD_SRC := build/capture_done/src
 JOBS ?= 8
 VARIANT ?= base
 # --record for a whole run that is kept
 SIGNOFF_ARGS ?=
 
-.PHONY: test ci model-check verdict-selftest vectors bench synth floorplan place cts grt route final ci-place early loop-report scan-check xstate-check signoff handoff handoff-selftest clean
+.PHONY: test ci model-check verdict-selftest vectors bench capture-done-src bench-capture-done synth floorplan place cts grt route final ci-place early loop-report scan-check xstate-check signoff handoff handoff-selftest clean
 
 # the test command of the README, as run by CI
 test ci: model-check verdict-selftest bench ci-place early
@@ -22,6 +26,17 @@ vectors:
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
+
+# the patched copy is made anew from rtl/, tb/ and the patches on every call
+capture-done-src:
+	rm -rf $(CD_SRC)
+	mkdir -p $(CD_SRC)
+	cp -r rtl tb $(CD_SRC)/
+	patch -s -p1 -d $(CD_SRC) < eco/capture_done/rtl.patch
+	if [ -f eco/capture_done/tb.patch ]; then patch -s -p1 -d $(CD_SRC) < eco/capture_done/tb.patch; fi
+
+bench-capture-done: capture-done-src
+	$(SIGNOFF) run $(CD_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/capture_done-function -j $(JOBS)
 
 synth floorplan place cts grt route final ci-place:
 	$(MAKE) -f flow/Makefile $@
