@@ -2,8 +2,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(XPIC_STAGE).odb $::env(XPIC_STAGE).sdc
 set ::clock_tree_built 1
 source $::env(XPIC_SDC_FILE)
-source $::env(XPIC_ROOT)/flow/scripts/parasitics.tcl
-xpic_parasitics $::env(XPIC_STAGE)
+source $::env(XPIC_ROOT)/flow/scripts/report_parasitics.tcl
+report_parasitics $::env(XPIC_STAGE)
 # timing runs on one thread. In r11's first sign-off this report aborted
 # inside OpenROAD (ORD-2018, a pin of no known kind, in a worker thread of the
 # arrival search while it seeded the input delays that count from a reference

@@ -4,8 +4,8 @@ if {![file exists $::env(RESULTS_DIR)/$sdc]} {
     set sdc 2_floorplan.sdc
 }
 load_design $::env(XPIC_STAGE).odb $sdc
-source $::env(XPIC_ROOT)/flow/scripts/parasitics.tcl
-xpic_parasitics $::env(XPIC_STAGE)
+source $::env(XPIC_ROOT)/flow/scripts/report_parasitics.tcl
+report_parasitics $::env(XPIC_STAGE)
 # timing on one thread, as in clock_report.tcl, whose threaded arrival
 # search aborted once (ORD-2018, run r11)
 set_thread_count 1

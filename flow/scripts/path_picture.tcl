@@ -2,8 +2,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(XPIC_STAGE).odb $::env(XPIC_STAGE).sdc
 set ::clock_tree_built 1
 source $::env(XPIC_SDC_FILE)
-source $::env(XPIC_ROOT)/flow/scripts/parasitics.tcl
-xpic_parasitics $::env(XPIC_STAGE)
+source $::env(XPIC_ROOT)/flow/scripts/report_parasitics.tcl
+report_parasitics $::env(XPIC_STAGE)
 set block [ord::get_db_block]
 
 # layout picture of the die
