@@ -300,7 +300,7 @@ The views are built from a clean checkout by ``make signoff``, which builds the 
    * - LEF abstract
      - Outline, signal pins, TopMetal1 supply pins and the obstructions of Metal1 to TopMetal1
    * - Liberty
-     - Timing models at slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C), from the functional mode
+     - Timing models at slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C), from the functional mode, with the block's on-chip variation
    * - Netlist
      - Verilog netlist with the scan chains and the clock trees, without supply pins
    * - Netlist with supply pins
@@ -314,7 +314,46 @@ The views are built from a clean checkout by ``make signoff``, which builds the 
 
 The fast corner combines the standard cells at -40 C with the SRAM model at -55 C, because the kit has no SRAM model at -40 C.
 
-The Liberty models carry no on-chip variation, because ``write_timing_model`` takes neither the derate nor the clock uncertainty into its arcs. Against the block's own timing they are up to 0.27 ns optimistic for input hold at slow and 0.09 ns at fast (run r14, as in r11). The models must be timed with propagated clocks, because their arcs include the block's clock tree, and the port budgets then count from the mean clock arrival inside the block. The paths between ``clk`` and ``aclk`` are bounded in the block by a maximum delay that ignores clock latency, which the models cannot express, so they are left out of the models.
+Liberty models
+~~~~~~~~~~~~~~
+
+The models must be timed with propagated clocks, because their arcs include the block's clock tree, and the port budgets then count from the mean clock arrival inside the block. The chip must apply its own clock uncertainty and a 5% early and late derate to the cell delays of the models, as the block's sign-off does, because the clock-to-output arcs carry no derate of their own. The models leave out the paths between ``clk`` and ``aclk``. The two clocks are asynchronous and every crossing is synchronized inside the block, which bounds each crossing by a maximum delay that ignores clock latency.
+
+Each model is written by OpenSTA's ``write_timing_model`` in a session with only its own corner loaded, from the functional constraints without their driving cells. ``write_timing_model`` ignores ``set_timing_derate``. On the final database of run r14 at slow it wrote the same file with the 5% derate of the sign-off, with no derate, and with 50% early and late on cell, net and check delays. Because its constraints have no driving cells, its arcs also see an ideal edge at every pin. The hand-off therefore margins each model against the block's own timing at the same corner. The model is placed in a chip that is constrained by the hand-off's functional SDC, whose reference pins lie inside the block, so each budget counts from the mean clock arrival instead. At every port the model's setup and hold slack for a rising and for a falling data edge is compared with the block's, and the arcs are moved as follows:
+
+- A setup or hold constraint arc that gives more slack than the block is raised by the difference. The chip does not derate constraint arcs, so these arcs now carry the early and late difference of the block's clock and data paths. They also carry the transitions of the sign-off's drivers at the pins and the derate of the arrival at the reference register from which the block counts its budgets.
+- A clock-to-output arc is left as written where the chip's derate on it covers the block's. Where it still gives more setup slack than the block, the arc is raised by the difference divided by the chip's late derate of 1.05. The margin step stops if that raises the hold slack above the block's.
+- An arc that gives less slack than the block is left as written.
+- An arc from a port to the other clock is removed. ``write_timing_model`` writes setup and hold arcs from ``rst_n`` to ``aclk``, because ``rst_n`` resets the synchronizer ``u_regs/u_core_alive_sync`` asynchronously.
+
+The typ model is margined in the same way against the block's timing at typ, with the kit's typical Liberty and the typ SPEF, although the sign-off times only slow and fast. The shifts of each corner are written to ``build/handoff/check/xpic_<corner>.margins``.
+
+``make handoff`` then times each model again in a chip with the specification's clocks, budgets, drivers, loads and 5% derate (``tests/handoff/check_model.tcl``). A port fails if the model's slack, worst or for either data edge, is more than 1 ps above the block's, which leaves room for the rounding of both tables. It also fails if the slack has a different sign from the block's, if the model is more pessimistic than a fifth of the mean clock arrival plus 0.1 ns, or if the model times a path between ``clk`` and ``aclk``. The table compares the models of release 1.1, which had no margins, with the margined models. Both come from the final database of run r14, and the differences are the model's slack less the block's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Largest optimism, release 1.1 models
+     - Largest optimism, margined models
+     - Largest pessimism, margined models
+   * - slow
+     - 0.273 ns (input hold)
+     - 0.000 ns
+     - 0.145 ns (output hold)
+   * - typ
+     - 0.154 ns (input hold)
+     - 0.000 ns
+     - 0.088 ns (output hold)
+   * - fast
+     - 0.094 ns (input hold)
+     - 0.000 ns
+     - 0.053 ns (output hold)
+
+In the margined models, input setup and hold equal the block's within 1 ps at every corner, and output setup does at slow. Output setup is up to 0.003 ns pessimistic at typ and 0.015 ns at fast. Output hold keeps the pessimism of two terms that the chip cannot see. The block counts the output budget from the early arrival at its reference register, and the model's clock-to-output arcs, written with an ideal edge at the clock pin, are shorter than the block's.
+
+The margins hold for the drivers of the sign-off, an ``sg13g2_buf_4`` on every input including ``clk`` and ``aclk``. The constraint arcs have no table over the transition at the pins. With ``sg13g2_buf_16`` on both clock pins, in the block and in the chip, the margined models of run r14 gave up to 0.064 ns more input setup slack than the block at slow and 0.017 ns at fast. A chip that drives the clock pins with a faster edge must leave that much setup margin at the inputs, or time the block flat.
 
 Not checked
 -----------

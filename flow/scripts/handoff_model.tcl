@@ -5,9 +5,11 @@ handoff_load $::env(XPIC_STAGE) $corner
 # the functional SDC as handed off, less its driving cells, which the model
 # would count into every arc through the clock port. Only this corner is
 # loaded, because with several write_timing_model can give one corner's model
-# the clock to output of another
+# the clock to output of another. write_timing_model ignores the SDC's
+# set_timing_derate, so the model carries no OCV until handoff_margin.tcl
+# has margined it
 read_sdc $::env(XPIC_HANDOFF)/check/xpic_func_model.sdc
-set model $::env(XPIC_HANDOFF)/xpic_$corner.lib
+set model $::env(XPIC_HANDOFF)/check/xpic_${corner}_raw.lib
 write_timing_model -library_name xpic_$corner -cell_name xpic $model
 
 # write_timing_model gives the supply ports as plain inputs; they are made
@@ -37,4 +39,4 @@ set file [open $model w]
 puts -nonewline $file $text
 close $file
 
-puts "handoff: xpic_$corner.lib"
+puts "handoff: [file tail $model]"

@@ -3,10 +3,11 @@ set corner $::env(XPIC_CORNER)
 handoff_load $::env(XPIC_STAGE) $corner
 source $::env(XPIC_ROOT)/flow/xpic_func.sdc
 
-# the block's own timing at each data port, against which the read-back
-# check holds the Liberty model: worst setup and hold slack in ns, or - for
-# a port that no timed path passes. Paths from one clock to the other are
-# left out, because the macro bounds them by its own set_max_delay
+# the block's own timing at each data port, against which the Liberty model
+# is margined and checked: worst setup and hold slack in ns, then setup and
+# hold slack of a rising and of a falling data edge, or - where no timed path
+# passes. Paths from one clock to the other are left out, because the macro
+# bounds them by its own set_max_delay
 proc port_slack {port end delay} {
     foreach path [find_timing_paths -path_delay $delay $end $port -group_path_count 20 -sort_by_slack] {
         if {[get_full_name [get_property $path startpoint_clock]] eq [get_full_name [get_property $path endpoint_clock]]} {
@@ -32,10 +33,15 @@ foreach port [get_ports *] {
     if {$direction ni {input output}} {
         continue
     }
-    set end [expr {$direction eq "input" ? "-from" : "-to"}]
+    set end [expr {$direction eq "input" ? "from" : "to"}]
     set row [list $name $direction]
     foreach delay {max min} {
-        lappend row [port_slack $port $end $delay]
+        lappend row [port_slack $port -$end $delay]
+    }
+    foreach delay {max min} {
+        foreach edge {rise fall} {
+            lappend row [port_slack $port -${edge}_$end $delay]
+        }
     }
     puts $table $row
 }

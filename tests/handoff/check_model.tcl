@@ -2,33 +2,8 @@ source [file dirname [info script]]/common.tcl
 read_libraries
 read_liberty $::env(CHECK_MODEL)
 
-# a chip netlist of one instance of the model
-set buses {}
-foreach pair [design_ports signal] {
-    lassign $pair name direction
-    if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
-        dict lappend buses $base $bit
-    } else {
-        dict set buses $name {}
-    }
-    dict set directions [regsub {\[\d+\]$} $name ""] $direction
-}
-set declarations {}
-set connections {}
-dict for {base bits} $buses {
-    set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
-    lappend declarations "  [dict get $directions $base] $range$base;"
-    lappend connections ".$base\($base\)"
-}
-set wrapper [file tempfile netlist .v]
-puts $wrapper "module xpic_chip ([join [dict keys $buses] {, }]);"
-puts $wrapper [join $declarations \n]
-puts $wrapper "  xpic u_xpic ([join $connections {, }]);"
-puts $wrapper "endmodule"
-close $wrapper
-read_verilog $netlist
-link_design xpic_chip
-file delete $netlist
+source [file dirname [info script]]/../../flow/scripts/handoff_chip.tcl
+link_chip [design_ports signal]
 
 # mean clock arrival at the macro's registers behind the clock port's driver
 set file [open $::env(CHECK_ARRIVALS)]
@@ -80,8 +55,9 @@ set_max_delay 7.14 -ignore_clock_latency -from [get_clocks aclk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks aclk]
 set_false_path -hold -from [get_clocks aclk] -to [get_clocks clk]
 
-# each port's worst setup and hold slack on the model against the block's
-# own, on paths that start and end on one clock as in the block's figures
+# each port's worst setup and hold slack on the model, on paths that start
+# and end on one clock as in the block's figures. end is -from or -to, or
+# one of them for a rising or a falling data edge only (-rise_from)
 proc port_slack {port end delay} {
     foreach path [find_timing_paths -path_delay $delay $end $port -group_path_count 20 -sort_by_slack] {
         set clock [get_full_name [get_property $path endpoint_clock]]
@@ -92,14 +68,55 @@ proc port_slack {port end delay} {
     return {- -}
 }
 
-# the block derates its own clock and data paths by 5% early and late, which
-# the model's arcs do not carry, and that moves a port's slack by up to about
-# a fifth of the clock arrival, so the check allows that and 0.1 ns more
+# the paths between clk and aclk stay out of the models, because the clocks
+# are asynchronous and the block synchronizes every crossing
+proc crossings {port end} {
+    foreach delay {max min} {
+        foreach path [find_timing_paths -path_delay $delay $end $port -group_path_count 20] {
+            set from [get_property $path startpoint_clock]
+            set to [get_property $path endpoint_clock]
+            if {$from ne "" && $to ne "" && [get_full_name $from] ne [get_full_name $to]} {
+                problem "[get_full_name $port]: the model times a path from [get_full_name $from] to [get_full_name $to]"
+                return
+            }
+        }
+    }
+}
+
+# a model slack above the block's own sign-off slack is optimism, and more
+# than 1 ps of it fails. The 1 ps covers the rounding of both tables.
+# Pessimism may stay up to a fifth of the mean clock arrival and 0.1 ns
+# more. Beyond that the model is likely of another corner or has a broken arc
+set rounding 0.001
+set compared 0
+set optimism {0.0 none}
+set pessimism {0.0 none}
+proc compare {label model block clock} {
+    incr ::compared
+    set difference [expr {$model - $block}]
+    set allowance [expr {0.2 * [dict get $::arrivals $clock] + 0.1}]
+    puts [format "%-26s model %8.3f block %8.3f difference %+.3f ns" $label $model $block $difference]
+    if {$difference > [lindex $::optimism 0]} {
+        set ::optimism [list $difference $label]
+    }
+    if {-$difference > [lindex $::pessimism 0]} {
+        set ::pessimism [list [expr {-$difference}] $label]
+    }
+    if {($model >= 0) != ($block >= 0)} {
+        problem [format "%s: the model gives %.3f ns and the block %.3f ns" $label $model $block]
+    } elseif {$difference > $::rounding} {
+        problem [format "%s: the model gives %.3f ns and the block %.3f ns, %.3f ns optimistic" $label $model $block $difference]
+    } elseif {-$difference > $allowance} {
+        problem [format "%s: the model gives %.3f ns and the block %.3f ns, more than %.3f ns pessimistic" $label $model $block $allowance]
+    }
+}
+
+# block rows are name, direction, worst setup and hold slack, and then, where
+# the table has them, the setup and hold slack of a rising and of a falling
+# data edge
 set file [open $::env(CHECK_BLOCK)]
 set rows [split [string trim [read $file]] \n]
 close $file
-set largest 0.0
-set compared 0
 foreach row $rows {
     lassign $row name direction block_setup block_hold
     set port [get_ports -quiet $name]
@@ -108,6 +125,7 @@ foreach row $rows {
         continue
     }
     set end [expr {$direction eq "input" ? "-from" : "-to"}]
+    crossings $port $end
     foreach check {setup hold} delay {max min} block [list $block_setup $block_hold] {
         lassign [port_slack $port $end $delay] model clock
         if {$model eq "-" || $block eq "-"} {
@@ -116,19 +134,20 @@ foreach row $rows {
             }
             continue
         }
-        incr compared
-        set difference [expr {$model - $block}]
-        set tolerance [expr {0.2 * [dict get $arrivals $clock] + 0.1}]
-        set largest [expr {max($largest, abs($difference))}]
-        puts [format "%-20s %-5s model %8.3f block %8.3f difference %+.3f ns" $name $check $model $block $difference]
-        if {($model >= 0) != ($block >= 0)} {
-            problem [format "%s %s: the model gives %.3f ns and the block %.3f ns" $name $check $model $block]
-        } elseif {abs($difference) > $tolerance} {
-            problem [format "%s %s: the model gives %.3f ns and the block %.3f ns, more than %.3f ns apart" $name $check $model $block $tolerance]
+        compare "$name $check" $model $block $clock
+    }
+    if {[llength $row] < 8} {
+        continue
+    }
+    foreach check {setup setup hold hold} edge {rise fall rise fall} delay {max max min min} block [lrange $row 4 7] {
+        lassign [port_slack $port -${edge}_[string range $end 1 end] $delay] model clock
+        if {$model ne "-" && $block ne "-"} {
+            compare "$name $check $edge" $model $block $clock
         }
     }
 }
-puts [format "model: %d port checks compared, largest difference %.3f ns" $compared $largest]
+puts [format "model: %d port checks compared, largest optimism %.3f ns (%s), largest pessimism %.3f ns (%s)" \
+    $compared {*}$optimism {*}$pessimism]
 if {$compared == 0} {
     problem "no port check to compare"
 }

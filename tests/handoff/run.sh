@@ -41,6 +41,8 @@ check() {
     grep -E '^(problem|\[WARNING|\[ERROR|Warning|Error)' "$log" | head -5
     failed=$((failed + 1))
   fi
+  grep -E '^[a-z]+: [0-9]+ .* compared' "$log" | sed 's/^/  /'
+  return 0
 }
 
 # layout

@@ -98,6 +98,29 @@ case_ model_from_slow_corner model_$fast xpic_$fast.lib <<DAMAGE
 sed 's/library (xpic_$slow)/library (xpic_$fast)/' "$handoff/xpic_$slow.lib" >"\$damaged"
 DAMAGE
 
+# a hold constraint lowered by 50 ps, which makes the model optimistic
+case_ model_hold_lowered model_$fast xpic_$fast.lib <<'DAMAGE'
+"$PYTHON_EXE" - <<'SCRIPT'
+import os
+import re
+text = open(os.environ["original"]).read()
+hold = text.index("timing_type : hold_rising", text.index('pin("in_x_valid")'))
+
+
+def lower(match):
+    return 'values("%.5f")' % (float(match.group(1)) - 0.05)
+
+
+text = text[:hold] + re.sub(r'values\("(-?[0-9.]+)"\)', lower, text[hold:], count=2)
+open(os.environ["damaged"], "w").write(text)
+SCRIPT
+DAMAGE
+
+# the fast model as write_timing_model gives it, without the margins
+case_ model_without_margins model_$fast xpic_$fast.lib <<DAMAGE
+cp "$handoff/check/xpic_${fast}_raw.lib" "\$damaged"
+DAMAGE
+
 case_ spef_direction_flipped spef_$slow xpic_$slow.spef <<'DAMAGE'
 "$PYTHON_EXE" - <<'SCRIPT'
 import os
