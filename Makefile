@@ -4,16 +4,17 @@ CONFIG := signoff/xpic.toml
 # release 1.2: the capture-done change, a patch of rtl/ and tb/ applied to a
 # copy under build/ (eco/capture_done/)
 CD_CONFIG := signoff/xpic_capture_done.toml
-CD_SRC := build/capture_done/src
 JOBS ?= 8
 VARIANT ?= base
 # --record for a whole run that is kept
 SIGNOFF_ARGS ?=
 
-.PHONY: test ci model-check verdict-selftest vectors bench capture-done-src bench-capture-done synth floorplan place cts grt route final ci-place early loop-report scan-check xstate-check signoff handoff handoff-selftest clean
+.PHONY: test ci model-check verdict-selftest vectors bench capture-done-src bench-capture-done capture-done signoff-xpic signoff-capture-done synth floorplan place cts grt route final ci-place early loop-report scan-check xstate-check signoff handoff handoff-selftest clean
 
-# the test command of the README, as run by CI
-test ci: model-check verdict-selftest bench ci-place early
+# the test command of the README, as run by CI: the function checks of both
+# configurations and the placement checks side by side, JOBS threads each
+test ci: model-check verdict-selftest
+	$(MAKE) -j 3 -O bench bench-capture-done early
 
 verdict-selftest:
 	tests/own/selftest.sh
@@ -27,13 +28,8 @@ vectors:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
 
-# the patched copy is made anew from rtl/, tb/ and the patches on every call
 capture-done-src:
-	rm -rf $(CD_SRC)
-	mkdir -p $(CD_SRC)
-	cp -r rtl tb $(CD_SRC)/
-	patch -s -p1 -d $(CD_SRC) < eco/capture_done/rtl.patch
-	if [ -f eco/capture_done/tb.patch ]; then patch -s -p1 -d $(CD_SRC) < eco/capture_done/tb.patch; fi
+	$(MAKE) -f flow/Makefile capture-done-src
 
 bench-capture-done: capture-done-src
 	$(SIGNOFF) run $(CD_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/capture_done-function -j $(JOBS)
@@ -53,32 +49,55 @@ scan-check:
 xstate-check:
 	tests/xstate/run.sh
 
-# whole rebuild to GDS, the full sign-off and the project's own checks;
+# whole rebuild to GDS, the ECO of release 1.2 on it, the full sign-off of
+# both configurations and the project's own checks on each final database;
 # hours, outside CI
-FINAL_ODB = build/flow/results/ihp-sg13g2/xpic/$(VARIANT)/6_final.odb
 
 # every check runs even after a failure. tests/own/verdict.py then judges
 # the own checks against the pending list and prints the last lines: the
 # command's verdict, each own check as pass, open (on which rows) or FAIL,
-# and the whole. It exits 0 for pass and open, like the command
-OWN = build/signoff/$(VARIANT)-own
-own = { $(2) 2>&1; echo $$? > $(OWN)/$(1).rc; } | tee $(OWN)/$(1).log
-signoff: final
-	rm -rf $(OWN) build/signoff/$(VARIANT).log
-	mkdir -p build/signoff
-	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --out build/signoff/$(VARIANT) -j $(JOBS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(VARIANT).log
-	mkdir -p $(OWN)
-	$(call own,loop-report,$(MAKE) -f flow/Makefile loop-report STAGE=6_final VARIANT=$(VARIANT))
-	$(call own,clock-report,$(MAKE) -f flow/Makefile clock-report STAGE=6_final VARIANT=$(VARIANT))
-	$(call own,scan-flush,tests/scan/run.sh $(FINAL_ODB))
-	$(call own,xstate,tests/xstate/run.sh)
-	$(PYTHON) tests/own/verdict.py $(OWN) loop-report clock-report scan-flush xstate \
-		--pending signoff/pending --signoff-log build/signoff/$(VARIANT).log
+# and the whole. The last line gives the whole of each configuration; make
+# exits 0 when none failed, like the command
+own = { $(3) 2>&1; echo $$? > build/signoff/$(1)-own/$(2).rc; } | tee build/signoff/$(1)-own/$(2).log
 
-# views for chip integration from the final database of signoff, each read
-# back by the tool that uses it
-handoff handoff-selftest:
-	$(MAKE) -f flow/Makefile $@ VARIANT=$(VARIANT)
+# configuration, variant, design file
+define judge
+	rm -rf build/signoff/$(2)-own build/signoff/$(2).log build/signoff/$(2).verdict
+	mkdir -p build/signoff/$(2)-own
+	$(SIGNOFF) run $(1) -D variant=$(2) --out build/signoff/$(2) -j $(JOBS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(2).log
+	$(call own,$(2),loop-report,$(MAKE) -f flow/Makefile loop-report STAGE=6_final VARIANT=$(2))
+	$(call own,$(2),clock-report,$(MAKE) -f flow/Makefile clock-report STAGE=6_final VARIANT=$(2))
+	$(call own,$(2),scan-flush,tests/scan/run.sh build/flow/results/ihp-sg13g2/xpic/$(2)/6_final.odb)
+	$(call own,$(2),xstate,tests/xstate/run.sh $(3))
+	$(PYTHON) tests/own/verdict.py build/signoff/$(2)-own loop-report clock-report scan-flush xstate \
+		--pending signoff/pending --signoff-log build/signoff/$(2).log | tee build/signoff/$(2).verdict
+endef
+
+signoff: signoff-xpic signoff-capture-done
+	@printf 'signoff: xpic %s, xpic_capture_done %s\n' "$$(tail -n1 build/signoff/$(VARIANT).verdict | cut -d' ' -f2)" \
+		"$$(tail -n1 build/signoff/capture_done.verdict | cut -d' ' -f2)"
+	@for verdict in build/signoff/$(VARIANT).verdict build/signoff/capture_done.verdict; do \
+		tail -n1 $$verdict | grep -qE '^signoff: (PASS|OPEN)$$' || exit 1; done
+
+signoff-xpic: final
+	mkdir -p build/signoff
+	$(call judge,$(CONFIG),$(VARIANT),design.json)
+
+signoff-capture-done: capture-done
+	mkdir -p build/signoff
+	$(call judge,$(CD_CONFIG),capture_done,eco/capture_done/design.json)
+
+capture-done:
+	$(MAKE) -f flow/Makefile capture-done
+
+# views for chip integration from the final database of release 1.2, each
+# read back by the tool that uses it. Those of release 1.1 come from
+# make -f flow/Makefile handoff VARIANT=base
+handoff: capture-done
+	$(MAKE) -f flow/Makefile handoff-views handoff-check VARIANT=capture_done
+
+handoff-selftest:
+	$(MAKE) -f flow/Makefile handoff-selftest VARIANT=capture_done
 
 clean:
 	rm -rf build/flow build/signoff build/handoff

@@ -425,7 +425,7 @@ The flag crosses into ``aclk`` through the status synchronizer, two flip-flops, 
 What the bus side shows
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-STATUS.CAPTURE_BUSY (and CAPTURE[0]) in release 1.2 is the bus side's busy register OR the synchronized capture status of the core. The busy register is set when a start write is accepted and follows the synchronized capture status after that transfer (see the specification's "Capture" section). With the OR, CAPTURE_BUSY is 1 in every ``aclk`` cycle in which the synchronized capture status is 1, also in the first cycles after a bus reset alone, when the busy register has just been reset. A CAPX or CAPY read is refused with SLVERR whenever CAPTURE_BUSY is 1.
+STATUS.CAPTURE_BUSY (and CAPTURE[0]) in release 1.2 is the bus side's busy register OR the synchronized capture status of the core. The busy register is set when a start write is accepted and clears once that transfer is complete and the synchronized capture status is low (see the specification's "Capture" section). With the OR, CAPTURE_BUSY is 1 in every ``aclk`` cycle in which the synchronized capture status is 1, also in the first cycle after a bus reset alone, before the busy register is set again. A CAPX or CAPY read is refused with SLVERR whenever CAPTURE_BUSY is 1.
 
 IRQ_STATUS[2] and its term in ``irq`` are the synchronized flag AND NOT CAPTURE_BUSY. The two status bits are synchronized separately and may resolve one ``aclk`` edge apart; the mask orders them. Hence:
 
@@ -455,7 +455,7 @@ Colliding requests of the flag
    * - A core reset during a capture
      - The capture ends without completion, the flag is 0 and stays 0 until a later capture completes. CAPTURE_BUSY falls once the synchronized capture status falls.
    * - A bus reset alone during a capture
-     - The capture goes on. CAPTURE_BUSY follows the synchronized capture status from the first cycle after the reset, so a CAPX or CAPY read presented after the reset, which waits for the bus guard, completes with SLVERR while the capture runs. IRQ_ENABLE is reset, so bit 2 is 0 and ``irq`` stays low until software enables it again. The flag of a capture that completes after the reset shows in IRQ_STATUS.
+     - The capture goes on. CAPTURE_BUSY follows the synchronized capture status from the first cycle after the reset, so a CAPX or CAPY read presented after the reset, which waits for the bus guard, completes with SLVERR while the capture runs. IRQ_ENABLE is reset, so ``irq`` has no CAPTURE_DONE term until software sets IRQ_ENABLE[2] again. The flag of a capture that completes after the reset shows in IRQ_STATUS.
    * - A bus reset alone after a completion
      - The flag stays in the core. IRQ_STATUS[2] reads 1 again a few ``aclk`` cycles after the reset, once the synchronizer has passed it, and ``irq`` follows once IRQ_ENABLE[2] is written with 1.
 
@@ -464,8 +464,8 @@ Software of release 1.1
 
 Release 1.1 accepted a write of 1 to IRQ_ENABLE bit 2 and ignored it, and read both IRQ_ENABLE[2] and IRQ_STATUS[2] as 0. On release 1.2:
 
-- ``irq`` behaves as in release 1.1 as long as software never writes 1 to IRQ_ENABLE bit 2. A driver that writes 0xFFFFFFFF to IRQ_ENABLE and clears only bits 0 and 1 keeps ``irq`` high after a capture ends, until it writes 1 to IRQ_STATUS bit 2 or 0 to IRQ_ENABLE bit 2.
+- ``irq`` behaves as in release 1.1 as long as software never writes 1 to IRQ_ENABLE bit 2. A driver that writes 0xFFFFFFFF to IRQ_ENABLE and clears only bits 0 and 1 sees ``irq`` rise at the end of every capture. It stays high until the driver clears IRQ_STATUS bit 2 or IRQ_ENABLE bit 2, or starts the next capture, or until a reset.
 - IRQ_STATUS[2] reads 1 after every completed capture, whatever IRQ_ENABLE holds. Software that compares IRQ_STATUS with a value that it expects, rather than testing bits 0 and 1, sees that bit. IRQ_ENABLE[2] reads back what was written.
 - VERSION reads 0x00010101 instead of 0x00010001.
 
-No other register, response or time changes.
+No other register, response or time changes. After a bus reset alone, CAPTURE_BUSY follows the synchronized capture status one ``aclk`` edge earlier than in release 1.1, which cannot be seen at the ports, because the bus guard holds every access for longer.

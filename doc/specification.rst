@@ -216,7 +216,7 @@ Capture
 
 A capture writes the next 256 output pairs, one per output valid, into ``u_capture_x`` and ``u_capture_y`` at entries 0 to 255. Each word holds the order code, the frame marker and the soft I and Q values. The core's ``capture_running`` is high from the start command to the 256th write.
 
-The bus side sets ``capture_busy`` in the ``aclk`` domain when the start write is accepted, after any capture read in progress. It then sends the start command. ``capture_busy`` is cleared when that transfer is complete and the synchronized ``capture_running`` is low. The core raises ``capture_running`` in the cycle in which it raises the acknowledge, so busy cannot clear before the capture has started. A core reset drops ``capture_running`` and so clears busy. While busy, capture reads complete with SLVERR, so the memory is never read on port B while port A writes it.
+The bus side sets ``capture_busy`` in the ``aclk`` domain when the start write is accepted, after any capture read in progress, and then sends the start command. In every other cycle ``capture_busy`` loads the OR of "the start transfer is in flight" and the synchronized ``capture_running``, so it clears at the first edge at which that transfer is complete and the synchronized ``capture_running`` is low. The core raises ``capture_running`` in the cycle in which it raises the acknowledge, so busy cannot clear before the capture has started. A core reset drops ``capture_running`` and so clears busy. A bus reset alone clears ``capture_busy``, which is set again one edge after the synchronized ``capture_running`` is seen high, well before the bus guard lets the first access through. While busy, capture reads complete with SLVERR, so the memory is never read on port B while port A writes it.
 
 Configuration crossings
 -----------------------
@@ -466,13 +466,13 @@ Release 1.2: capture-done interrupt
 
 Release 1.2 adds the flag CAPTURE_DONE and its interrupt, as :doc:`interface`, "Capture-done interrupt (release 1.2)" states at the ports. The RTL of release 1.1 stays in ``rtl/`` and the change is a patch in ``eco/capture_done/``, which the build applies to a copy of ``rtl/`` and ``tb/``. The patched design has its own sign-off configuration, ``xpic_capture_done``, with the same limits as ``xpic``.
 
-The capture unit reports a completion, ``capture_complete``, in the cycle in which it writes entry 255 while it is not taking pairs. That holds for the 256th write of a capture that was not restarted: after a start performed in the cycle of the 256th take the unit is taking again in the write cycle. The core side of ``xpic_regs`` holds ``capture_done_flag`` beside ``overflow_flag`` and ``mismatch_flag``::
+The capture unit holds its capture state in ``taking``, which a start sets and the 256th take clears. It reports a completion, ``capture_complete``, in the cycle in which it writes entry 255 while ``taking`` is clear. That is the 256th write of a capture that was not restarted. After a start performed in the cycle of the 256th take, ``taking`` is set in the write cycle whether or not a pair arrives then, so that write reports nothing. The core side of ``xpic_regs`` holds ``capture_done_flag`` beside ``overflow_flag`` and ``mismatch_flag``::
 
    capture_done_flag <= ~capture_start & (capture_complete | (capture_done_flag & ~clear_mask[2]))
 
-where ``capture_start`` is the register that starts the capture unit, so the start wins over a completion and a completion over a clear. ``core_rst_n`` resets it. The status synchronizer ``u_status_sync`` is widened from five to six bits, with the flag as its new top bit, so the existing bits keep their flip-flops. On the bus side, ``busy`` = ``capture_busy`` OR the synchronized ``capture_running`` drives STATUS[1], CAPTURE[0], the refusal of CAPX and CAPY reads and the mask; IRQ_STATUS[2] is the synchronized flag AND NOT ``busy``; ``irq_enable`` is three bits wide with reset value 3'b011; the clear command carries bits [2:0]; VERSION gains REVISION = 1 in bits [11:8].
+where ``capture_start`` is the register that starts the capture unit, so the start wins over a completion and a completion over a clear. ``core_rst_n`` resets it. The status synchronizer ``u_status_sync`` is widened from five to six bits, with the flag as its new top bit, so the existing bits keep their flip-flops. On the bus side, ``busy`` = ``capture_busy`` OR the synchronized ``capture_running`` drives STATUS[1], CAPTURE[0], the refusal of CAPX and CAPY reads and the mask. The OR makes busy follow the synchronized ``capture_running`` from its first cycle after a bus reset, one edge earlier than ``capture_busy`` alone; IRQ_STATUS[2] is the synchronized flag AND NOT ``busy``; ``irq_enable`` is three bits wide with reset value 3'b011; the clear command carries bits [2:0]; VERSION gains REVISION = 1 in bits [11:8].
 
-The new flip-flops are ``capture_done_flag`` (``clk``), the sixth bit of both stages of ``u_status_sync`` and ``irq_enable[2]`` (both ``aclk``). As in the rest of the design, every new flip-flop is a scan flip-flop except the synchronizer's first stage; the ``clk`` flop joins the nearest ``clk`` chain and the ``aclk`` flops chain 7.
+The new flip-flops are ``capture_done_flag`` (``clk``), the sixth bit of both stages of ``u_status_sync`` and ``irq_enable[2]`` (both ``aclk``). The first stage of the synchronizer stays a plain flip-flop, as in every synchronizer. ``capture_done_flag`` is a scan flip-flop in the ``clk`` chain that passes nearest to it, and the second synchronizer stage and ``irq_enable[2]`` are scan flip-flops in chain 7, which grows by two. The ECO's run record names the flops that each one was put in front of.
 
 Release 1.2 is made without a new placement. No spare cells exist, so the change is an all-layer ECO on the final database of release 1.1 as ``make`` rebuilds it: the patched RTL is synthesized with release 1.1's synthesis settings, the fan-in cones of the changed registers are copied into the database and the gates that no longer drive anything are removed, the new cells are placed beside the cells that they connect to while every other cell stays locked, the new scan flip-flops are spliced into their chains, and only the nets whose pins changed are routed again. Ports, pins, pin order and the outline do not change, so release 1.2 has release 1.1's LEF. Its sign-off configuration compares the result with release 1.1's final database (placement, clock tree, pins and outline) and holds the ECO to goals on the cells added, removed and moved and the nets routed again, which were set from the patch before the ECO ran.
 

@@ -49,7 +49,7 @@ eco.files = $(addprefix $(SCRIPTS)/,eco.tcl extract.tcl parasitics.tcl name_chec
 eco.settings = XPIC_ECO_ROUNDS XPIC_ECO_SETUP_MARGIN XPIC_ECO_HOLD_MARGIN XPIC_ECO_ITERATIONS XPIC_ECO_SLEW XPIC_ECO_BUFFER XPIC_ECO_SRAM_SLEW XPIC_ECO_SRAM_REACH XPIC_ECO_SRAM_BUFFER FILL_CELLS
 final.settings = USE_FILL
 handoff.files = $(addprefix $(SCRIPTS)/,handoff_load.tcl handoff_extract.tcl handoff_views.tcl handoff_lef.py \
-	handoff_sdc.tcl handoff_ports.tcl handoff_model.tcl loop_report.tcl) \
+	handoff_sdc.tcl handoff_ports.tcl handoff_model.tcl handoff_margin.tcl handoff_chip.tcl loop_report.tcl report_parasitics.tcl) \
 	$(SDC) $(ROOT)/flow/xpic_func.sdc $(ROOT)/flow/xpic_shift.sdc $(wildcard $(ROOT)/tests/handoff/*)
 handoff.settings = HANDOFF_STAGE HANDOFF_CORNERS
 
@@ -169,6 +169,73 @@ final gds: eco
 		echo "final: the clock or loop report has failures, see its log"; }; }
 	@mv $(RESULTS)/final.hash $(RESULTS)/final.stamp
 
+# release 1.2: the capture-done change, an ECO on the final database of
+# release 1.1 (variant base) in a variant of its own. The patched RTL is
+# synthesized with the frozen settings, cones.py finds the logic to copy, and
+# eco.tcl copies it into the database, places and routes it
+CD = capture_done
+CD_SRC = $(ROOT)/build/capture_done/src
+CD_RESULTS = $(WORK)/results/ihp-sg13g2/xpic/$(CD)
+CD_REPORTS = $(WORK)/reports/ihp-sg13g2/xpic/$(CD)
+CD_BASE = $(WORK)/results/ihp-sg13g2/xpic/base
+CD_DESIGN = $(ROOT)/eco/capture_done/design.json
+CD_FILES = $(addprefix $(ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(CD_DESIGN)"))["files"]))'))
+CD_SCRIPTS = $(addprefix $(ROOT)/eco/capture_done/,cones.py eco.tcl finish.tcl) $(SCRIPTS)/name_check.tcl
+CD_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CD_RUN = $(ORFS) run FLOW_VARIANT=$(CD) RUN_SCRIPT=$(ROOT)/eco/capture_done/eco.tcl XPIC_CD_START=../base/6_final \
+	XPIC_CD_EDITS=$(CD_RESULTS)/patch/edits.json
+CD_HASH = { cat $(CD_BASE)/final.stamp $(CD_RESULTS)/patch/edits.json $(CD_SCRIPTS) && \
+	echo "FILL_CELLS=$(FILL_CELLS)"; } | sha256sum
+
+.PHONY: capture-done-src capture-done-synth capture-done-patch capture-done-plan capture-done capture-done-lef handoff-lef
+
+# the patched copy is made anew on every call; stages judge its content
+capture-done-src:
+	rm -rf $(CD_SRC)
+	mkdir -p $(CD_SRC)
+	cp -r $(ROOT)/rtl $(ROOT)/tb $(CD_SRC)/
+	patch -s -p1 -d $(CD_SRC) < $(ROOT)/eco/capture_done/rtl.patch
+	if [ -f $(ROOT)/eco/capture_done/tb.patch ]; then patch -s -p1 -d $(CD_SRC) < $(ROOT)/eco/capture_done/tb.patch; fi
+
+capture-done-synth: capture-done-src
+	$(MAKE) -f $(ROOT)/flow/Makefile yosys VARIANT=$(CD) VERILOG_FILES="$(CD_FILES)" RTL="$(CD_DESIGN) $(CD_FILES)"
+
+capture-done-patch: capture-done-synth
+	$(MAKE) -f $(ROOT)/flow/Makefile yosys VARIANT=base
+	mkdir -p $(CD_RESULTS)/patch $(CD_REPORTS)
+	python3 $(ROOT)/eco/capture_done/cones.py $(CD_BASE)/1_2_yosys.v $(CD_RESULTS)/1_2_yosys.v $(CD_LIBERTY) \
+		$(ROOT)/rtl $(CD_SRC)/rtl $(CD_RESULTS)/patch | tee $(CD_REPORTS)/patch.txt
+
+# the edits and the sweep alone, without placement or routing: the cells
+# that the ECO adds and removes, before it runs
+capture-done-plan: capture-done-patch
+	$(MAKE) -f $(ROOT)/flow/Makefile final VARIANT=base
+	$(CD_RUN) RUN_LOG_NAME_STEM=capture_done_plan XPIC_CD_PLAN=$(CD_REPORTS)/plan.txt
+
+capture-done: capture-done-patch
+	$(MAKE) -f $(ROOT)/flow/Makefile final VARIANT=base
+	@$(CD_HASH) >$(CD_RESULTS)/capture_done.hash
+	@cmp -s $(CD_RESULTS)/capture_done.hash $(CD_RESULTS)/capture_done.stamp || { \
+		echo "capture_done: inputs changed, removing its database"; \
+		rm -f $(CD_RESULTS)/5_* $(CD_RESULTS)/6_* $(CD_RESULTS)/capture_done.stamp; }
+	@[ -f $(CD_RESULTS)/6_final.gds ] || { $(CD_RUN) RUN_LOG_NAME_STEM=capture_done_eco && \
+		$(ORFS) run FLOW_VARIANT=$(CD) RUN_SCRIPT=$(ROOT)/eco/capture_done/finish.tcl RUN_LOG_NAME_STEM=capture_done_finish && \
+		$(ORFS) do-finish do-gds FLOW_VARIANT=$(CD) && { \
+		$(MAKE) -f $(ROOT)/flow/Makefile -k clock-report loop-report STAGE=6_final VARIANT=$(CD) || \
+		echo "capture_done: the clock or loop report has failures, see its log"; }; }
+	@mv $(CD_RESULTS)/capture_done.hash $(CD_RESULTS)/capture_done.stamp
+
+# release 1.2 keeps the abstract of release 1.1: both are written by the
+# hand-off script and compared byte for byte
+CD_LEF = $(ROOT)/build/capture_done/lef
+capture-done-lef:
+	rm -rf $(CD_LEF)
+	mkdir -p $(CD_LEF)/base $(CD_LEF)/$(CD)
+	$(MAKE) -f $(ROOT)/flow/Makefile handoff-lef VARIANT=base HANDOFF=$(CD_LEF)/base
+	$(MAKE) -f $(ROOT)/flow/Makefile handoff-lef VARIANT=$(CD) HANDOFF=$(CD_LEF)/$(CD)
+	cmp $(CD_LEF)/base/xpic.lef $(CD_LEF)/$(CD)/xpic.lef
+	@echo "capture_done: the LEF of release 1.2 equals that of release 1.1 ($$(wc -l < $(CD_LEF)/$(CD)/xpic.lef) lines)"
+
 # views for chip integration from the final database, each read back by the
 # tool that uses it; handoff-views and handoff-check alone take the database
 # of HANDOFF_STAGE as it is, without remaking the flow
@@ -176,9 +243,10 @@ HANDOFF ?= $(ROOT)/build/handoff
 HANDOFF_STAGE ?= 6_final
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_STEPS = handoff-parasitics handoff-netlists handoff-sdc handoff-liberty handoff-loop handoff-gds
+HANDOFF_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
 # the flow times slow and fast only, so the typical views are named here
 HANDOFF_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+	$(HANDOFF_SRAM_LIB)_typ_1p20V_25C.lib
 HANDOFF_RUN = $(ORFS) run TYP_LIB_FILES="$(HANDOFF_TYP_LIBS)" XPIC_HANDOFF=$(HANDOFF) XPIC_STAGE=$(HANDOFF_STAGE)
 
 handoff: final
@@ -197,6 +265,9 @@ handoff-parasitics:
 
 handoff-netlists:
 	$(HANDOFF_RUN) RUN_SCRIPT=$(SCRIPTS)/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views
+	$(MAKE) -f $(ROOT)/flow/Makefile handoff-lef
+
+handoff-lef:
 	$(HANDOFF_RUN) RUN_SCRIPT=$(SCRIPTS)/handoff_lef.py RUN_LOG_NAME_STEM=handoff_lef
 
 handoff-sdc:
@@ -205,12 +276,17 @@ handoff-sdc:
 			XPIC_MODE=$$mode XPIC_CORNERS="$(HANDOFF_CORNERS)" || exit 1; \
 	done
 
-# the models are written from the functional SDC without its driving cells
+# the models are written from the functional SDC without its driving cells,
+# then margined against the block's own timing at each port in a chip that
+# sta reads with the kit's Liberty; its SRAM model of the fast corner is at -55 C
 handoff-liberty:
 	grep -v '^set_driving_cell' $(HANDOFF)/xpic_func.sdc > $(HANDOFF)/check/xpic_func_model.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 		$(HANDOFF_RUN) RUN_SCRIPT=$(SCRIPTS)/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_model_$$corner XPIC_CORNER=$$corner && \
-		$(HANDOFF_RUN) RUN_SCRIPT=$(SCRIPTS)/handoff_ports.tcl RUN_LOG_NAME_STEM=handoff_ports_$$corner XPIC_CORNER=$$corner || exit 1; \
+		$(HANDOFF_RUN) RUN_SCRIPT=$(SCRIPTS)/handoff_ports.tcl RUN_LOG_NAME_STEM=handoff_ports_$$corner XPIC_CORNER=$$corner && \
+		XPIC_HANDOFF=$(HANDOFF) XPIC_CORNER=$$corner \
+		XPIC_LIBERTY="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$corner.lib $(HANDOFF_SRAM_LIB)_$${corner/m40C/m55C}.lib" \
+		sta -no_splash -exit $(SCRIPTS)/handoff_margin.tcl | tee $(WORK)/logs/ihp-sg13g2/xpic/$(VARIANT)/handoff_margin_$$corner.log || exit 1; \
 	done
 
 # a negative loop slack is handed off as reported; the read-back check only

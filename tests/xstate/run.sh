@@ -23,7 +23,7 @@ if [ -z "$work" ]; then
   trap '[ $? -eq 0 ] && rm -rf "$work"' EXIT
 fi
 mkdir -p "$work"
-cd "$(dirname "$design")"
+cd "$here/../.."
 mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 models=(
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
