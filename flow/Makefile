@@ -187,7 +187,7 @@ CD_RUN = $(ORFS) run FLOW_VARIANT=$(CD) RUN_SCRIPT=$(ROOT)/eco/capture_done/eco.
 CD_HASH = { cat $(CD_BASE)/final.stamp $(CD_RESULTS)/patch/edits.json $(CD_SCRIPTS) && \
 	echo "FILL_CELLS=$(FILL_CELLS)"; } | sha256sum
 
-.PHONY: capture-done-src capture-done-synth capture-done-patch capture-done-plan capture-done capture-done-lef handoff-lef
+.PHONY: capture-done-src capture-done-synth capture-done-patch capture-done-plan capture-done-goals capture-done capture-done-lef handoff-lef
 
 # the patched copy is made anew on every call; stages judge its content
 capture-done-src:
@@ -211,6 +211,10 @@ capture-done-patch: capture-done-synth
 capture-done-plan: capture-done-patch
 	$(MAKE) -f $(ROOT)/flow/Makefile final VARIANT=base
 	$(CD_RUN) RUN_LOG_NAME_STEM=capture_done_plan XPIC_CD_PLAN=$(CD_REPORTS)/plan.txt
+
+# the [frozen] table and goals of signoff/xpic_capture_done.toml, from the plan
+capture-done-goals: capture-done-plan
+	python3 $(ROOT)/eco/capture_done/goals.py $(CD_REPORTS)/plan.txt $(ROOT)/signoff/xpic_capture_done.toml
 
 capture-done: capture-done-patch
 	$(MAKE) -f $(ROOT)/flow/Makefile final VARIANT=base

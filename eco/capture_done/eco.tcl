@@ -327,6 +327,35 @@ dict for {net found} $read_nets {
     puts "eco capture_done: [$net getName] had [expr {[llength $moving] + [llength $staying]}] loads, [llength $moving] behind $buffers"
 }
 
+# new nets of more than 8 loads, which the synthesized netlist leaves to the
+# flow's repair, get a tree of buffers once the new cells are placed; the
+# plan counts them
+proc tree_buffers {count} {
+    global fanout_limit
+    set buffers 0
+    while {$count > $fanout_limit} {
+        set count [expr {($count + $fanout_limit - 1) / $fanout_limit}]
+        incr buffers $count
+    }
+    return $buffers
+}
+proc new_nets_over {} {
+    global new_insts fanout_limit
+    set found {}
+    foreach inst $new_insts {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [loads [$iterm getNet]]] > $fanout_limit} {
+                lappend found [$iterm getNet]
+            }
+        }
+    }
+    return $found
+}
+set tree_count 0
+foreach net [new_nets_over] {
+    incr tree_count [tree_buffers [llength [loads $net]]]
+}
+
 proc changed_nets {before after} {
     set changed 0
     dict for {name pins} $after {
@@ -339,11 +368,11 @@ proc changed_nets {before after} {
 
 if {$plan_only} {
     set file [open $::env(XPIC_CD_PLAN) w]
-    puts $file "nets [changed_nets $before [net_pins $block]]"
+    puts $file "nets [expr {[changed_nets $before [net_pins $block]] + $tree_count}]"
     puts $file "gates [llength $gate_insts]"
     puts $file "registers [llength $flop_insts]"
     puts $file "ties [llength $ties]"
-    puts $file "buffers [llength $fanout_buffers]"
+    puts $file "buffers [expr {[llength $fanout_buffers] + $tree_count}]"
     puts $file "reconnected $reconnected"
     foreach entry $flop_insts {
         puts $file "register [[lindex $entry 0] getName]"
@@ -524,6 +553,51 @@ proc legalize {moving} {
     check_placement -verbose
 }
 legalize $new_insts
+
+proc by_place {first second} {
+    lassign [[$first getInst] getLocation] x1 y1
+    lassign [[$second getInst] getLocation] x2 y2
+    return [expr {$x1 != $x2 ? $x1 - $x2 : $y1 - $y2}]
+}
+proc split_net {net owner} {
+    global fanout_limit block db new_insts fanout_buffers
+    set created {}
+    while {[llength [loads $net]] > $fanout_limit} {
+        set sorted [lsort -command by_place [loads $net]]
+        for {set first 0} {$first < [llength $sorted]} {incr first $fanout_limit} {
+            set group [lrange $sorted $first [expr {$first + $fanout_limit - 1}]]
+            set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] [new_name $owner]]
+            set output [odb::dbNet_create $block [new_name $owner]]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $group {
+                lassign [[$iterm getInst] getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                $iterm disconnect
+                $iterm connect $output
+            }
+            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            lappend created $buffer
+            lappend new_insts $buffer
+            lappend fanout_buffers $buffer
+        }
+    }
+    return $created
+}
+set trees {}
+foreach net [new_nets_over] {
+    set count [llength [loads $net]]
+    set created [split_net $net [owner_prefix [$net getName]]]
+    lappend trees {*}$created
+    puts "eco capture_done: [$net getName] had $count loads, [llength $created] buffers in front of them"
+}
+if {[llength $trees]} {
+    legalize $trees
+}
 
 # the chains: the flop that each scan input follows
 proc chain_map {} {
