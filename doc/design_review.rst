@@ -137,3 +137,73 @@ Each finding below is a fault of the plan, stated with the case in which it fail
      - high
      - The loop multiplies registered copies of the first-tap row values (``value_i``, ``value_q``, ``value_both`` in the loop unit), loaded from the accumulator outputs in the symbol before their use, so no accumulator lies on a path into a decision register.
      - Worst paths into the decision registers at placement and sign-off (run r09)
+
+Capture-done interrupt (release 1.2)
+------------------------------------
+
+Findings C1 to C5 come from the review of the plan for the capture-done interrupt, and C6 to C11 from a review of the specification sections of the change (the interface's "Capture-done interrupt (release 1.2)", the specification's "Release 1.2: capture-done interrupt" and the sections that they rely on), read against the requirements alone. Each fix is part of the specification of release 1.2. The testbench cases named in the last column are part of the patched testbench (``eco/capture_done/tb.patch``) and run on the patched RTL by ``make bench-capture-done``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 39 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A flag left set by an earlier capture made ``irq`` high at once when a driver enabled bit 2 and kept it high through the next capture, whose CAPX reads then failed with SLVERR. A restart while the first capture wrote its last entries let the core set the flag just before the restart, about 1.8 us early.
+     - high
+     - The core clears the flag when it performs a capture start, and the start wins over a completion in the same cycle. IRQ_STATUS[2] and its term in ``irq`` are the synchronized flag AND NOT CAPTURE_BUSY.
+     - ``capture``: a flag left by earlier captures and enabled, then a new capture (IRQ_STATUS[2] 0, ``irq`` low and CAPX reads SLVERR until it ends); restarts swept from 4 ``clk`` edges before to 4 after the 256th take; a CAPX read in the first cycle after ``irq`` rises. ``reset_core``: a core reset mid-capture. A flag that the start fails to clear is hidden at the ports by the busy mask, so the bench cannot see it in the core (see the README's open items)
+   * - C2
+     - ECO goals set from the patch alone could not be met: splicing each new scan flop changes three nets that no netlist holds, and buffers and removed fillers come only from the layout.
+     - medium
+     - The goals add three nets for each spliced scan flop and a stated allowance for buffers, diodes and fillers, written by ``eco/capture_done/goals.py`` from the ECO's plan before the ECO runs.
+     - The ECO's run record: the plan's counts, the goals and the figures of ``frozen`` against them
+   * - C3
+     - "No change for existing software" held only for software that never sets IRQ_ENABLE bit 2, which release 1.1 accepted and ignored.
+     - low
+     - The interface states the condition (Capture-done interrupt, "Software of release 1.1").
+     - ``capture``: a driver that writes 0xFFFFFFFF to IRQ_ENABLE and clears only bits 0 and 1 keeps ``irq`` high. ``axi_errors``: IRQ_ENABLE bit 2 reads back what was written
+   * - C4
+     - The first stage of the new synchronizer bit must stay a plain flop, and the crossing constraints must reach it.
+     - low
+     - The bit goes through the existing status synchronizer, widened by one bit. The crossings are bounded by clock in the SDC, so the new bit is covered without a change of the SDC, and the crossing entry of ``xpic_capture_done`` names ``u_regs.capture_done_flag``.
+     - ``crossings`` of ``xpic_capture_done`` (the new bit among the synchronizers), the scan flush of the patched database, and the ECO's run record (the first stage left a plain flop)
+   * - C5
+     - After a bus reset alone, a CAPX read in the cycles after the reset could complete with OKAY while the capture writes, unless CAPTURE_BUSY follows the synchronized capture status from the first cycle.
+     - medium
+     - CAPTURE_BUSY is the busy register OR the synchronized capture status.
+     - ``reset_bus``: a CAPX read presented in the first cycle after ``aresetn`` rises during a capture completes with SLVERR before the capture ends. A busy register without the OR is not seen at the ports, because the bus guard holds every access for longer
+   * - C6
+     - The specification's "Capture" section said that ``capture_busy`` is only cleared once the start transfer is complete and the synchronized ``capture_running`` is low. Read so, a bus reset alone during a capture left busy at 0 for the rest of the capture, and a CAPX read after the bus guard completed with OKAY while the capture wrote the memory, in both releases.
+     - medium
+     - The section now describes the register as built since release 1.1: it is set when a start is accepted and otherwise loads the OR of the start transfer in flight and the synchronized ``capture_running``, so it is set again before the bus guard ends. Release 1.2 adds the OR with the synchronized ``capture_running`` in front of its readers.
+     - ``reset_bus`` as for C5, and the bus reset during a capture in ``capture`` (STATUS busy after the reset, in both releases)
+   * - C7
+     - "Writes entry 255 while it is not taking pairs" could be read as "while no pair arrives". With a restart in the cycle of the 256th take and no output pair in the next cycle, the write of entry 255 would then set the flag while the restarted capture runs.
+     - low
+     - The completion is defined by the capture unit's state ``taking``, which a start sets and the 256th take clears, whatever the pairs do.
+     - ``capture``: the restart sweep includes a one-cycle gap in the input streams, so the write of entry 255 falls in a cycle without a pair. The flag itself is masked at the ports while a capture runs
+   * - C8
+     - The interface said that after a bus reset alone ``irq`` stays low until software enables it again, but IRQ_ENABLE resets to 0x3, so a set OVERFLOW or MISMATCH raises ``irq`` a few cycles after the reset.
+     - low
+     - The row says that ``irq`` has no CAPTURE_DONE term until software sets IRQ_ENABLE[2] again.
+     - ``reset_bus``: IRQ_ENABLE reads 3 after the reset, the flag of a capture that ends after it shows in IRQ_STATUS with ``irq`` low, and enabling bit 2 raises ``irq``. Every run: ``irq`` is low while ``aresetn`` is low
+   * - C9
+     - The scan statement put every new ``aclk`` flop in chain 7, the unscanned first synchronizer stage too, and did not say which ``clk`` chain takes the new flag.
+     - low
+     - The specification names the two flops that join chain 7 and the rule for the ``clk`` flop. The ECO's run record names the chain and the flop that each new scan flop was put in front of.
+     - The scan flush of the patched database and the ECO's run record (chain lengths, and the flop that each new scan flop precedes)
+   * - C10
+     - The note for drivers of release 1.1 said that ``irq`` stays high until bit 2 is cleared or disabled. It also falls when the next start write is accepted, because CAPTURE_BUSY masks the flag, and on either reset.
+     - low
+     - The note lists every event that ends the term.
+     - ``capture``: ``irq`` low through a capture started while the flag of an earlier one was set and enabled
+   * - C11
+     - The interface said that the busy register "follows" the synchronized capture status, the specification that it is cleared once, so the two documents described different registers.
+     - low
+     - Both describe the register as built (see C6).
+     - ``capture`` and ``reset_bus`` as for C5 and C6; the text was checked against the RTL of both releases

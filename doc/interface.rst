@@ -445,7 +445,7 @@ Colliding requests of the flag
    * - Requests
      - Outcome
    * - A completion and an IRQ_STATUS clear of bit 2 in the same ``clk`` cycle
-     - The flag stays set. A completion in any later cycle sets it again. After the write response IRQ_STATUS and ``irq`` show the state after the clear.
+     - The flag stays set. A completion in any later cycle sets it again. After the write response IRQ_STATUS and ``irq`` show the state after the clear. The core performs a clear in the second ``clk`` cycle of which its synchronized request is high, and a capture start in the third, so of two accesses whose requests resolve in the same cycle the clear acts one cycle before the start.
    * - A completion and a capture start performed in the same ``clk`` cycle
      - The flag is 0 after that cycle and is set only when the restarted capture completes.
    * - A capture start while the capture takes or writes its last entries

@@ -187,7 +187,7 @@ CD_RUN = $(ORFS) run FLOW_VARIANT=$(CD) RUN_SCRIPT=$(ROOT)/eco/capture_done/eco.
 CD_HASH = { cat $(CD_BASE)/final.stamp $(CD_RESULTS)/patch/edits.json $(CD_SCRIPTS) && \
 	echo "FILL_CELLS=$(FILL_CELLS)"; } | sha256sum
 
-.PHONY: capture-done-src capture-done-synth capture-done-patch capture-done-plan capture-done-goals capture-done capture-done-lef handoff-lef
+.PHONY: capture-done-src capture-done-synth capture-done-patch capture-done-plan capture-done-goals capture-done capture-done-picture capture-done-lef handoff-lef
 
 # the patched copy is made anew on every call; stages judge its content
 capture-done-src:
@@ -228,6 +228,12 @@ capture-done: capture-done-patch
 		$(MAKE) -f $(ROOT)/flow/Makefile -k clock-report loop-report STAGE=6_final VARIANT=$(CD) || \
 		echo "capture_done: the clock or loop report has failures, see its log"; }; }
 	@mv $(CD_RESULTS)/capture_done.hash $(CD_RESULTS)/capture_done.stamp
+
+# the layout of release 1.2 with the cells that the ECO added ringed in red
+capture-done-picture:
+	python3 $(ROOT)/eco/capture_done/added.py $(CD_RESULTS)/6_final.def $(CD_RESULTS)/capture_done_start_cells.txt \
+		>$(CD_REPORTS)/added.txt
+	$(MAKE) -f $(ROOT)/flow/Makefile path-picture STAGE=6_final VARIANT=$(CD) MARK=$(CD_REPORTS)/added.txt
 
 # release 1.2 keeps the abstract of release 1.1: both are written by the
 # hand-off script and compared byte for byte
@@ -318,11 +324,17 @@ loop-report:
 clock-report:
 	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(STAGE) XPIC_STAGE=$(STAGE)
 
-# layout picture and the worst setup path drawn on it
+# layout picture and the worst setup path drawn on it; cells listed in
+# MARK (one name a line) are ringed in red on the layout picture
+MARK ?=
 path-picture:
-	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/path_picture.tcl RUN_LOG_NAME_STEM=picture_$(STAGE) XPIC_STAGE=$(STAGE)
+	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/path_picture.tcl RUN_LOG_NAME_STEM=picture_$(STAGE) XPIC_STAGE=$(STAGE) XPIC_MARK_FILE=$(MARK)
 	convert $(REPORTS)/$(STAGE)_layout.png -fill none -stroke yellow -strokewidth 3 \
 		-draw "polyline $$(sed -n 2p $(REPORTS)/$(STAGE)_worst_path.txt)" $(REPORTS)/$(STAGE)_worst_path.png
+	if [ -s $(REPORTS)/$(STAGE)_marked.txt ]; then \
+		convert $(REPORTS)/$(STAGE)_layout.png -fill none -stroke red -strokewidth 2 \
+			-draw "$$(awk -F, '{printf "circle %d,%d %d,%d ", $$1, $$2, $$1 + 5, $$2}' $(REPORTS)/$(STAGE)_marked.txt)" \
+			$(REPORTS)/$(STAGE)_marked.png; fi
 
 detour-report:
 	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/detour_report.tcl RUN_LOG_NAME_STEM=detour_$(STAGE) XPIC_STAGE=$(STAGE)

@@ -35,3 +35,23 @@ puts $out [format "slack %.3f ns from %s to %s" [get_property $path slack] \
 puts $out [join $points " "]
 close $out
 puts [format "worst path: slack %.3f ns, %d pins drawn" [get_property $path slack] [llength $points]]
+
+# cells named in XPIC_MARK_FILE, one a line, in image pixels
+set marked {}
+if {[info exists ::env(XPIC_MARK_FILE)] && $::env(XPIC_MARK_FILE) ne ""} {
+    set file [open $::env(XPIC_MARK_FILE)]
+    foreach name [split [string trim [read $file]] \n] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            puts "FAIL  no cell $name to mark"
+            exit 1
+        }
+        lassign [$inst getLocation] x y
+        lappend marked "[expr {round([ord::dbu_to_microns [expr {$x - [$die xMin]}]] / 1.5)}],[expr {round([ord::dbu_to_microns [expr {[$die yMax] - $y}]] / 1.5)}]"
+    }
+    close $file
+}
+set out [open $::env(REPORTS_DIR)/$::env(XPIC_STAGE)_marked.txt w]
+puts $out [join $marked \n]
+close $out
+puts "marked: [llength $marked] cells"
