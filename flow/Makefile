@@ -17,6 +17,9 @@ RTL = $(ROOT)/design.json $(addprefix $(ROOT)/,$(shell python3 -c 'import json; 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 SHELL := /bin/bash
+# the stages and checks named on one command line run in that order, also
+# under a parallel make of the project's Makefile
+.NOTPARALLEL:
 .SHELLFLAGS := -o pipefail -c
 export TMPDIR = /tmp
 export QT_QPA_PLATFORM = offscreen
