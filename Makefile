@@ -9,7 +9,7 @@ VARIANT ?= base
 # --record for a whole run that is kept
 SIGNOFF_ARGS ?=
 
-.PHONY: test ci model-check verdict-selftest vectors bench capture-done-src bench-capture-done capture-done signoff-xpic signoff-capture-done synth floorplan place cts grt route final ci-place early loop-report scan-check xstate-check signoff handoff handoff-selftest clean
+.PHONY: test ci model-check verdict-selftest vectors bench capture-done-src bench-capture-done capture-done capture-done-lef signoff-xpic signoff-capture-done synth floorplan place cts grt route final ci-place early loop-report scan-check xstate-check signoff handoff handoff-selftest clean
 
 # the test command of the README, as run by CI: the function checks of both
 # configurations and the placement checks side by side, JOBS threads each
@@ -89,6 +89,10 @@ signoff-capture-done: capture-done
 
 capture-done:
 	$(MAKE) -f flow/Makefile capture-done
+
+# release 1.2 keeps the LEF of release 1.1
+capture-done-lef: capture-done
+	$(MAKE) -f flow/Makefile capture-done-lef
 
 # views for chip integration from the final database of release 1.2, each
 # read back by the tool that uses it. Those of release 1.1 come from

@@ -161,7 +161,7 @@ Findings C1 to C5 come from the review of the plan for the capture-done interrup
      - ECO goals set from the patch alone could not be met: splicing each new scan flop changes three nets that no netlist holds, and buffers and removed fillers come only from the layout.
      - medium
      - The goals add three nets for each spliced scan flop and a stated allowance for buffers, diodes and fillers, written by ``eco/capture_done/goals.py`` from the ECO's plan before the ECO runs.
-     - The ECO's run record: the plan's counts, the goals and the figures of ``frozen`` against them
+     - Run r15: cells added 420 and removed 251 within the goals, but 1,061 rerouted nets against a goal of 738, because detailed routing also reroutes nets beside the changed ones, which the allowance left out although the ECO's trial had shown 1,042. The allowance now includes 400 such nets (goal 1,118), for the next run
    * - C3
      - "No change for existing software" held only for software that never sets IRQ_ENABLE bit 2, which release 1.1 accepted and ignored.
      - low

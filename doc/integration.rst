@@ -287,7 +287,9 @@ The SRAMs are not in the scan chains and have no test access from the ports. Eac
 Hand-off views
 --------------
 
-The views are built from a clean checkout by ``make signoff``, which builds the block to GDS and runs the sign-off, and then ``make handoff``, which writes them from the final database into ``build/handoff/``. ``make handoff`` reads every view back with the checks under ``tests/handoff/``.
+The views are built from a clean checkout by ``make signoff``, which builds the block to GDS and runs the sign-off, and then ``make handoff``, which writes them from the final database into ``build/handoff/``. ``make handoff`` reads every view back with the checks under ``tests/handoff/``. Since release 1.2 ``make handoff`` writes the views of the patched database (variant ``capture_done``); those of release 1.1 come from ``make -f flow/Makefile handoff VARIANT=base``.
+
+Release 1.2 changes registers only. It adds the flag CAPTURE_DONE with its bits in IRQ_STATUS and IRQ_ENABLE and the revision in VERSION (see the interface's "Capture-done interrupt (release 1.2)"), and it adds no pin and changes no view format. The ECO keeps the outline, every pin shape, the pin order and the supply grid, so the LEF of release 1.2 equals that of release 1.1 byte for byte (``make capture-done-lef``). The GDS, the netlists, the SPEF and the Liberty models change with the new cells and wires, and ``irq`` can now also rise at the end of a capture.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +353,7 @@ The typ model is margined in the same way against the block's timing at typ, wit
      - 0.000 ns
      - 0.053 ns (output hold)
 
-In the margined models, input setup and hold equal the block's within 1 ps at every corner, and output setup does at slow. Output setup is up to 0.003 ns pessimistic at typ and 0.015 ns at fast. Output hold keeps the pessimism of two terms that the chip cannot see. The block counts the output budget from the early arrival at its reference register, and the model's clock-to-output arcs, written with an ideal edge at the clock pin, are shorter than the block's.
+The margined models of release 1.2, written from the patched database of run r15, give the same figures: no optimism at any corner, and at most 0.145, 0.088 and 0.053 ns of pessimism at slow, typ and fast. In the margined models, input setup and hold equal the block's within 1 ps at every corner, and output setup does at slow. Output setup is up to 0.003 ns pessimistic at typ and 0.015 ns at fast. Output hold keeps the pessimism of two terms that the chip cannot see. The block counts the output budget from the early arrival at its reference register, and the model's clock-to-output arcs, written with an ideal edge at the clock pin, are shorter than the block's.
 
 The margins hold for the drivers of the sign-off, an ``sg13g2_buf_4`` on every input including ``clk`` and ``aclk``. The constraint arcs have no table over the transition at the pins. With ``sg13g2_buf_16`` on both clock pins, in the block and in the chip, the margined models of run r14 gave up to 0.064 ns more input setup slack than the block at slow and 0.017 ns at fast. A chip that drives the clock pins with a faster edge must leave that much setup margin at the inputs, or time the block flat.
 

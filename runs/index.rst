@@ -157,3 +157,13 @@ Every run that decided something, newest last. Timing is at the slow corner (set
      - 0
      - 788,199 (sign-off)
      - :doc:`r14_release`
+   * - r15
+     - da43741 (release 1.1 rebuilt), then 7ed4871 (capture-done ECO) in the same build
+     - GDS of both; sign-off of ``xpic_capture_done`` under the release bars, hand-off
+     - +0.064 (func, sign-off, both)
+     - 0.000
+     - +0.111 (fast, sign-off)
+     - 0
+     - 0
+     - 789,620 (``xpic_capture_done``, sign-off)
+     - :doc:`r15_capture_done`
