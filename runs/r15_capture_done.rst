@@ -67,7 +67,7 @@ The goals were written by ``goals.py`` from the ECO's plan on r14's trial databa
      - 1,061 (fail)
      - at most 1,118
 
-The goal on rerouted nets allowed for the nets whose pins the ECO changes, but not for the nets beside them that detailed routing rips up and routes again. The trial had shown 1,042 rerouted nets, and that line of its sign-off was not read before r15 ran. ``goals.py`` now allows 400 such nets, measured on the trial (362) and r15 (359). Fillers and antenna diodes are not counted by the comparison, so the goals on cells carry no allowance for them any more. The ``[frozen]`` checks passed::
+The goal on rerouted nets allowed for the nets whose pins the ECO changes, but not for the nets beside them that detailed routing rips up and routes again. The trial had shown 1,042 rerouted nets, and that line of its sign-off was not read before r15 ran. ``goals.py`` now allows 400 such nets, measured on the trial (362) and r15 (359). Fillers and antenna diodes are not counted by the comparison, so the goals on cells carry no allowance for them any more. A run of ``frozen`` and ``goals`` alone on r15 with the new table passed the five goals of the ECO (its three goals of the specification's figures need the other checks and were not judged there). The ``[frozen]`` checks passed::
 
    ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes, placement 0 changes, clock_tree 0 changes
    note: placement: frozen.except allows 251 changes
