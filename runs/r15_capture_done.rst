@@ -136,7 +136,7 @@ Other results
 Not run
 -------
 
-No release run of 1.2 and no record run of either configuration were made in this build, and ``xpic`` was not signed off again on it, since its database is r14's byte for byte.
+No release run of 1.2 was made, and ``xpic`` was not signed off again in this build, since its database is r14's byte for byte. The rows of ``xpic_capture_done`` in ``runs/signoff.csv`` come from a run with ``--record --only`` on r15 that left out coverage, mutants, gatesim, equiv, rtl, drc and lvs (SIGNOFF PARTIAL, 23 passed, goals 10 of 10, ``15 figures were written to runs/signoff.csv``), so that the record check of the release run has rows to compare with. No full record run was made.
 
 The trial before r15
 --------------------

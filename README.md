@@ -52,6 +52,7 @@ Run r15 (`runs/r15_capture_done.rst`) rebuilt release 1.1 from a fresh clone of 
 | `[frozen]` against release 1.1's final database | ports, pins, pin order, outline, placement and clock tree unchanged but for the 251 removed cells and 4 new registers listed; cells added 420 (goal at most 430 after the change below, 1,950 before), removed 251, resized 0, moved 0 |
 | LEF | equal to release 1.1's byte for byte (`make capture-done-lef`, 2,786 lines) |
 | Hand-off of the patched database | 16 views passed, 14 of 14 damaged views caught; Liberty models 0.000 ns optimistic at every corner |
+| `--record` with `--only`, all checks but coverage, mutants, gatesim, equiv, rtl, drc and lvs | SIGNOFF PARTIAL, 23 passed, the ECO's goals as now set among them (10 of 10); wrote the 15 rows of `xpic_capture_done` in `runs/signoff.csv` |
 
 ![Cells added by the capture-done ECO ringed in red, run r15](runs/r15_marked.png)
 
@@ -68,7 +69,7 @@ The goals of `xpic_capture_done` were written from the ECO's plan before r15's E
 
 ### What the release run needs
 
-A fresh clone of the release commit, built into an empty folder with 8 threads: `make signoff SIGNOFF_ARGS=--release` (about 2 hours 40 minutes for release 1.1's flow, 35 minutes for the ECO stage, and about 30 minutes for each configuration's sign-off and own checks), then `make handoff` (15 minutes), and the records `make signoff-xpic SIGNOFF_ARGS=--record` and `make signoff-capture-done SIGNOFF_ARGS=--record`, each in a run of its own (about 1 hour 40 minutes each with the kit's extra DRC rules). The `record` check of `xpic_capture_done` can pass only after its record run has written its rows.
+A fresh clone of the release commit, built into an empty folder with 8 threads: `make signoff SIGNOFF_ARGS=--release` (about 2 hours 40 minutes for release 1.1's flow, 35 minutes for the ECO stage, and about 30 minutes for each configuration's sign-off and own checks), then `make handoff` (15 minutes), and the records `make signoff-xpic SIGNOFF_ARGS=--record` and `make signoff-capture-done SIGNOFF_ARGS=--record`, each in a run of its own (about 1 hour 40 minutes each with the kit's extra DRC rules). Until then the rows of `xpic_capture_done` in `runs/signoff.csv` are r15's, written by the record run with `--only` above; the release's own record runs replace them.
 
 ## Targets and results
 
