@@ -60,23 +60,26 @@ xstate-check:
 # exits 0 when none failed, like the command
 own = { $(3) 2>&1; echo $$? > build/signoff/$(1)-own/$(2).rc; } | tee build/signoff/$(1)-own/$(2).log
 
-# configuration, variant, design file
+# configuration, variant, design file. A second run on the same build, such
+# as a record run beside the release run, takes folders of its own with
+# SIGNOFF_TAG=-record
+SIGNOFF_TAG ?=
 define judge
-	rm -rf build/signoff/$(2)-own build/signoff/$(2).log build/signoff/$(2).verdict
-	mkdir -p build/signoff/$(2)-own
-	$(SIGNOFF) run $(1) -D variant=$(2) --out build/signoff/$(2) -j $(JOBS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(2).log
-	$(call own,$(2),loop-report,$(MAKE) -f flow/Makefile loop-report STAGE=6_final VARIANT=$(2))
-	$(call own,$(2),clock-report,$(MAKE) -f flow/Makefile clock-report STAGE=6_final VARIANT=$(2))
-	$(call own,$(2),scan-flush,tests/scan/run.sh build/flow/results/ihp-sg13g2/xpic/$(2)/6_final.odb)
-	$(call own,$(2),xstate,tests/xstate/run.sh $(3))
-	$(PYTHON) tests/own/verdict.py build/signoff/$(2)-own loop-report clock-report scan-flush xstate \
-		--pending signoff/pending --signoff-log build/signoff/$(2).log | tee build/signoff/$(2).verdict
+	rm -rf build/signoff/$(2)$(SIGNOFF_TAG)-own build/signoff/$(2)$(SIGNOFF_TAG).log build/signoff/$(2)$(SIGNOFF_TAG).verdict
+	mkdir -p build/signoff/$(2)$(SIGNOFF_TAG)-own
+	$(SIGNOFF) run $(1) -D variant=$(2) --out build/signoff/$(2)$(SIGNOFF_TAG) -j $(JOBS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(2)$(SIGNOFF_TAG).log
+	$(call own,$(2)$(SIGNOFF_TAG),loop-report,$(MAKE) -f flow/Makefile loop-report STAGE=6_final VARIANT=$(2) LOG_TAG=$(SIGNOFF_TAG))
+	$(call own,$(2)$(SIGNOFF_TAG),clock-report,$(MAKE) -f flow/Makefile clock-report STAGE=6_final VARIANT=$(2) LOG_TAG=$(SIGNOFF_TAG))
+	$(call own,$(2)$(SIGNOFF_TAG),scan-flush,tests/scan/run.sh build/flow/results/ihp-sg13g2/xpic/$(2)/6_final.odb)
+	$(call own,$(2)$(SIGNOFF_TAG),xstate,tests/xstate/run.sh $(3))
+	$(PYTHON) tests/own/verdict.py build/signoff/$(2)$(SIGNOFF_TAG)-own loop-report clock-report scan-flush xstate \
+		--pending signoff/pending --signoff-log build/signoff/$(2)$(SIGNOFF_TAG).log | tee build/signoff/$(2)$(SIGNOFF_TAG).verdict
 endef
 
 signoff: signoff-xpic signoff-capture-done
-	@printf 'signoff: xpic %s, xpic_capture_done %s\n' "$$(tail -n1 build/signoff/$(VARIANT).verdict | cut -d' ' -f2)" \
-		"$$(tail -n1 build/signoff/capture_done.verdict | cut -d' ' -f2)"
-	@for verdict in build/signoff/$(VARIANT).verdict build/signoff/capture_done.verdict; do \
+	@printf 'signoff: xpic %s, xpic_capture_done %s\n' "$$(tail -n1 build/signoff/$(VARIANT)$(SIGNOFF_TAG).verdict | cut -d' ' -f2)" \
+		"$$(tail -n1 build/signoff/capture_done$(SIGNOFF_TAG).verdict | cut -d' ' -f2)"
+	@for verdict in build/signoff/$(VARIANT)$(SIGNOFF_TAG).verdict build/signoff/capture_done$(SIGNOFF_TAG).verdict; do \
 		tail -n1 $$verdict | grep -qE '^signoff: (PASS|OPEN)$$' || exit 1; done
 
 signoff-xpic: final

@@ -322,10 +322,10 @@ handoff-selftest:
 
 STAGE ?= 3_place
 loop-report:
-	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/loop_report.tcl RUN_LOG_NAME_STEM=loop_$(STAGE) XPIC_STAGE=$(STAGE)
+	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/loop_report.tcl RUN_LOG_NAME_STEM=loop_$(STAGE)$(LOG_TAG) XPIC_STAGE=$(STAGE)
 
 clock-report:
-	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(STAGE) XPIC_STAGE=$(STAGE)
+	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(STAGE)$(LOG_TAG) XPIC_STAGE=$(STAGE)
 
 # layout picture and the worst setup path drawn on it; cells listed in
 # MARK (one name a line) are ringed in red on the layout picture

@@ -162,4 +162,4 @@ make test
 
 This is what CI runs (`.ci/run`). From a clean clone of commit 931b7dd, with an empty HOME, it passed in 21 minutes beside a record run of r15 (23 minutes for ed41636, beside r15's sign-off and hand-off). It runs the model's self-check and the selftest of the own checks' verdict, and then three jobs side by side with 4 threads each: `signoff run signoff/xpic.toml --only lock,design,bench,coverage,mutants` on the RTL of release 1.1; the same checks of `signoff/xpic_capture_done.toml` on the patched RTL and testbench of release 1.2 (`make bench-capture-done`); and the flow of release 1.1 through global placement with its checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, `signoff run --early` on the placed database, and the floorplan and scan check of the placed design.
 
-`make place` runs the flow through detailed placement with a timing report and the loop report. `make signoff` rebuilds release 1.1 from a clean checkout to GDS, with the routed ECO of its flow, then the capture-done ECO of release 1.2 on its final database (`make capture-done`), and signs off both: `make signoff-xpic` runs `signoff run signoff/xpic.toml` with the loop and clock reports, the scan flush and the four-state simulation on release 1.1's database, and `make signoff-capture-done` the same for `signoff/xpic_capture_done.toml` on the patched database and RTL. Every check runs, and `tests/own/verdict.py` then prints, for each configuration, the command's verdict, each own check as pass, open (with its rows) or FAIL, and the whole; the last line gives both wholes, and `make signoff` exits 0 when neither failed, as the command does. `SIGNOFF_ARGS=--release` applies the release bars and `SIGNOFF_ARGS=--record` rewrites the configuration's rows of `runs/signoff.csv`; the command takes only one of the two in a run, so each record is a run of `make signoff-xpic` or `make signoff-capture-done` of its own. In r14, from an empty build folder with 8 threads, the flow took 2 hours 27 minutes (r11: 1 hour 57 minutes), the sign-off under the release bars 31 minutes and the own checks 9 minutes; a sign-off without the release bars also runs the kit's extra DRC rules and takes about 1 hour 40 minutes. In r15 the capture-done ECO took 35 minutes from the patched synthesis to its reports (the detailed routing of its changed nets 15 of them), and its sign-off under the release bars with the own checks 27 minutes. `make handoff` then writes the views of release 1.2 for chip integration into `build/handoff/` and reads each one back, and `make capture-done-lef` shows that release 1.2's LEF equals release 1.1's. A stage of the flow runs again only when the content of its inputs changes. `VARIANT=NAME` builds and judges a trial in its own folder.
+`make place` runs the flow through detailed placement with a timing report and the loop report. `make signoff` rebuilds release 1.1 from a clean checkout to GDS, with the routed ECO of its flow, then the capture-done ECO of release 1.2 on its final database (`make capture-done`), and signs off both: `make signoff-xpic` runs `signoff run signoff/xpic.toml` with the loop and clock reports, the scan flush and the four-state simulation on release 1.1's database, and `make signoff-capture-done` the same for `signoff/xpic_capture_done.toml` on the patched database and RTL. Every check runs, and `tests/own/verdict.py` then prints, for each configuration, the command's verdict, each own check as pass, open (with its rows) or FAIL, and the whole; the last line gives both wholes, and `make signoff` exits 0 when neither failed, as the command does. `SIGNOFF_ARGS=--release` applies the release bars and `SIGNOFF_ARGS=--record` rewrites the configuration's rows of `runs/signoff.csv`; the command takes only one of the two in a run, so each record is a run of `make signoff-xpic` or `make signoff-capture-done` of its own. With `SIGNOFF_TAG=-record` such a run writes into folders and logs of its own under `build/signoff/`, so that it can run on the same build beside another sign-off run. In r14, from an empty build folder with 8 threads, the flow took 2 hours 27 minutes (r11: 1 hour 57 minutes), the sign-off under the release bars 31 minutes and the own checks 9 minutes; a sign-off without the release bars also runs the kit's extra DRC rules and takes about 1 hour 40 minutes. In r15 the capture-done ECO took 35 minutes from the patched synthesis to its reports (the detailed routing of its changed nets 15 of them), and its sign-off under the release bars with the own checks 27 minutes. `make handoff` then writes the views of release 1.2 for chip integration into `build/handoff/` and reads each one back, and `make capture-done-lef` shows that release 1.2's LEF equals release 1.1's. A stage of the flow runs again only when the content of its inputs changes. `VARIANT=NAME` builds and judges a trial in its own folder.
