@@ -54,7 +54,7 @@ final.settings = USE_FILL
 handoff.files = $(addprefix $(SCRIPTS)/,handoff_load.tcl handoff_extract.tcl handoff_views.tcl handoff_lef.py \
 	handoff_sdc.tcl handoff_ports.tcl handoff_model.tcl handoff_margin.tcl handoff_chip.tcl loop_report.tcl report_parasitics.tcl) \
 	$(SDC) $(ROOT)/flow/xpic_func.sdc $(ROOT)/flow/xpic_shift.sdc $(wildcard $(ROOT)/tests/handoff/*)
-handoff.settings = HANDOFF_STAGE HANDOFF_CORNERS
+handoff.settings = HANDOFF_STAGE HANDOFF_CORNERS HANDOFF_DRIVERS
 
 # results of each stage, in flow order
 yosys.results = 1_1_* 1_2_* mem*.json
@@ -255,6 +255,10 @@ capture-done-lef:
 HANDOFF ?= $(ROOT)/build/handoff
 HANDOFF_STAGE ?= 6_final
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+# drivers for which the Liberty models hold: the lowest and the highest cell
+# of each class of input, and the sign-off's own (Integration, "Liberty models")
+HANDOFF_DRIVERS = signoff sg13g2_buf_4 data {sg13g2_buf_1 sg13g2_buf_16} axi {sg13g2_buf_1 sg13g2_buf_16} \
+	clk {sg13g2_buf_4 sg13g2_buf_16} aclk {sg13g2_buf_4 sg13g2_buf_16}
 HANDOFF_STEPS = handoff-parasitics handoff-netlists handoff-sdc handoff-liberty handoff-loop handoff-gds
 HANDOFF_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
 # the flow times slow and fast only, so the typical views are named here
@@ -296,7 +300,8 @@ handoff-liberty:
 	grep -v '^set_driving_cell' $(HANDOFF)/xpic_func.sdc > $(HANDOFF)/check/xpic_func_model.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 		$(HANDOFF_RUN) RUN_SCRIPT=$(SCRIPTS)/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_model_$$corner XPIC_CORNER=$$corner && \
-		$(HANDOFF_RUN) RUN_SCRIPT=$(SCRIPTS)/handoff_ports.tcl RUN_LOG_NAME_STEM=handoff_ports_$$corner XPIC_CORNER=$$corner && \
+		$(HANDOFF_RUN) RUN_SCRIPT=$(SCRIPTS)/handoff_ports.tcl RUN_LOG_NAME_STEM=handoff_ports_$$corner XPIC_CORNER=$$corner \
+			XPIC_DRIVERS="$(HANDOFF_DRIVERS)" && \
 		XPIC_HANDOFF=$(HANDOFF) XPIC_CORNER=$$corner \
 		XPIC_LIBERTY="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$corner.lib $(HANDOFF_SRAM_LIB)_$${corner/m40C/m55C}.lib" \
 		sta -no_splash -exit $(SCRIPTS)/handoff_margin.tcl | tee $(WORK)/logs/ihp-sg13g2/xpic/$(VARIANT)/handoff_margin_$$corner.log || exit 1; \

@@ -28,3 +28,27 @@ proc link_chip {ports} {
     link_design xpic_chip
     file delete $netlist
 }
+
+# classes of input for the drivers, and the driving cells of a driver point,
+# which names one cell for each class in this order
+set input_classes {data axi clk aclk}
+
+proc input_class {name} {
+    switch -glob -- $name {
+        clk {return clk}
+        aclk {return aclk}
+        s_axi_* {return axi}
+        default {return data}
+    }
+}
+
+proc set_drivers {point} {
+    foreach port [get_ports -filter "direction == input" *] {
+        set cell [lindex $point [lsearch $::input_classes [input_class [get_full_name $port]]]]
+        set_driving_cell -lib_cell $cell -pin X $port
+    }
+}
+
+proc point_name {point} {
+    return [join [lmap cell $point {string map {sg13g2_ ""} $cell}] /]
+}
