@@ -25,15 +25,16 @@ fresh() {
 
 # the undamaged views pass every check that a case below uses
 fresh
-"$here/run.sh" "$views" gds lef netlist pg_netlist spef_$slow liberty_$slow model_$fast sdc_func loop \
+"$here/run.sh" "$views" gds lef netlist pg_netlist spef_$slow liberty_$slow model_$slow model_$fast sdc_func loop \
   >"$work/baseline.log" || { cat "$work/baseline.log"; echo "selftest: the undamaged views fail"; exit 1; }
 
 detected=0
 missed=0
-# case NAME CHECK FILE: replaces FILE by the output of the command on stdin,
-# which reads the original as $original, and expects CHECK to fail
+# case NAME CHECK FILE [PATTERN]: replaces FILE by the output of the command
+# on stdin, which reads the original as $original, and expects CHECK to fail,
+# with a problem that matches PATTERN where one is given
 case_() {
-  local name=$1 check=$2 file=$3
+  local name=$1 check=$2 file=$3 pattern=${4:-}
   fresh
   rm "$views/$file"
   original=$handoff/$file damaged=$views/$file bash -s
@@ -43,6 +44,13 @@ case_() {
   elif "$here/run.sh" "$views" "$check" >"$work/$name.log" 2>&1; then
     echo "$name: NOT DETECTED by $check"
     missed=$((missed + 1))
+  elif [ -n "$pattern" ] && ! grep -qE "^problem: .*$pattern" "$views/check/$check.log"; then
+    echo "$name: $check failed, but with no problem that matches '$pattern'"
+    missed=$((missed + 1))
+  elif [ -n "$pattern" ]; then
+    echo "$name: detected by $check: $(grep -m1 -E "^problem: .*$pattern" "$views/check/$check.log")" \
+      "($(grep -cE "^problem: .*$pattern" "$views/check/$check.log") such problems)"
+    detected=$((detected + 1))
   else
     echo "$name: detected by $check: $(grep -m1 -E '^(problem|Error|Warning|\[ERROR|\[WARNING)' "$views/check/$check.log")"
     detected=$((detected + 1))
@@ -119,6 +127,12 @@ DAMAGE
 # the fast model as write_timing_model gives it, without the margins
 case_ model_without_margins model_$fast xpic_$fast.lib <<DAMAGE
 cp "$handoff/check/xpic_${fast}_raw.lib" "\$damaged"
+DAMAGE
+
+# the slow model margined at the sign-off's drivers alone, which must fail on
+# optimism at a driver point with buf_1 or buf_16 on some pin
+case_ model_margined_at_buf_4 model_$slow xpic_$slow.lib 'buf_(1|16)[/:].* ns optimistic' <<DAMAGE
+cp "$handoff/check/xpic_${slow}_signoff.lib" "\$damaged"
 DAMAGE
 
 case_ spef_direction_flipped spef_$slow xpic_$slow.spef <<'DAMAGE'
