@@ -178,10 +178,14 @@ The external delays below are the specification's port budgets, and the function
      - Clock
      - External delay
      - Driver or load
+   * - ``clk``, ``aclk``
+     - its own
+     - none
+     - ``sg13g2_buf_4`` to ``sg13g2_buf_16``
    * - ``in_x_*``, ``in_y_*``
      - ``clk``
      - 2.9 ns input
-     - ``sg13g2_buf_4``
+     - ``sg13g2_buf_1`` to ``sg13g2_buf_16``
    * - ``out_x_*``, ``out_y_*``
      - ``clk``
      - 3.6 ns output
@@ -189,25 +193,25 @@ The external delays below are the specification's port budgets, and the function
    * - ``s_axi_*``, ``irq``
      - ``aclk``
      - 6.4 ns input and output
-     - ``sg13g2_buf_4``, 10 fF
+     - ``sg13g2_buf_1`` to ``sg13g2_buf_16``, 10 fF
    * - ``rst_n``, ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
      - 2.9 ns input, 3.6 ns output
-     - ``sg13g2_buf_4``, 10 fF
+     - ``sg13g2_buf_1`` to ``sg13g2_buf_16``, 10 fF
    * - ``aresetn``, ``scan_in[7]``, ``scan_out[7]``
      - ``aclk``
      - 2.9 ns input, 3.6 ns output
-     - ``sg13g2_buf_4``, 10 fF
+     - ``sg13g2_buf_1`` to ``sg13g2_buf_16``, 10 fF
    * - ``scan_en``, ``test_mode``
      - both
      - 2.9 ns input
-     - ``sg13g2_buf_4``
+     - ``sg13g2_buf_1`` to ``sg13g2_buf_16``
    * - every port, in scan shift
      - its own
      - 10 ns input and output
      - as above
 
-The margins that these budgets leave inside the block are derived in the specification's "Sizes and margins" section. Every output comes from a flip-flop, and the symbol inputs go to a flip-flop at the west edge with no logic in front of it. ``out_x_valid`` and ``out_y_valid`` are equal and high for one cycle per output pair, so a demapper needs no other qualifier.
+The sign-off drives every input, ``clk`` and ``aclk`` included, with ``sg13g2_buf_4``. The drivers in the table are the range for which the Liberty models hold, and the transitions at the pins that its ends give are listed under `Liberty models`_. The margins that these budgets leave inside the block are derived in the specification's "Sizes and margins" section. Every output comes from a flip-flop, and the symbol inputs go to a flip-flop at the west edge with no logic in front of it. ``out_x_valid`` and ``out_y_valid`` are equal and high for one cycle per output pair, so a demapper needs no other qualifier.
 
 Resets
 ------
@@ -321,46 +325,223 @@ Liberty models
 
 The models must be timed with propagated clocks, because their arcs include the block's clock tree, and the port budgets then count from the mean clock arrival inside the block. The chip must apply its own clock uncertainty and a 5% early and late derate to the cell delays of the models, as the block's sign-off does, because the clock-to-output arcs carry no derate of their own. The models leave out the paths between ``clk`` and ``aclk``. The two clocks are asynchronous and every crossing is synchronized inside the block, which bounds each crossing by a maximum delay that ignores clock latency.
 
-Each model is written by OpenSTA's ``write_timing_model`` in a session with only its own corner loaded, from the functional constraints without their driving cells. ``write_timing_model`` ignores ``set_timing_derate``. On the final database of run r14 at slow it wrote the same file with the 5% derate of the sign-off, with no derate, and with 50% early and late on cell, net and check delays. Because its constraints have no driving cells, its arcs also see an ideal edge at every pin. The hand-off therefore margins each model against the block's own timing at the same corner. The model is placed in a chip that is constrained by the hand-off's functional SDC, whose reference pins lie inside the block, so each budget counts from the mean clock arrival instead. At every port the model's setup and hold slack for a rising and for a falling data edge is compared with the block's, and the arcs are moved as follows:
-
-- A setup or hold constraint arc that gives more slack than the block is raised by the difference. The chip does not derate constraint arcs, so these arcs now carry the early and late difference of the block's clock and data paths. They also carry the transitions of the sign-off's drivers at the pins and the derate of the arrival at the reference register from which the block counts its budgets.
-- A clock-to-output arc is left as written where the chip's derate on it covers the block's. Where it still gives more setup slack than the block, the arc is raised by the difference divided by the chip's late derate of 1.05. The margin step stops if that raises the hold slack above the block's.
-- An arc that gives less slack than the block is left as written.
-- An arc from a port to the other clock is removed. ``write_timing_model`` writes setup and hold arcs from ``rst_n`` to ``aclk``, because ``rst_n`` resets the synchronizer ``u_regs/u_core_alive_sync`` asynchronously.
-
-The typ model is margined in the same way against the block's timing at typ, with the kit's typical Liberty and the typ SPEF, although the sign-off times only slow and fast. The shifts of each corner are written to ``build/handoff/check/xpic_<corner>.margins``.
-
-``make handoff`` then times each model again in a chip with the specification's clocks, budgets, drivers, loads and 5% derate (``tests/handoff/check_model.tcl``). A port fails if the model's slack, worst or for either data edge, is more than 1 ps above the block's, which leaves room for the rounding of both tables. It also fails if the slack has a different sign from the block's, if the model is more pessimistic than a fifth of the mean clock arrival plus 0.1 ns, or if the model times a path between ``clk`` and ``aclk``. The table compares the models of release 1.1, which had no margins, with the margined models. Both come from the final database of run r14, and the differences are the model's slack less the block's.
+The models hold for the drivers in the table below, each a buffer of the kit that drives the pin directly from an ideal edge at its input. The sign-off's own driver, ``sg13g2_buf_4`` on every input, lies inside every range. Another driver, or a wire in front of the pin, is inside the range where the transition at each pin lies between the transitions that the two end drivers give at that same pin, at every corner. The table gives the spread of those transitions over the timed pins of each class and both edges, from the block with its extracted parasitics in the hand-off of run r15b, and ``build/handoff/check/xpic_<corner>.transitions`` lists them for each pin and driver point. The highest figure of the data inputs is that of ``rst_n``, whose pin carries 91 fF. ``scan_en`` and ``test_mode`` are held by case analysis in the functional mode and have no timed path.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 28 24 10 19 19
+
+   * - Pins
+     - Drivers
+     - Corner
+     - Transition at the weakest driver (ns)
+     - Transition at the strongest driver (ns)
+   * - Data inputs: ``in_*``, ``rst_n``, ``aresetn``, ``scan_in[7:0]``, ``scan_en``, ``test_mode``
+     - ``sg13g2_buf_1`` to ``sg13g2_buf_16``
+     - slow
+     - 0.043 to 0.577
+     - 0.023 to 0.050
+   * -
+     -
+     - typ
+     - 0.024 to 0.303
+     - 0.014 to 0.028
+   * -
+     -
+     - fast
+     - 0.016 to 0.193
+     - 0.010 to 0.018
+   * - AXI inputs: ``s_axi_*``
+     - ``sg13g2_buf_1`` to ``sg13g2_buf_16``
+     - slow
+     - 0.042 to 0.107
+     - 0.023 to 0.029
+   * -
+     -
+     - typ
+     - 0.023 to 0.058
+     - 0.014 to 0.018
+   * -
+     -
+     - fast
+     - 0.016 to 0.037
+     - 0.010 to 0.012
+   * - ``clk``
+     - ``sg13g2_buf_4`` to ``sg13g2_buf_16``
+     - slow
+     - 0.231 to 0.280
+     - 0.070 to 0.077
+   * -
+     -
+     - typ
+     - 0.120 to 0.155
+     - 0.036 to 0.041
+   * -
+     -
+     - fast
+     - 0.081 to 0.099
+     - 0.021 to 0.023
+   * - ``aclk``
+     - ``sg13g2_buf_4`` to ``sg13g2_buf_16``
+     - slow
+     - 0.239 to 0.290
+     - 0.073 to 0.080
+   * -
+     -
+     - typ
+     - 0.124 to 0.160
+     - 0.036 to 0.042
+   * -
+     -
+     - fast
+     - 0.083 to 0.102
+     - 0.021 to 0.023
+
+The clock pins need a driver of at least ``sg13g2_buf_4``. ``clk`` carries 0.170 pF and ``aclk`` 0.176 pF, most of it the wire to the two ``sg13g2_buf_16`` at the root of each tree, so a weaker driver gives a slow edge. At slow, ``clk`` sees 0.44 to 0.54 ns with an ``sg13g2_buf_2`` and 0.87 to 1.07 ns with an ``sg13g2_buf_1``. Such an edge delays the first tree buffers, and with them every clock-to-output path, by more than one value of a clock-to-output arc can cover. In a probe on the hand-off of run r15b at slow, the margin step was given clock drivers from ``sg13g2_buf_2`` to ``sg13g2_buf_16`` and found no margin for 82 output arcs. The rising arc of ``irq``, for example, needed a raise of at least 0.093 ns for output setup with ``sg13g2_buf_2`` on the clocks and allowed at most 0.081 ns for output hold with ``sg13g2_buf_16``. The margin step stops on such an arc.
+
+The port budgets count from the mean clock arrival at the registers, which moves with the driver of the clock pin. Counted from the edge at the driver's input, it is as follows in the same hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
 
    * - Corner
-     - Largest optimism, release 1.1 models
-     - Largest optimism, margined models
-     - Largest pessimism, margined models
+     - ``clk``, ``sg13g2_buf_4``
+     - ``clk``, ``sg13g2_buf_16``
+     - ``aclk``, ``sg13g2_buf_4``
+     - ``aclk``, ``sg13g2_buf_16``
    * - slow
-     - 0.273 ns (input hold)
-     - 0.000 ns
-     - 0.145 ns (output hold)
+     - 1.518 ns
+     - 1.300 ns
+     - 1.343 ns
+     - 1.113 ns
    * - typ
-     - 0.154 ns (input hold)
-     - 0.000 ns
-     - 0.088 ns (output hold)
+     - 0.925 ns
+     - 0.807 ns
+     - 0.815 ns
+     - 0.691 ns
    * - fast
-     - 0.094 ns (input hold)
+     - 0.638 ns
+     - 0.568 ns
+     - 0.556 ns
+     - 0.483 ns
+
+Margins
+^^^^^^^
+
+Each model is written by OpenSTA's ``write_timing_model`` in a session with only its own corner loaded, from the functional constraints without their driving cells. ``write_timing_model`` ignores ``set_timing_derate``. On the final database of run r14 at slow it wrote the same file with the 5% derate of the sign-off, with no derate, and with 50% early and late on cell, net and check delays. Because its constraints have no driving cells, its arcs also see an ideal edge at every pin. Its constraint arcs are single values and its clock-to-output arcs have tables over the load only, so no arc follows the transition at a pin. The hand-off therefore margins each model against the block's own timing at the same corner over the whole range of drivers.
+
+The block is timed at five driver points: the sign-off's drivers, and each end of the range of the input drivers with each end of that of the clock drivers. The data and AXI inputs take the same end at one point, and so do ``clk`` and ``aclk``. Every port is timed against one clock only, so the five points cover every pairing of its own driver's ends with its clock driver's ends. At the sign-off's drivers the block's slack at each port comes from a path search. At the other points it is the slack at the port's timing node, which must equal the path search's within 0.5 ps at the sign-off's drivers. The model is placed in a chip that is constrained by the hand-off's functional SDC, whose reference pins lie inside the block, so each budget counts from the block's mean clock arrival at the same driver point instead. At every point and port the model's setup and hold slack for a rising and for a falling data edge is compared with the block's, and the arcs are moved as follows:
+
+- A setup or hold constraint arc that gives more slack than the block at any point is raised by the largest difference. The chip does not derate constraint arcs, so these arcs now carry the early and late difference of the block's clock and data paths. They also carry the effect of the transitions at the pins and the derate of the arrival at the reference register from which the block counts its budgets.
+- A clock-to-output arc is left as written where the chip's derate on it covers the block's at every point. Where it still gives more setup slack than the block at some point, the arc is raised by the largest difference divided by the chip's late derate of 1.05. The margin step stops if that raises the hold slack above the block's at any point.
+- An arc that gives less slack than the block at every point is left as written.
+- An arc from a port to the other clock is removed. ``write_timing_model`` writes setup and hold arcs from ``rst_n`` to ``aclk``, because ``rst_n`` resets the synchronizer ``u_regs/u_core_alive_sync`` asynchronously.
+
+The typ model is margined in the same way against the block's timing at typ, with the kit's typical Liberty and the typ SPEF, although the sign-off times only slow and fast. For each port and data edge, ``build/handoff/check/xpic_<corner>.margins`` gives the largest difference with its driver point, and the shifts over the range and at the sign-off's drivers alone. The model margined at the sign-off's drivers alone is kept as ``check/xpic_<corner>_signoff.lib``. In the hand-off of run r15b it equals byte for byte, at every corner, the model that the margin step of commit 5bc990d, which margined at the sign-off's drivers only, writes from the same database.
+
+Model check
+^^^^^^^^^^^
+
+``make handoff`` then times each model again at the same five driver points in a chip with the specification's clocks, budgets, loads and 5% derate (``tests/handoff/check_model.tcl``), which keeps its own copy of the range. A port fails if at any point the model's slack, worst or for either data edge, is more than 1 ps above the block's, which leaves room for the rounding of both tables. It also fails if the slack has a different sign from the block's, if the model is more pessimistic than a fifth of the mean clock arrival at that point plus 0.1 ns, or if the model times a path between ``clk`` and ``aclk``. The check fails as well if the block's table lacks a driver point or a port. It prints the largest optimism and pessimism at each driver point. ``make handoff-selftest`` gives it the slow model margined at ``sg13g2_buf_4`` alone, and passes only if the check then fails on optimism at a driver point with ``sg13g2_buf_1`` or ``sg13g2_buf_16``.
+
+The tables give the results in the hand-off of run r15b (``make -f flow/Makefile handoff-views handoff-check VARIANT=capture_done``). A difference is the model's slack less the block's, and a driver point is named by its input drivers and its clock drivers. The models of release 1.1 (run r14) had no margins at all and were up to 0.273 ns optimistic for input hold at slow at the sign-off's drivers.
+
+.. list-table:: Largest optimism of the models margined at ``sg13g2_buf_4`` alone
+   :header-rows: 1
+   :widths: 10 14 19 19 19 19
+
+   * - Corner
+     - ``buf_4``, ``buf_4``
+     - ``buf_1``, ``buf_4``
+     - ``buf_1``, ``buf_16``
+     - ``buf_16``, ``buf_4``
+     - ``buf_16``, ``buf_16``
+   * - slow
      - 0.000 ns
-     - 0.053 ns (output hold)
+     - 0.107 ns (``rst_n`` setup)
+     - 0.171 ns (``rst_n`` setup)
+     - 0.038 ns (``rst_n`` hold)
+     - 0.062 ns (``in_y_valid`` setup)
+   * - typ
+     - 0.000 ns
+     - 0.052 ns (``rst_n`` setup)
+     - 0.078 ns (``rst_n`` setup)
+     - 0.020 ns (``rst_n`` hold)
+     - 0.029 ns (``s_axi_awaddr[11]`` setup)
+   * - fast
+     - 0.000 ns
+     - 0.032 ns (``rst_n`` setup)
+     - 0.049 ns (``rst_n`` setup)
+     - 0.007 ns (``rst_n`` hold)
+     - 0.016 ns (``in_y_valid`` setup)
 
-The margined models of release 1.2, written from the patched database of run r15, give the same figures: no optimism at any corner, and at most 0.145, 0.088 and 0.053 ns of pessimism at slow, typ and fast. In the margined models, input setup and hold equal the block's within 1 ps at every corner, and output setup does at slow. Output setup is up to 0.003 ns pessimistic at typ and 0.015 ns at fast. Output hold keeps the pessimism of two terms that the chip cannot see. The block counts the output budget from the early arrival at its reference register, and the model's clock-to-output arcs, written with an ideal edge at the clock pin, are shorter than the block's.
+A model margined at ``sg13g2_buf_4`` alone is optimistic for input setup with a weak input driver or a strong clock driver, and for input hold with a strong input driver and a weak clock driver, because the block's first clock buffers and the cells behind each input follow the transitions while the arcs do not. The check reports 1,300 problems on it at slow, 1,293 at typ and 1,169 at fast. Margined over the range, every model is at most 0.000 ns optimistic at every driver point, and its pessimism is as follows.
 
-The margins hold for the drivers of the sign-off, an ``sg13g2_buf_4`` on every input including ``clk`` and ``aclk``. The constraint arcs have no table over the transition at the pins. With ``sg13g2_buf_16`` on both clock pins, in the block and in the chip, the margined models of run r14 gave up to 0.064 ns more input setup slack than the block at slow and 0.017 ns at fast. A chip that drives the clock pins with a faster edge must leave that much setup margin at the inputs, or time the block flat.
+.. list-table:: Largest pessimism of the models margined over the range
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - Corner
+     - ``buf_4``, ``buf_4``
+     - ``buf_1``, ``buf_4``
+     - ``buf_1``, ``buf_16``
+     - ``buf_16``, ``buf_4``
+     - ``buf_16``, ``buf_16``
+   * - slow
+     - 0.171 ns (``rst_n`` setup)
+     - 0.145 ns (``out_y_dec[6]`` hold)
+     - 0.228 ns (``rst_n`` hold)
+     - 0.213 ns (``rst_n`` setup)
+     - 0.149 ns (``rst_n`` setup)
+   * - typ
+     - 0.088 ns (``out_y_valid`` hold)
+     - 0.088 ns (``out_y_valid`` hold)
+     - 0.109 ns (``rst_n`` hold)
+     - 0.100 ns (``rst_n`` setup)
+     - 0.074 ns (``rst_n`` setup)
+   * - fast
+     - 0.053 ns (``out_x_valid`` hold)
+     - 0.053 ns (``out_x_valid`` hold)
+     - 0.062 ns (``rst_n`` hold)
+     - 0.057 ns (``rst_n`` setup)
+     - 0.040 ns (``rst_n`` setup)
+
+The range costs slack at the sign-off's drivers, where a margin at ``sg13g2_buf_4`` alone leaves every input arc within the rounding of the block. The cost is the raise of each arc over its margin at ``sg13g2_buf_4`` alone, and it falls on the inputs only. The clock-to-output arcs needed no raise beyond that margin.
+
+.. list-table:: Cost of the range in the hand-off of run r15b
+   :header-rows: 1
+   :widths: 10 22 22 22 24
+
+   * - Corner
+     - Largest raise of an input arc
+     - Largest raise on the symbol and AXI inputs
+     - Input pessimism at the sign-off's drivers, largest and mean
+     - Largest pessimism over the range
+   * - slow
+     - 0.171 ns (``rst_n`` setup)
+     - 0.101 ns (``in_x_i[8]`` setup)
+     - 0.171 and 0.042 ns
+     - 0.228 ns (``rst_n`` hold)
+   * - typ
+     - 0.078 ns (``rst_n`` setup)
+     - 0.046 ns (``s_axi_wdata[15]`` setup)
+     - 0.078 and 0.019 ns
+     - 0.109 ns (``rst_n`` hold)
+   * - fast
+     - 0.049 ns (``rst_n`` setup)
+     - 0.026 ns (``in_x_i[8]`` setup)
+     - 0.049 and 0.010 ns
+     - 0.062 ns (``rst_n`` hold)
+
+Margined at ``sg13g2_buf_4`` alone, the inputs showed no pessimism at the sign-off's drivers (0.000 ns, largest and mean). The largest pessimism over the range, on ``rst_n`` hold with ``sg13g2_buf_1`` on the inputs and ``sg13g2_buf_16`` on the clocks, stays within the check's allowance at that point: 0.360 ns at slow (a fifth of 1.300 ns and 0.1 ns), 0.261 ns at typ and 0.214 ns at fast. Output hold keeps the pessimism of two terms that the chip cannot see. The block counts the output budget from the early arrival at its reference register, and the model's clock-to-output arcs, written with an ideal edge at the clock pin, are shorter than the block's.
 
 Not checked
 -----------
 
 - No chip-level timing was run. The port budgets, drivers and loads above are assumptions of the block's sign-off, and the chip's clock tree, wires and neighbours are not known here.
+- The model check times the ends of the range of drivers and the sign-off's drivers only. Drivers between them were timed once in a probe with a copy of the same check on the margined models of run r15b, at nine driver points: ``sg13g2_buf_2`` and ``sg13g2_buf_8`` on the inputs with ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` on the clocks, ``sg13g2_buf_1`` and ``sg13g2_buf_16`` on the inputs with ``sg13g2_buf_8`` on the clocks, and the sign-off's drivers. The check found no problem at any corner, and at most 0.198 ns of pessimism (slow, ``rst_n`` setup with ``sg13g2_buf_8`` on the inputs and ``sg13g2_buf_4`` on the clocks). The models margined at ``sg13g2_buf_4`` alone failed the same probe at every corner.
+- The range is timed with a buffer of the kit at each pin and an ideal edge at its input. A chip's driver behind a wire, or with a slow edge at its input, is covered only through the transition at the pin, which nothing here compares with the chip.
 - No chip-level IR drop, dynamic IR drop or electromigration analysis was run. The static drop inside the block is the only supply figure.
 - No LVS or DRC of the views was run against a chip. The views are checked only by reading them back under ``tests/handoff/``.
 - No test patterns were generated and no fault coverage was measured. A scan shift through every chain is simulated on the final netlist by ``make signoff``.
