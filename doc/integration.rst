@@ -325,7 +325,7 @@ Liberty models
 
 The models must be timed with propagated clocks, because their arcs include the block's clock tree, and the port budgets then count from the mean clock arrival inside the block. The chip must apply its own clock uncertainty and a 5% early and late derate to the cell delays of the models, as the block's sign-off does, because the clock-to-output arcs carry no derate of their own. The models leave out the paths between ``clk`` and ``aclk``. The two clocks are asynchronous and every crossing is synchronized inside the block, which bounds each crossing by a maximum delay that ignores clock latency.
 
-The models hold for the drivers in the table below, each a buffer of the kit that drives the pin directly from an ideal edge at its input. The sign-off's own driver, ``sg13g2_buf_4`` on every input, lies inside every range. Another driver, or a wire in front of the pin, is inside the range where the transition at each pin lies between the transitions that the two end drivers give at that same pin, at every corner. The table gives the spread of those transitions over the timed pins of each class and both edges, from the block with its extracted parasitics in the hand-off of run r15b, and ``build/handoff/check/xpic_<corner>.transitions`` lists them for each pin and driver point. The highest figure of the data inputs is that of ``rst_n``, whose pin carries 91 fF. ``scan_en`` and ``test_mode`` are held by case analysis in the functional mode and have no timed path.
+The models hold for the drivers in the table below, each a buffer of the kit that drives the pin directly from an ideal edge at its input. The sign-off's own driver, ``sg13g2_buf_4`` on every input, lies inside every range. Another driver, or a wire in front of the pin, is inside the range where the transition at each pin lies between the transitions that the two end drivers give at that same pin, at every corner. The table gives the spread of those transitions over the timed pins of each class and both edges, from the block with its extracted parasitics in the hand-off of run r16, and ``build/handoff/check/xpic_<corner>.transitions`` lists them for each pin and driver point. The highest figure of the data inputs is that of ``rst_n``, whose pin carries 91 fF. ``scan_en`` and ``test_mode`` are held by case analysis in the functional mode and have no timed path.
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +397,7 @@ The models hold for the drivers in the table below, each a buffer of the kit tha
      - 0.083 to 0.102
      - 0.021 to 0.023
 
-The clock pins need a driver of at least ``sg13g2_buf_4``. ``clk`` carries 0.170 pF and ``aclk`` 0.176 pF, most of it the wire to the two ``sg13g2_buf_16`` at the root of each tree, so a weaker driver gives a slow edge. At slow, ``clk`` sees 0.44 to 0.54 ns with an ``sg13g2_buf_2`` and 0.87 to 1.07 ns with an ``sg13g2_buf_1``. Such an edge delays the first tree buffers, and with them every clock-to-output path, by more than one value of a clock-to-output arc can cover. In a probe on the hand-off of run r15b at slow, the margin step was given clock drivers from ``sg13g2_buf_2`` to ``sg13g2_buf_16`` and found no margin for 82 output arcs. The rising arc of ``irq``, for example, needed a raise of at least 0.093 ns for output setup with ``sg13g2_buf_2`` on the clocks and allowed at most 0.081 ns for output hold with ``sg13g2_buf_16``. The margin step stops on such an arc.
+The clock pins need a driver of at least ``sg13g2_buf_4``. ``clk`` carries 0.170 pF and ``aclk`` 0.176 pF, most of it the wire to the two ``sg13g2_buf_16`` at the root of each tree, so a weaker driver gives a slow edge. At slow, ``clk`` sees 0.44 to 0.54 ns with an ``sg13g2_buf_2`` and 0.87 to 1.07 ns with an ``sg13g2_buf_1``. Such an edge delays the first tree buffers, and with them every clock-to-output path, by more than one value of a clock-to-output arc can cover. In a probe on the hand-off of run r16 at slow, the margin step was given clock drivers from ``sg13g2_buf_2`` to ``sg13g2_buf_16`` and found no margin for 82 output arcs. The rising arc of ``irq``, for example, needed a raise of at least 0.093 ns for output setup with ``sg13g2_buf_2`` on the clocks and allowed at most 0.081 ns for output hold with ``sg13g2_buf_16``. The margin step stops on such an arc.
 
 The port budgets count from the mean clock arrival at the registers, which moves with the driver of the clock pin. Counted from the edge at the driver's input, it is as follows in the same hand-off.
 
@@ -438,14 +438,14 @@ The block is timed at five driver points: the sign-off's drivers, and each end o
 - An arc that gives less slack than the block at every point is left as written.
 - An arc from a port to the other clock is removed. ``write_timing_model`` writes setup and hold arcs from ``rst_n`` to ``aclk``, because ``rst_n`` resets the synchronizer ``u_regs/u_core_alive_sync`` asynchronously.
 
-The typ model is margined in the same way against the block's timing at typ, with the kit's typical Liberty and the typ SPEF, although the sign-off times only slow and fast. For each port and data edge, ``build/handoff/check/xpic_<corner>.margins`` gives the largest difference with its driver point, and the shifts over the range and at the sign-off's drivers alone. The model margined at the sign-off's drivers alone is kept as ``check/xpic_<corner>_signoff.lib``. In the hand-off of run r15b it equals byte for byte, at every corner, the model that the margin step of commit 5bc990d, which margined at the sign-off's drivers only, writes from the same database.
+The typ model is margined in the same way against the block's timing at typ, with the kit's typical Liberty and the typ SPEF, although the sign-off times only slow and fast. For each port and data edge, ``build/handoff/check/xpic_<corner>.margins`` gives the largest difference with its driver point, and the shifts over the range and at the sign-off's drivers alone. The model margined at the sign-off's drivers alone is kept as ``check/xpic_<corner>_signoff.lib``. In the hand-off of run r16 it equals byte for byte, at every corner, the model that the margin step of commit 5bc990d, which margined at the sign-off's drivers only, writes from the same database.
 
 Model check
 ^^^^^^^^^^^
 
 ``make handoff`` then times each model again at the same five driver points in a chip with the specification's clocks, budgets, loads and 5% derate (``tests/handoff/check_model.tcl``), which keeps its own copy of the range. A port fails if at any point the model's slack, worst or for either data edge, is more than 1 ps above the block's, which leaves room for the rounding of both tables. It also fails if the slack has a different sign from the block's, if the model is more pessimistic than a fifth of the mean clock arrival at that point plus 0.1 ns, or if the model times a path between ``clk`` and ``aclk``. The check fails as well if the block's table lacks a driver point or a port. It prints the largest optimism and pessimism at each driver point. ``make handoff-selftest`` gives it the slow model margined at ``sg13g2_buf_4`` alone, and passes only if the check then fails on optimism at a driver point with ``sg13g2_buf_1`` or ``sg13g2_buf_16``.
 
-The tables give the results in the hand-off of run r15b (``make -f flow/Makefile handoff-views handoff-check VARIANT=capture_done``). A difference is the model's slack less the block's, and a driver point is named by its input drivers and its clock drivers. The models of release 1.1 (run r14) had no margins at all and were up to 0.273 ns optimistic for input hold at slow at the sign-off's drivers.
+The tables give the results in the hand-off of run r16 (``make -f flow/Makefile handoff-views handoff-check VARIANT=capture_done``). A difference is the model's slack less the block's, and a driver point is named by its input drivers and its clock drivers. The models of release 1.1 (run r14) had no margins at all and were up to 0.273 ns optimistic for input hold at slow at the sign-off's drivers.
 
 .. list-table:: Largest optimism of the models margined at ``sg13g2_buf_4`` alone
    :header-rows: 1
@@ -509,7 +509,7 @@ A model margined at ``sg13g2_buf_4`` alone is optimistic for input setup with a 
 
 The range costs slack at the sign-off's drivers, where a margin at ``sg13g2_buf_4`` alone leaves every input arc within the rounding of the block. The cost is the raise of each arc over its margin at ``sg13g2_buf_4`` alone, and it falls on the inputs only. The clock-to-output arcs needed no raise beyond that margin.
 
-.. list-table:: Cost of the range in the hand-off of run r15b
+.. list-table:: Cost of the range in the hand-off of run r16
    :header-rows: 1
    :widths: 10 22 22 22 24
 
@@ -540,7 +540,7 @@ Not checked
 -----------
 
 - No chip-level timing was run. The port budgets, drivers and loads above are assumptions of the block's sign-off, and the chip's clock tree, wires and neighbours are not known here.
-- The model check times the ends of the range of drivers and the sign-off's drivers only. Drivers between them were timed once in a probe with a copy of the same check on the margined models of run r15b, at nine driver points: ``sg13g2_buf_2`` and ``sg13g2_buf_8`` on the inputs with ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` on the clocks, ``sg13g2_buf_1`` and ``sg13g2_buf_16`` on the inputs with ``sg13g2_buf_8`` on the clocks, and the sign-off's drivers. The check found no problem at any corner, and at most 0.198 ns of pessimism (slow, ``rst_n`` setup with ``sg13g2_buf_8`` on the inputs and ``sg13g2_buf_4`` on the clocks). The models margined at ``sg13g2_buf_4`` alone failed the same probe at every corner.
+- The model check times the ends of the range of drivers and the sign-off's drivers only. Drivers between them were timed once in a probe with a copy of the same check on the margined models of run r16, at nine driver points: ``sg13g2_buf_2`` and ``sg13g2_buf_8`` on the inputs with ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` on the clocks, ``sg13g2_buf_1`` and ``sg13g2_buf_16`` on the inputs with ``sg13g2_buf_8`` on the clocks, and the sign-off's drivers. The check found no problem at any corner, and at most 0.198 ns of pessimism (slow, ``rst_n`` setup with ``sg13g2_buf_8`` on the inputs and ``sg13g2_buf_4`` on the clocks). The models margined at ``sg13g2_buf_4`` alone failed the same probe at every corner.
 - The range is timed with a buffer of the kit at each pin and an ideal edge at its input. A chip's driver behind a wire, or with a slow edge at its input, is covered only through the transition at the pin, which nothing here compares with the chip.
 - No chip-level IR drop, dynamic IR drop or electromigration analysis was run. The static drop inside the block is the only supply figure.
 - No LVS or DRC of the views was run against a chip. The views are checked only by reading them back under ``tests/handoff/``.

@@ -167,3 +167,13 @@ Every run that decided something, newest last. Timing is at the slow corner (set
      - 0
      - 789,620 (``xpic_capture_done``, sign-off)
      - :doc:`r15_capture_done`
+   * - r16
+     - fe4e671 (release 1.1 and the capture-done ECO, rebuilt on a new machine)
+     - GDS of both; function checks of ``xpic_capture_done`` and hand-off of the candidate
+     - +0.060 (func, flow's clock report)
+     - 0.000
+     - +0.109 (fast, flow's clock report)
+     - 0
+     - not run (router 0 violations)
+     - not run (design area 1,174,688 in the flow's report)
+     - :doc:`r16_rebuild`

@@ -111,7 +111,7 @@ Each item gives its figure from run r14, the build of release 1.1, and its cause
 - The branch's tap is a fourth-level tree net 411 um from its clock gate clone, and that wire delays the net's other branches by a few picoseconds. The SRAM clock taps changed with the tree: `u_capture_y/u_macro/A_CLK` shares its tap with `u_capture_x`, 591 um from its pin.
 - The tree trim moved 14 gate clones one level up on placement parasitics; the moves undo balancing buffers of the tree builder, whose own estimate had called for them.
 - Mutant 18 (`u_dfe_loop.hot` never reset) survives, because the tool's equivalence proof does not finish. It is argued equivalent, not proven: `hot` and the first-tap row values share one gated clock and one reset, `hot` is read only through `select & value`, and the rows reset to zero, so no row depends on `hot` until the first symbol edge after a reset, at which both versions load the same value.
-- The Liberty models of release 1.1 as handed off in r14 carried no on-chip variation (up to 0.273 ns optimistic for input hold at slow and 0.094 ns at fast against the block). Release 1.2 margined them against the block's own timing, but only at the sign-off's drivers, an `sg13g2_buf_4` on every input. The hand-off now margins each model over a range of drivers, `sg13g2_buf_1` to `sg13g2_buf_16` on the data and AXI inputs and `sg13g2_buf_4` to `sg13g2_buf_16` on `clk` and `aclk`, and its check times each model at the ends of that range and at the sign-off's drivers and fails on any optimism above 1 ps. The integration notes (Liberty models) give the transitions at the pins and the figures. In the hand-off of run r15b, which built release 1.1 and the capture-done ECO on it again as r15 did, the models margined at `sg13g2_buf_4` alone were up to 0.171 ns optimistic at slow (`rst_n` setup, with `sg13g2_buf_1` on the inputs and `sg13g2_buf_16` on the clocks), 0.078 ns at typ and 0.049 ns at fast, and `make handoff-selftest` shows the check failing on the slow one. Margined over the range, no model is optimistic at any of the five driver points. The range costs up to 0.171, 0.078 and 0.049 ns of input slack at the sign-off's drivers at slow, typ and fast (`rst_n` setup, and 0.101, 0.046 and 0.026 ns on the symbol and AXI inputs), and the largest pessimism over the range is 0.228, 0.109 and 0.062 ns (`rst_n` hold). The clock pins need at least `sg13g2_buf_4`: with `sg13g2_buf_2` on the clocks, 82 output arcs at slow had no single clock-to-output value that meets both output setup and output hold. The check times only the ends of the range. Nine driver points between them were timed once in a probe, which found no problem at any corner. The chip must derate the models' cell delays by 5%, because the clock-to-output arcs carry none of their own. The models leave out the paths between the clocks.
+- The Liberty models of release 1.1 as handed off in r14 carried no on-chip variation (up to 0.273 ns optimistic for input hold at slow and 0.094 ns at fast against the block). Release 1.2 margined them against the block's own timing, but only at the sign-off's drivers, an `sg13g2_buf_4` on every input. The hand-off now margins each model over a range of drivers, `sg13g2_buf_1` to `sg13g2_buf_16` on the data and AXI inputs and `sg13g2_buf_4` to `sg13g2_buf_16` on `clk` and `aclk`, and its check times each model at the ends of that range and at the sign-off's drivers and fails on any optimism above 1 ps. The integration notes (Liberty models) give the transitions at the pins and the figures. In the hand-off of run r16, which built release 1.1 and the capture-done ECO on it again as r15 did, the models margined at `sg13g2_buf_4` alone were up to 0.171 ns optimistic at slow (`rst_n` setup, with `sg13g2_buf_1` on the inputs and `sg13g2_buf_16` on the clocks), 0.078 ns at typ and 0.049 ns at fast, and `make handoff-selftest` shows the check failing on the slow one. Margined over the range, no model is optimistic at any of the five driver points. The range costs up to 0.171, 0.078 and 0.049 ns of input slack at the sign-off's drivers at slow, typ and fast (`rst_n` setup, and 0.101, 0.046 and 0.026 ns on the symbol and AXI inputs), and the largest pessimism over the range is 0.228, 0.109 and 0.062 ns (`rst_n` hold). The clock pins need at least `sg13g2_buf_4`: with `sg13g2_buf_2` on the clocks, 82 output arcs at slow had no single clock-to-output value that meets both output setup and output hold. The check times only the ends of the range. Nine driver points between them were timed once in a probe, which found no problem at any corner. The chip must derate the models' cell delays by 5%, because the clock-to-output arcs carry none of their own. The models leave out the paths between the clocks.
 - Release 1.2's bench cannot see the flag inside the core while a capture runs, because CAPTURE_BUSY masks it at the ports. Mutants made by hand on a copy of the patched RTL, in which the start does not clear the flag, a capture restarted at its 256th take still completes, or the completion comes early, pass every run; so does a busy without the OR with the synchronized capture status, which differs only while the bus guard holds every access. A clear that wins over a completion in the same cycle also passes: the bench checks only that the change-over lies within two edges, and the cycle of the clear, now stated in the interface, is not yet checked exactly. Both mutants that the sign-off drew in the new logic are caught.
 - `eco/capture_done/eco.tcl` repeats the 16 lines of routing settings and commands of the frozen ECO stage's `flow/scripts/eco.tcl`, which stays as it is so that release 1.1 builds unchanged.
 - The capture-done ECO runs no timing repair, because the resizer would also act on frozen nets. Its new cells are small gates on short nets with buffer trees in front of more than 8 loads, and its timing is judged after routing by the sign-off and the reports.
@@ -132,7 +132,7 @@ Each item gives its figure from run r14, the build of release 1.1, and its cause
 | Scan shift through every chain on the netlist | `tests/scan/run.sh DB.odb` | 8 passed, r14 final and r15's patched database (chain lengths from the ECO's chain report) |
 | Four-state start-up in Icarus, no control output unknown after reset | `tests/xstate/run.sh [design file]` | 13 passed, r14, and on the patched RTL of release 1.2 in r15 |
 | Verdict of the own checks against the pending list: a listed miss is open, an unlisted miss, a crash or a row under which the check passes fails | `tests/own/verdict.py` (last step of `make signoff`), `make verdict-selftest` | PASS on r14 with an empty list; the selftest shows all 9 outcomes; on r11's logs a removed row, an added row (r11 record) and an empty list (r14 record) each failed |
-| Hand-off views read back by their consumers, Liberty models checked against the block's own timing at the ends of the range of drivers with no optimism allowed | `make handoff`, `make handoff-selftest` | 16 views passed on r15b's patched database (largest optimism 0.000 ns at every corner and driver point), 15 of 15 damaged views caught, among them the slow model margined at `sg13g2_buf_4` alone (1,300 problems of optimism at the ends of the range); the unmargined models of r14 fail the model check (0.273 ns optimistic at slow, 0.094 ns at fast) |
+| Hand-off views read back by their consumers, Liberty models checked against the block's own timing at the ends of the range of drivers with no optimism allowed | `make handoff`, `make handoff-selftest` | 16 views passed on r16's patched database (largest optimism 0.000 ns at every corner and driver point), 15 of 15 damaged views caught, among them the slow model margined at `sg13g2_buf_4` alone (1,300 problems of optimism at the ends of the range); the unmargined models of r14 fail the model check (0.273 ns optimistic at slow, 0.094 ns at fast) |
 | Release 1.2 keeps release 1.1's LEF | `make capture-done-lef` | equal, r15 |
 | ECO goals and `[frozen]` table regenerate from the plan | `make -f flow/Makefile capture-done-goals` | the plan of r15's database wrote the committed table again unchanged (before the router allowance was added) |
 
