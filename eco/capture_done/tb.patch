@@ -1,6 +1,215 @@
-diff -ru a/tb/xpic_tb.sv b/tb/xpic_tb.sv
---- a/tb/xpic_tb.sv	2026-12-21 04:44:59.938692832 +0000
-+++ b/tb/xpic_tb.sv	2026-12-21 07:49:58.684736025 +0000
+diff -ruN a/tb/xpic_capture_monitor.sv b/tb/xpic_capture_monitor.sv
+--- a/tb/xpic_capture_monitor.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/xpic_capture_monitor.sv	2026-12-21 11:51:04.150719466 +0000
+@@ -0,0 +1,205 @@
++`timescale 1ns/1ps
++
++// the sign-off's bench must not reach inside the design, so this monitor is
++// a file of its own that only tests/mutants/run.sh compiles. It binds into
++// xpic and reports through xpic_tb.fail.
++module xpic_capture_monitor (
++  input logic        clk,
++  input logic        aclk,
++  input logic        core_rst_n,
++  input logic        bus_rst_n,
++
++  input logic        request_sync,
++  input logic [2:0]  held_command,
++  input logic [31:0] held_data,
++  input logic [2:0]  clear_command,
++  input logic [2:0]  capture_command,
++  input logic        capture_start,
++  input logic        capture_running,
++
++  input logic        out_valid,
++  input logic        x_write,
++  input logic [7:0]  x_address,
++  input logic        y_write,
++  input logic [7:0]  y_address,
++
++  input logic        flag,
++  input logic        running_sync,
++  input logic        done_sync,
++  input logic        busy,
++  input logic        done_status
++);
++
++  int failures = 0;
++
++  function automatic void complain(string message);
++    failures++;
++    if (failures <= 10)
++      xpic_tb.fail({"capture monitor: ", message});
++    else
++      xpic_tb.failures++;
++  endfunction
++
++  // core side, judged at each clk edge on the cycle that the edge ends
++  bit core_seen = 0;
++  int request_cycle = 0;
++  logic [2:0] command = 0;
++  logic [31:0] data = 0;
++  bit taking = 0;
++  int takes = 0;
++  bit write_due = 0;
++  int write_entry = 0;
++  bit complete_due = 0;
++  bit flag_model = 0;
++
++  int core_cycles = 0;
++  int clears = 0;
++  int starts = 0;
++  int completions = 0;
++  int clear_on_completion = 0;
++  int start_on_last_take = 0;
++  int start_on_last_write = 0;
++
++  always @(posedge clk) begin
++    bit clear_now;
++    bit start_now;
++    bit take_now;
++    bit complete_now;
++
++    if (!core_rst_n) begin
++      if (core_seen && flag !== 1'b0)
++        complain($sformatf("flag %b in core reset", flag));
++      core_seen = 1;
++      request_cycle = 0;
++      taking = 0;
++      takes = 0;
++      write_due = 0;
++      complete_due = 0;
++      flag_model = 0;
++    end
++    else if (core_seen) begin
++      core_cycles++;
++
++      // the flag as the last edge left it
++      if (flag !== flag_model) begin
++        complain($sformatf("flag %b, want %b", flag, flag_model));
++        flag_model = flag;
++      end
++      if (flag === 1'b1 && capture_running === 1'b1)
++        complain("flag set while the core captures");
++
++      // held data is taken in the first cycle of the synchronized request,
++      // a clear acts in the second and a start in the third
++      request_cycle = request_sync ? request_cycle + 1 : 0;
++      if (request_cycle == 1) begin
++        command = held_command;
++        data = held_data;
++      end
++      clear_now = request_cycle == 2 && command == clear_command && data[2];
++      start_now = request_cycle == 3 && command == capture_command;
++      if (capture_start !== start_now)
++        complain($sformatf("capture_start %b in cycle %0d of the synchronized request, command %0d",
++                           capture_start, request_cycle, command));
++
++      // takes and writes of the capture
++      complete_now = complete_due;
++      if (x_write !== write_due || y_write !== write_due)
++        complain($sformatf("capture writes %b %b, want %b", x_write, y_write, write_due));
++      else if (write_due && (x_address != 8'(write_entry) || y_address != 8'(write_entry)))
++        complain($sformatf("capture writes entries %0d %0d, want %0d", x_address, y_address, write_entry));
++      if (capture_running !== (taking || write_due))
++        complain($sformatf("capture_running %b, capture taking %b writing %b", capture_running, taking, write_due));
++
++      take_now = taking && out_valid;
++      write_due = take_now;
++      write_entry = takes;
++      complete_due = take_now && takes == 255 && !start_now;
++      if (start_now && take_now && takes == 255)
++        start_on_last_take++;
++      if (take_now)
++        takes++;
++      if (takes == 256)
++        taking = 0;
++      if (start_now) begin
++        taking = 1;
++        takes = 0;
++      end
++
++      // a start wins over a completion, and a completion over a clear
++      clears += int'(clear_now);
++      starts += int'(start_now);
++      completions += int'(complete_now);
++      clear_on_completion += int'(clear_now && complete_now);
++      start_on_last_write += int'(start_now && complete_now);
++      flag_model = !start_now && (complete_now || (flag_model && !clear_now));
++    end
++  end
++
++  // bus side, judged at each aclk edge
++  bit bus_seen = 0;
++  logic [1:0] flag_history = 0;
++  int history = 0;
++  int bus_cycles = 0;
++  int busy_after_reset = 0;
++
++  always @(posedge aclk) begin
++    if (!bus_rst_n) begin
++      bus_seen = 1;
++      history = 0;
++    end
++    else if (bus_seen && core_seen) begin
++      bus_cycles++;
++      if (running_sync === 1'b1 && busy !== 1'b1)
++        complain("CAPTURE_BUSY 0 while the synchronized capture status is 1");
++      if (running_sync === 1'b1 && history < 4)
++        busy_after_reset++;
++      if (done_status !== (done_sync & ~busy))
++        complain($sformatf("IRQ_STATUS[2] %b, synchronized flag %b, CAPTURE_BUSY %b", done_status, done_sync, busy));
++      if (history >= 2 && done_sync !== flag_history[1])
++        complain($sformatf("synchronized flag %b, flag %b two aclk edges before", done_sync, flag_history[1]));
++      flag_history = {flag_history[0], flag};
++      history++;
++    end
++  end
++
++  final begin
++    string test;
++
++    test = "";
++    void'($value$plusargs("test=%s", test));
++    $display("capture monitor: %0d clk and %0d aclk cycles; %0d clears, %0d starts, %0d completions; a clear in the completion cycle %0d times, a start in the cycle of the 256th take %0d and of the 256th write %0d times; capture status in the first 4 aclk cycles after a bus reset %0d times",
++             core_cycles, bus_cycles, clears, starts, completions, clear_on_completion, start_on_last_take,
++             start_on_last_write, busy_after_reset);
++    if (test == "capture" && (clear_on_completion == 0 || start_on_last_take == 0 || start_on_last_write == 0))
++      $display("BENCH FAIL capture monitor: the capture run missed a same-cycle collision of the flag");
++    if (test == "reset_bus" && busy_after_reset == 0)
++      $display("BENCH FAIL capture monitor: the reset_bus run never released a bus reset while the core captured");
++    if (failures > 0)
++      $display("BENCH FAIL capture monitor: %0d checks failed", failures);
++  end
++
++endmodule
++
++bind xpic xpic_capture_monitor u_capture_monitor (
++  .clk             (clk),
++  .aclk            (aclk),
++  .core_rst_n      (core_rst_n),
++  .bus_rst_n       (bus_rst_n),
++  .request_sync    (u_regs.request_sync),
++  .held_command    (u_regs.held_command),
++  .held_data       (u_regs.held_data),
++  .clear_command   (u_regs.COMMAND_CLEAR),
++  .capture_command (u_regs.COMMAND_CAPTURE),
++  .capture_start   (capture_start),
++  .capture_running (capture_running),
++  .out_valid       (out_valid),
++  .x_write         (capture_x_wr_en),
++  .x_address       (capture_x_wr_addr),
++  .y_write         (capture_y_wr_en),
++  .y_address       (capture_y_wr_addr),
++  .flag            (u_regs.capture_done_flag),
++  .running_sync    (u_regs.running_sync),
++  .done_sync       (u_regs.done_sync),
++  .busy            (u_regs.busy),
++  .done_status     (u_regs.done_status)
++);
+diff -ruN a/tb/xpic_tb.sv b/tb/xpic_tb.sv
+--- a/tb/xpic_tb.sv	2026-12-21 11:51:00.635382431 +0000
++++ b/tb/xpic_tb.sv	2026-12-21 11:51:06.519902075 +0000
 @@ -10,7 +10,7 @@
    localparam int SYMBOL_START_EDGE = 258;
  
@@ -179,7 +388,7 @@ diff -ru a/tb/xpic_tb.sv b/tb/xpic_tb.sv
      clocks(500);
      stream_stop();
      drain();
-@@ -2069,6 +2217,728 @@
+@@ -2069,6 +2217,721 @@
      capture_check(start_count, end_count);
      stream_stop();
      drain();
@@ -225,10 +434,10 @@ diff -ru a/tb/xpic_tb.sv b/tb/xpic_tb.sv
 +  endtask
 +
 +  // AW and W together to the idle slave at the first aclk edge after clk
-+  // edge at_cycle - 1. a0 is the clk edge count at that aclk edge (A0), and
-+  // irq_at_response the level of irq when BVALID is seen.
-+  task automatic write_at_cycle(logic [11:0] address, logic [31:0] data, int at_cycle,
-+                                output int a0, output logic [1:0] response, output bit irq_at_response);
++  // edge at_cycle - 1. a0 is the clk edge count at that aclk edge (A0) and
++  // a0_ns its time, and irq_at_response the level of irq when BVALID is seen.
++  task automatic write_at_cycle(logic [11:0] address, logic [31:0] data, int at_cycle, output int a0,
++                                output real a0_ns, output logic [1:0] response, output bit irq_at_response);
 +    int guard;
 +    bit address_hit;
 +
@@ -244,6 +453,7 @@ diff -ru a/tb/xpic_tb.sv b/tb/xpic_tb.sv
 +    s_axi_bready = 1;
 +    @(posedge aclk);
 +    a0 = cycle;
++    a0_ns = $realtime;
 +
 +    response = ABORTED;
 +    irq_at_response = 0;
@@ -541,38 +751,23 @@ diff -ru a/tb/xpic_tb.sv b/tb/xpic_tb.sv
 +    write_ok(IRQ_ENABLE, 7);
 +  endtask
 +
-+  // clk edges from A0 of a start write to the output of the first pair
-+  // that its capture takes. Every core command is performed at the same
-+  // edge after its A0, so this places starts and clears against the
-+  // capture's own takes and writes.
-+  int capture_lead = 0;
++  // clk edge that ends cycle k of the synchronized request of an access
++  // with A0 at a0_ns. The request rises at the second aclk edge after A0 and
++  // is high at the core after two synchronizer edges. The core performs a
++  // clear in cycle 2 and a start in cycle 3. A synchronizer that resolves
++  // late would add one edge, which simulation never does.
++  function automatic int command_edge(real a0_ns, int k);
++    real rise_ns;
++    rise_ns = a0_ns + 2.0 * aclk_period_ns;
++    return int'($floor(rise_ns / clk_period_ns + 0.5)) + 2 + k;
++  endfunction
 +
-+  task automatic capture_calibrate();
-+    int a0;
-+    int outputs_before;
-+    int first;
-+    logic [1:0] response;
-+    bit level;
-+    real shown_ns;
-+
-+    run_x = 1;
-+    run_y = 1;
-+    clocks(30);
-+    outputs_before = out_count;
-+    write_at_cycle(CAPTURE, 1, cycle + 6, a0, response, level);
-+    if (response != OKAY)
-+      fail($sformatf("timed start write answered %0d", response));
-+    wait_capture_flag(shown_ns);
-+    stream_stop();
-+    capture_first(outputs_before, out_count, first);
-+    if (first >= 0)
-+      capture_lead = out_edge[first] - a0;
-+    note($sformatf("capture entry 0 is the pair output %0d clk edges after the start write's A0", capture_lead));
-+    write_ok(IRQ_STATUS, 4);
-+  endtask
-+
-+  // delta is the start's edge minus the edge of the first capture's 256th
-+  // take: 0 or below cancels its completion, 1 is its 256th write
++  // a capture takes a pair in the cycle of its output valid and writes it
++  // in the next one. The first pair of a capture is the one whose valid
++  // follows the start's cycle, and the completion's cycle ends two edges
++  // after the valid of the 256th pair. delta is the edge that ends the
++  // restart's cycle minus the one that ends the 256th take: 0 or below
++  // cancels the completion, 1 is a start in the cycle of the 256th write.
 +  task automatic restart_trial(int target, output int delta);
 +    int gap;
 +    int a_first;
@@ -582,6 +777,8 @@ diff -ru a/tb/xpic_tb.sv b/tb/xpic_tb.sv
 +    int last_a;
 +    logic [1:0] response;
 +    bit level;
++    real first_ns;
++    real restart_ns;
 +    real accept_ns;
 +    real shown_ns;
 +
@@ -590,13 +787,13 @@ diff -ru a/tb/xpic_tb.sv b/tb/xpic_tb.sv
 +    run_x = 1;
 +    run_y = 1;
 +    clocks(30);
-+    write_at_cycle(CAPTURE, 1, cycle + 6, a_first, response, level);
++    write_at_cycle(CAPTURE, 1, cycle + 6, a_first, first_ns, response, level);
 +    accept_ns = start_accept_ns;
 +    while (cycle < a_first + 100)
 +      @(negedge clk);
 +    if (gap)
 +      stream_gap(1);
-+    write_at_cycle(CAPTURE, 1, a_first + 256 + gap + target, a_restart, response, level);
++    write_at_cycle(CAPTURE, 1, a_first + 256 + gap + target, a_restart, restart_ns, response, level);
 +    if (response != OKAY)
 +      fail($sformatf("restart write answered %0d", response));
 +    read_expect(IRQ_STATUS, 0, OKAY);
@@ -604,14 +801,14 @@ diff -ru a/tb/xpic_tb.sv b/tb/xpic_tb.sv
 +    wait_capture_flag(shown_ns);
 +    stream_stop();
 +
-+    first_a = output_at(a_first + capture_lead);
-+    first_b = output_at(a_restart + capture_lead);
++    first_a = output_at(command_edge(first_ns, 3));
++    first_b = output_at(command_edge(restart_ns, 3));
 +    if (first_a < 0 || first_b < 0 || first_b + 255 >= out_count) begin
-+      fail($sformatf("restart aimed at %0d: no output pair at the expected edges", target));
++      fail($sformatf("restart aimed at %0d: no output pair at the edges after the starts", target));
 +      return;
 +    end
 +    last_a = first_a + 255;
-+    delta = a_restart + capture_lead - 1 - out_edge[last_a];
++    delta = command_edge(restart_ns, 3) - (out_edge[last_a] + 1);
 +    capture_entry_check(0, first_b);
 +    capture_entry_check(255, first_b + 255);
 +    check_irq_window(accept_ns, first_b + 255, $sformatf("restart %0d edges after the 256th take", delta));
@@ -620,10 +817,11 @@ diff -ru a/tb/xpic_tb.sv b/tb/xpic_tb.sv
 +    write_ok(IRQ_STATUS, 4);
 +  endtask
 +
-+  // delta is the clear's edge minus the completion edge, both counted as
-+  // if the clear were performed at the start's edge after its A0. kept is
-+  // the flag after the clear and the completion.
-+  task automatic clear_trial(int target, output int delta, output bit kept);
++  // delta is the edge that ends the clear's cycle minus the one that ends
++  // the completion's. The flag must be kept for a clear in the completion's
++  // cycle or before it (delta 0 or below) and cleared for a later one. kept
++  // is the flag after both.
++  task automatic clear_trial(int target, int shift, output int delta, output bit kept);
 +    int gap;
 +    int a_first;
 +    int a_clear;
@@ -633,31 +831,33 @@ diff -ru a/tb/xpic_tb.sv b/tb/xpic_tb.sv
 +    logic [31:0] after;
 +    logic [31:0] final_status;
 +    bit level;
++    real first_ns;
++    real clear_ns;
 +    real accept_ns;
 +    real response_ns;
 +    string label;
 +
 +    delta = 99;
 +    kept = 0;
-+    gap = (target + 1) & 1;
++    gap = (target + shift) & 1;
 +    run_x = 1;
 +    run_y = 1;
 +    clocks(30);
-+    write_at_cycle(CAPTURE, 1, cycle + 6, a_first, response, level);
++    write_at_cycle(CAPTURE, 1, cycle + 6, a_first, first_ns, response, level);
 +    accept_ns = start_accept_ns;
 +    while (cycle < a_first + 100)
 +      @(negedge clk);
 +    if (gap)
 +      stream_gap(1);
-+    write_at_cycle(IRQ_STATUS, 4, a_first + 257 + gap + target, a_clear, response, level);
++    write_at_cycle(IRQ_STATUS, 4, a_first + 258 + gap + target + shift, a_clear, clear_ns, response, level);
 +    response_ns = $realtime;
 +    if (response != OKAY)
 +      fail($sformatf("CAPTURE_DONE clear answered %0d", response));
 +    read_irq_status(after);
 +
-+    first_a = output_at(a_first + capture_lead);
++    first_a = output_at(command_edge(first_ns, 3));
 +    if (first_a < 0) begin
-+      fail($sformatf("clear aimed at %0d: no output pair at the expected edge", target));
++      fail($sformatf("clear aimed at %0d: no output pair at the edge after the start", target));
 +      return;
 +    end
 +    last_a = first_a + 255;
@@ -666,11 +866,13 @@ diff -ru a/tb/xpic_tb.sv b/tb/xpic_tb.sv
 +    stream_stop();
 +    aclocks(8);
 +    read_irq_status(final_status);
-+    delta = a_clear + capture_lead - 2 - out_edge[last_a];
++    delta = command_edge(clear_ns, 2) - (out_edge[last_a] + 2);
 +    kept = final_status[2];
 +    label = $sformatf("clear %0d edges after the completion", delta);
 +    capture_entry_check(0, first_a);
 +    capture_entry_check(255, last_a);
++    if (kept != (delta <= 0))
++      fail($sformatf("%s: flag kept %b, want %b", label, kept, delta <= 0));
 +
 +    // the response shows the state after the clear, and nothing changes later
 +    if (kept) begin
@@ -689,55 +891,55 @@ diff -ru a/tb/xpic_tb.sv b/tb/xpic_tb.sv
 +    end
 +  endtask
 +
-+  // starts and clears around the last take and write of a capture, one
-+  // edge apart. A clear lands on the completion's edge for one delta of the
-+  // sweep: the flag is kept for every clear up to that one and cleared for
-+  // every later one. The start's edge stands in for the clear's within one
-+  // edge, as the core performs both on its synchronized request, so that
-+  // delta is 0 to 2 counted from the start.
++  // restarts one edge apart around the 256th take, then clears moved across
++  // the completion's cycle. A clear that misses its edge is aimed again by
++  // the edges that it missed, so that the same-cycle collision is reached
++  // whatever the phase of the two clocks.
 +  task automatic capture_collision_sweeps();
 +    int delta;
 +    bit kept;
 +    int restarts [9];
-+    int clears [9];
-+    int outcome [9];
++    int clears [7];
++    int outcome [7];
 +    int missed;
-+    int first_cleared;
++    int shift;
++    int tries;
 +
-+    capture_calibrate();
 +    for (int target = -4; target <= 4; target++) begin
 +      restart_trial(target, delta);
 +      if (delta >= -4 && delta <= 4)
 +        restarts[delta + 4]++;
 +    end
-+    for (int k = 0; k < 9; k++)
-+      outcome[k] = -1;
-+    for (int target = -4; target <= 4; target++) begin
-+      clear_trial(target, delta, kept);
-+      if (delta >= -4 && delta <= 4) begin
-+        clears[delta + 4]++;
-+        outcome[delta + 4] = kept;
-+      end
-+    end
 +    missed = 0;
 +    for (int k = 0; k < 9; k++)
-+      if (restarts[k] == 0 || clears[k] == 0)
++      if (restarts[k] == 0)
 +        missed++;
 +    if (missed > 0)
-+      fail($sformatf("%0d of the edges -4 to 4 around the capture's end were not hit by a restart and a clear", missed));
++      fail($sformatf("%0d of the edges -4 to 4 around the 256th take were not hit by a restart", missed));
 +
-+    first_cleared = 99;
-+    for (int k = 0; k < 9; k++)
-+      if (outcome[k] == 0 && first_cleared == 99)
-+        first_cleared = k - 4;
-+      else if (outcome[k] == 1 && first_cleared != 99)
-+        fail($sformatf("clear %0d edges after the completion kept the flag, one %0d edges after it cleared it", k - 4,
-+                       first_cleared));
-+    if (first_cleared < 0 || first_cleared > 2)
-+      fail($sformatf("clears up to %0d edges after the completion kept the flag, want the change at 0 to 2",
-+                     first_cleared - 1));
++    for (int k = 0; k < 7; k++)
++      outcome[k] = -1;
++    shift = 0;
++    for (int target = -3; target <= 3; target++) begin
++      tries = 0;
++      do begin
++        clear_trial(target, shift, delta, kept);
++        if (delta >= -3 && delta <= 3) begin
++          clears[delta + 3]++;
++          outcome[delta + 3] = kept;
++        end
++        if (delta != target && delta != 99)
++          shift += target - delta;
++        tries++;
++      end while (delta != target && tries < 4);
++    end
++    if (clears[3] == 0)
++      fail("no clear reached the completion's cycle");
++    if (clears[4] == 0)
++      fail("no clear reached the cycle after the completion");
++
 +    note($sformatf("restarts at edges -4 to 4 of the 256th take: %p", restarts));
-+    note($sformatf("clears at edges -4 to 4 of the completion, flag kept: %p", outcome));
++    note($sformatf("clears at edges -3 to 3 of the completion, flag kept: %p", outcome));
 +    note($sformatf("irq rose %0.1f to %0.1f ns after the output of a capture's last pair, %0d outputs recorded",
 +                   irq_latency_min, irq_latency_max, out_count));
 +    note($sformatf("%0d IRQ_STATUS reads showed CAPTURE_DONE, %0d reads checked after them", done_reads,
@@ -908,7 +1110,7 @@ diff -ru a/tb/xpic_tb.sv b/tb/xpic_tb.sv
    endtask
  
    task automatic test_axi_errors();
-@@ -2091,8 +2961,9 @@
+@@ -2091,8 +2954,9 @@
      read_expect(ID, 32'h58504943, OKAY);
      read_ok(VERSION, data);
      taps = int'(data[3:0]);
@@ -919,7 +1121,7 @@ diff -ru a/tb/xpic_tb.sv b/tb/xpic_tb.sv
      read_expect(ID + 12'h3, 32'h58504943, OKAY);
      read_expect(CTRL, 32'hFF, OKAY);
      read_expect(MU, 32'h0A0A, OKAY);
-@@ -2143,7 +3014,15 @@
+@@ -2143,7 +3007,15 @@
      write_ok(CTRL, 32'hFFFF_FF00);
      read_expect(CTRL, 0, OKAY);
      write_ok(IRQ_ENABLE, 32'hFFFF_FFFE);
@@ -936,7 +1138,7 @@ diff -ru a/tb/xpic_tb.sv b/tb/xpic_tb.sv
      write_ok(DESKEW_Y, 32'hFFFF_FF17);
      read_expect(DESKEW_Y, 32'h17, OKAY);
      write_expect(DESKEW_X, 32'h0000_3300, 4'h1, OKAY);
-@@ -2280,6 +3159,7 @@
+@@ -2280,6 +3152,7 @@
      write_expect(coef_address(0, 0, 0), 5, 4'hF, SLVERR);
      read_expect(FRAME_OFFSET, 0, SLVERR);
      write_expect(IRQ_STATUS, 1, 4'hF, SLVERR);
