@@ -9,12 +9,14 @@ VARIANT ?= base
 # --record for a whole run that is kept
 SIGNOFF_ARGS ?=
 
-.PHONY: test ci model-check verdict-selftest vectors bench capture-done-src bench-capture-done capture-done capture-done-lef signoff-xpic signoff-capture-done synth floorplan place cts grt route final ci-place early loop-report scan-check xstate-check signoff handoff handoff-selftest clean
+.PHONY: test ci model-check verdict-selftest vectors bench capture-done-src bench-capture-done capture-done-mutants capture-done capture-done-lef signoff-xpic signoff-capture-done synth floorplan place cts grt route final ci-place early loop-report scan-check xstate-check signoff handoff handoff-selftest clean
 
 # the test command of the README, as run by CI: the function checks of both
-# configurations and the placement checks side by side, JOBS threads each
+# configurations and the placement checks side by side, JOBS threads each,
+# then the capture-done mutants on 4
 test ci: model-check verdict-selftest
 	$(MAKE) -j 3 -O bench bench-capture-done early
+	$(MAKE) capture-done-mutants
 
 verdict-selftest:
 	tests/own/selftest.sh
@@ -33,6 +35,11 @@ capture-done-src:
 
 bench-capture-done: capture-done-src
 	$(SIGNOFF) run $(CD_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/capture_done-function -j $(JOBS)
+
+# the mutants of eco/capture_done/mutants/, each on a patched copy of its own
+# with the capture monitor; fails unless every one is caught
+capture-done-mutants:
+	tests/mutants/run.sh -j 4
 
 synth floorplan place cts grt route final ci-place:
 	$(MAKE) -f flow/Makefile $@
