@@ -9,7 +9,7 @@ VARIANT ?= base
 # --record for a whole run that is kept
 SIGNOFF_ARGS ?=
 
-.PHONY: test ci model-check verdict-selftest vectors bench capture-done-src bench-capture-done capture-done-mutants capture-done capture-done-lef signoff-xpic signoff-capture-done synth floorplan place cts grt route final ci-place early loop-report scan-check xstate-check signoff handoff handoff-selftest clean
+.PHONY: test ci model-check verdict-selftest vectors bench capture-done-src bench-capture-done capture-done-mutants capture-done-proofs capture-done capture-done-lef signoff-xpic signoff-capture-done synth floorplan place cts grt route final ci-place early loop-report scan-check xstate-check signoff handoff handoff-selftest clean
 
 # the test command of the README, as run by CI: the function checks of both
 # configurations and the placement checks side by side, JOBS threads each,
@@ -40,6 +40,11 @@ bench-capture-done: capture-done-src
 # with the capture monitor; fails unless every one is caught
 capture-done-mutants:
 	tests/mutants/run.sh -j 4
+
+# those of the mutants that no bench at the ports can catch, proved
+# equivalent at the ports; about 13 minutes, outside CI
+capture-done-proofs:
+	tests/mutants/prove.sh -j 3 $(addprefix eco/capture_done/mutants/,busy_without_status.patch start_keeps_flag.patch restart_completes.patch)
 
 synth floorplan place cts grt route final ci-place:
 	$(MAKE) -f flow/Makefile $@
