@@ -120,7 +120,8 @@ EOF
   fi
 
   local started=$SECONDS code=0
-  timeout $((seconds + 600)) yosys-abc -c "read_aiger $dir/miter.aig; fold; strash; print_stats; dprove -T $seconds; write_cex -a $dir/cex.aiw" \
+  # dprove writes an unsolved miter into the current folder
+  (cd "$dir" && timeout $((seconds + 600)) yosys-abc -c "read_aiger miter.aig; fold; strash; print_stats; dprove -T $seconds; write_cex -a cex.aiw") \
     > "$dir/abc.log" 2>&1 || code=$?
   local took=$((SECONDS - started))
   if grep -q '^Networks are equivalent\.' "$dir/abc.log" && ! grep -qi 'not equivalent\|undecided' "$dir/abc.log"; then
