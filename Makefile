@@ -42,7 +42,7 @@ capture-done-mutants:
 	tests/mutants/run.sh -j 4
 
 # those of the mutants that no bench at the ports can catch, proved
-# equivalent at the ports; about 13 minutes, outside CI
+# equivalent at the ports; about 14 minutes, outside CI
 capture-done-proofs:
 	tests/mutants/prove.sh -j 3 $(addprefix eco/capture_done/mutants/,busy_without_status.patch start_keeps_flag.patch restart_completes.patch)
 

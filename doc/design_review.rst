@@ -141,7 +141,7 @@ Each finding below is a fault of the plan, stated with the case in which it fail
 Capture-done interrupt (release 1.2)
 ------------------------------------
 
-Findings C1 to C5 come from the review of the plan for the capture-done interrupt, and C6 to C11 from a review of the specification sections of the change (the interface's "Capture-done interrupt (release 1.2)", the specification's "Release 1.2: capture-done interrupt" and the sections that they rely on), read against the requirements alone. Each fix is part of the specification of release 1.2. The testbench cases named in the last column are part of the patched testbench (``eco/capture_done/tb.patch``) and run on the patched RTL by ``make bench-capture-done``.
+Findings C1 to C5 come from the review of the plan for the capture-done interrupt, and C6 to C11 from a review of the specification sections of the change (the interface's "Capture-done interrupt (release 1.2)", the specification's "Release 1.2: capture-done interrupt" and the sections that they rely on), read against the requirements alone. Each fix is part of the specification of release 1.2. The testbench cases named in the last column are part of the patched testbench (``eco/capture_done/tb.patch``) and run on the patched RTL by ``make bench-capture-done``. M1 to M5 are mutants of the patched RTL made by hand (``eco/capture_done/mutants/``), each of which passed every run of that testbench. ``make capture-done-mutants`` runs them with the capture monitor of the patched testbench, which is compiled only there because it reads the flag and CAPTURE_BUSY inside the design, and ``make capture-done-proofs`` proves those that no sequence at the ports tells apart equivalent at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +156,7 @@ Findings C1 to C5 come from the review of the plan for the capture-done interrup
      - A flag left set by an earlier capture made ``irq`` high at once when a driver enabled bit 2 and kept it high through the next capture, whose CAPX reads then failed with SLVERR. A restart while the first capture wrote its last entries let the core set the flag just before the restart, about 1.8 us early.
      - high
      - The core clears the flag when it performs a capture start, and the start wins over a completion in the same cycle. IRQ_STATUS[2] and its term in ``irq`` are the synchronized flag AND NOT CAPTURE_BUSY.
-     - ``capture``: a flag left by earlier captures and enabled, then a new capture (IRQ_STATUS[2] 0, ``irq`` low and CAPX reads SLVERR until it ends); restarts swept from 4 ``clk`` edges before to 4 after the 256th take; a CAPX read in the first cycle after ``irq`` rises. ``reset_core``: a core reset mid-capture. A flag that the start fails to clear is hidden at the ports by the busy mask, so the bench cannot see it in the core (see the README's open items)
+     - ``capture``: a flag left by earlier captures and enabled, then a new capture (IRQ_STATUS[2] 0, ``irq`` low and CAPX reads SLVERR until it ends); restarts swept from 4 ``clk`` edges before to 4 after the 256th take; a CAPX read in the first cycle after ``irq`` rises. ``reset_core``: a core reset mid-capture. A flag that the start fails to clear is hidden at the ports by the busy mask (M1)
    * - C2
      - ECO goals set from the patch alone could not be met: splicing each new scan flop changes three nets that no netlist holds, and buffers and removed fillers come only from the layout.
      - medium
@@ -176,7 +176,7 @@ Findings C1 to C5 come from the review of the plan for the capture-done interrup
      - After a bus reset alone, a CAPX read in the cycles after the reset could complete with OKAY while the capture writes, unless CAPTURE_BUSY follows the synchronized capture status from the first cycle.
      - medium
      - CAPTURE_BUSY is the busy register OR the synchronized capture status.
-     - ``reset_bus``: a CAPX read presented in the first cycle after ``aresetn`` rises during a capture completes with SLVERR before the capture ends. A busy register without the OR is not seen at the ports, because the bus guard holds every access for longer
+     - ``reset_bus``: a CAPX read presented in the first cycle after ``aresetn`` rises during a capture completes with SLVERR before the capture ends. A busy register without the OR is not seen at the ports, because the bus guard holds every access for longer (M5)
    * - C6
      - The specification's "Capture" section said that ``capture_busy`` is only cleared once the start transfer is complete and the synchronized ``capture_running`` is low. Read so, a bus reset alone during a capture left busy at 0 for the rest of the capture, and a CAPX read after the bus guard completed with OKAY while the capture wrote the memory, in both releases.
      - medium
@@ -186,7 +186,7 @@ Findings C1 to C5 come from the review of the plan for the capture-done interrup
      - "Writes entry 255 while it is not taking pairs" could be read as "while no pair arrives". With a restart in the cycle of the 256th take and no output pair in the next cycle, the write of entry 255 would then set the flag while the restarted capture runs.
      - low
      - The completion is defined by the capture unit's state ``taking``, which a start sets and the 256th take clears, whatever the pairs do.
-     - ``capture``: the restart sweep includes a one-cycle gap in the input streams, so the write of entry 255 falls in a cycle without a pair. The flag itself is masked at the ports while a capture runs
+     - ``capture``: the restart sweep includes a one-cycle gap in the input streams, so the write of entry 255 falls in a cycle without a pair. The flag itself is masked at the ports while a capture runs (M2)
    * - C8
      - The interface said that after a bus reset alone ``irq`` stays low until software enables it again, but IRQ_ENABLE resets to 0x3, so a set OVERFLOW or MISMATCH raises ``irq`` a few cycles after the reset.
      - low
@@ -207,3 +207,28 @@ Findings C1 to C5 come from the review of the plan for the capture-done interrup
      - low
      - Both describe the register as built (see C6).
      - ``capture`` and ``reset_bus`` as for C5 and C6; the text was checked against the RTL of both releases
+   * - M1
+     - A capture start that leaves the flag set (``start_keeps_flag``) passed every run. CAPTURE_BUSY masks the stale flag from the acceptance of the start write, and the capture sets the flag again when it completes.
+     - low
+     - None in the RTL, because no sequence at the ports tells the mutant apart. The capture monitor checks the flag in every ``clk`` cycle against the interface's rules of the flag.
+     - ``make capture-done-mutants``: the monitor fails the ``capture`` run ("flag 1, want 0"). ``make capture-done-proofs``: equivalent at the ports
+   * - M2
+     - A capture restarted in the cycle of its 256th take still set the flag with its 256th write (``restart_completes``), which passed every run because the flag is masked while the restarted capture runs and set again at its end.
+     - low
+     - None in the RTL, as for M1. The monitor models the takes and writes of the capture and its completion.
+     - ``make capture-done-mutants``: the monitor fails ``capture`` ("flag 1, want 0"). ``make capture-done-proofs``: equivalent at the ports
+   * - M3
+     - A completion in the cycle of the 256th take, one cycle before the 256th write (``early_completion``), passed every run, because the clear sweep accepted the change from a kept to a cleared flag anywhere within two edges of the completion.
+     - medium
+     - The ``capture`` run aims each clear at a ``clk`` cycle counted from the interface's access time, checks that the flag is kept for a clear in the completion's cycle or before it and cleared for a later one, and fails unless a clear has landed in the completion's cycle and one in the cycle after it.
+     - ``capture`` of the patched testbench ("clear 0 edges after the completion: flag kept 0, want 1"), and the monitor in the same run ("flag 1, want 0")
+   * - M4
+     - A clear that wins over a completion in the same cycle (``clear_wins``) passed every run, for the reason given under M3.
+     - medium
+     - As for M3.
+     - ``capture`` ("clear 0 edges after the completion: flag kept 0, want 1"), and the monitor ("flag 0, want 1")
+   * - M5
+     - CAPTURE_BUSY without the OR with the synchronized capture status (``busy_without_status``) passed every run. It differs only in the ``aclk`` cycle after a bus reset in which the synchronized capture status is high and the busy register is not yet set, while the bus guard holds every access (C5).
+     - low
+     - None in the RTL. The monitor checks in every ``aclk`` cycle that CAPTURE_BUSY is 1 while the synchronized capture status is 1, and fails the ``reset_bus`` run unless a bus reset has ended while the core captured.
+     - ``make capture-done-mutants``: the monitor fails ``reset_bus`` ("CAPTURE_BUSY 0 while the synchronized capture status is 1"). ``make capture-done-proofs``: equivalent at the ports while every ``aclk`` period holds a rising ``clk`` edge; with ``clk`` stopped for 14 ``aclk`` cycles after a bus reset the ports differ (README, open items)

@@ -39,6 +39,7 @@ Release 1.2 sets the flag CAPTURE_DONE when a capture has written its 256th entr
 | RTL and testbench patch | `eco/capture_done/rtl.patch`, `tb.patch`, `design.json` | The flag beside OVERFLOW and MISMATCH, the sixth bit of the status synchronizer, the masked IRQ_STATUS bit, IRQ_ENABLE bit 2 and VERSION; the review's cases in the runs `capture`, `reset_core`, `reset_bus` and `axi_errors` |
 | Functional patch | `eco/capture_done/cones.py` | Synthesizes nothing itself: it compares the patched netlist, synthesized with release 1.1's settings, with release 1.1's, module instance by module instance, and lists the logic to copy (60 changed register inputs, 4 new registers, 388 gates copied, 82 gates of release 1.1 reused, 219 gates that nothing reads any more) |
 | ECO | `eco/capture_done/eco.tcl`, `finish.tcl` | Copies the cones into release 1.1's final database, removes the dead cells, keeps every net at 8 loads or fewer, places the new cells with every other cell locked, splices the three new scan flops into their chains, routes the changed nets, then adds antenna diodes and fill in a session of its own |
+| Mutants and proofs | `eco/capture_done/mutants/`, `tests/mutants/` | Five mutants of the patched RTL, each naming the runs that must catch it. `make capture-done-mutants` runs them with a monitor of the flag and CAPTURE_BUSY bound into the design, and `make capture-done-proofs` proves those that the ports cannot tell apart equivalent at the ports |
 | Goals | `eco/capture_done/goals.py`, `make -f flow/Makefile capture-done-goals` | Writes the `[frozen]` table and the goals of `signoff/xpic_capture_done.toml` from the ECO's plan, which applies the edits and the sweep without placement |
 
 ### What was run
@@ -112,7 +113,8 @@ Each item gives its figure from run r14, the build of release 1.1, and its cause
 - The tree trim moved 14 gate clones one level up on placement parasitics; the moves undo balancing buffers of the tree builder, whose own estimate had called for them.
 - Mutant 18 (`u_dfe_loop.hot` never reset) survives, because the tool's equivalence proof does not finish. It is argued equivalent, not proven: `hot` and the first-tap row values share one gated clock and one reset, `hot` is read only through `select & value`, and the rows reset to zero, so no row depends on `hot` until the first symbol edge after a reset, at which both versions load the same value.
 - The Liberty models of release 1.1 as handed off in r14 carried no on-chip variation (up to 0.273 ns optimistic for input hold at slow and 0.094 ns at fast against the block). The hand-off now margins each model against the block's own timing and its check fails on any optimism (see the integration notes, Liberty models). The margins hold for the sign-off's drivers, an `sg13g2_buf_4` on every input: with `sg13g2_buf_16` on both clock pins the margined models of r14 were up to 0.064 ns optimistic for input setup at slow. The chip must derate the models' cell delays by 5%, because the clock-to-output arcs carry none of their own. The models leave out the paths between the clocks.
-- Release 1.2's bench cannot see the flag inside the core while a capture runs, because CAPTURE_BUSY masks it at the ports. Mutants made by hand on a copy of the patched RTL, in which the start does not clear the flag, a capture restarted at its 256th take still completes, or the completion comes early, pass every run; so does a busy without the OR with the synchronized capture status, which differs only while the bus guard holds every access. A clear that wins over a completion in the same cycle also passes: the bench checks only that the change-over lies within two edges, and the cycle of the clear, now stated in the interface, is not yet checked exactly. Both mutants that the sign-off drew in the new logic are caught.
+- Five mutants made by hand on a copy of release 1.2's patched RTL (`eco/capture_done/mutants/`, design review M1 to M5) passed every run of the bench: the capture start does not clear the flag, a capture restarted at its 256th take still completes, the completion comes one cycle early, CAPTURE_BUSY without the OR with the synchronized capture status, and a clear that wins over a completion in the same cycle. `make capture-done-mutants` now catches all five (commit ac6ac00). The sign-off's own bench catches two of them, the early completion and the clear that wins, in its `capture` run, whose clears now land in the completion's cycle and in the cycles around it. The other three are caught only by the capture monitor, which reads the flag and CAPTURE_BUSY inside the design, so the sign-off, whose bench must not reach inside, does not compile it. `make capture-done-proofs` proves these three equivalent at the ports (commit ac6ac00), so no bench at the ports can catch them. The proofs hold `scan_en` and `test_mode` at 0 and assume a rising `clk` edge in every `aclk` period. The same proof run on the clear that wins, which is not equivalent, stopped undecided after 50 minutes, because its shortest difference at the ports lies beyond a whole capture of 256 pairs. Both mutants that the sign-off drew in the new logic (`clear_mask[2]` and `done_status` stuck at 1) are caught (`make bench-capture-done` on commit ac6ac00).
+- The bus guard relies on the core performing a command that it sampled just before a bus reset within the guard's 8 `aclk` cycles. Without the clock rule, the proof of CAPTURE_BUSY without the OR found this sequence in 180 steps: `clk` stops for 14 `aclk` cycles after a bus reset, the guard ends, a start write is accepted, and the bus side takes the core's late acknowledge of the earlier command for the start's. The core then performs the start after the start's transfer has completed and the busy register has cleared, so CAPTURE_BUSY reads 0 until the synchronized capture status rises, and a CAPX read in those cycles completes with OKAY while the capture may already write. At the specification's clocks the core acknowledges about 5 `clk` and 2 `aclk` periods after the reset, well inside the guard. The guard is release 1.1's. It was neither changed nor analysed further.
 - `eco/capture_done/eco.tcl` repeats the 16 lines of routing settings and commands of the frozen ECO stage's `flow/scripts/eco.tcl`, which stays as it is so that release 1.1 builds unchanged.
 - The capture-done ECO runs no timing repair, because the resizer would also act on frozen nets. Its new cells are small gates on short nets with buffer trees in front of more than 8 loads, and its timing is judged after routing by the sign-off and the reports.
 - The GDS has filler cells but no metal density fill. No density rule was run on it beyond the sign-off DRC.
@@ -134,6 +136,8 @@ Each item gives its figure from run r14, the build of release 1.1, and its cause
 | Verdict of the own checks against the pending list: a listed miss is open, an unlisted miss, a crash or a row under which the check passes fails | `tests/own/verdict.py` (last step of `make signoff`), `make verdict-selftest` | PASS on r14 with an empty list; the selftest shows all 9 outcomes; on r11's logs a removed row, an added row (r11 record) and an empty list (r14 record) each failed |
 | Hand-off views read back by their consumers, Liberty models checked against the block's own timing with no optimism allowed | `make handoff`, `make handoff-selftest` | 16 views passed on r15's patched database (largest optimism 0.000 ns at every corner), 14 of 14 damaged views caught; the unmargined models of r14 fail the model check (0.273 ns optimistic at slow, 0.094 ns at fast) |
 | Release 1.2 keeps release 1.1's LEF | `make capture-done-lef` | equal, r15 |
+| Mutants of release 1.2's patch, each caught by the runs that its patch names, and the unmutated design passing all 12 runs with the capture monitor | `make capture-done-mutants` | 5 of 5 caught, 215 s at 4 jobs (commit ac6ac00). It failed on `busy_without_status` judged by `reset_core` alone (survives), and on a testbench whose clear sweep stops one edge before the completion and whose `reset_bus` run has no bus reset during a capture (the unmutated design fails `capture`, "no clear reached the completion's cycle", and `reset_bus`, "the reset_bus run never released a bus reset while the core captured") |
+| Equivalence at the ports of the mutants that the ports cannot tell apart: a Yosys miter of the control logic with the data path cut out, ABC `dprove` | `make capture-done-proofs` | 3 of 3 proved, 824 s at 3 jobs (commit ac6ac00). Not equivalent, as it must be, for IRQ_ENABLE[2] reset to 1 (frame 23) and for a capture that leaves out entry 3 (frame 227, commit b352749). With a 5 s limit `busy_without_status` failed as undecided |
 | ECO goals and `[frozen]` table regenerate from the plan | `make -f flow/Makefile capture-done-goals` | the plan of r15's database wrote the committed table again unchanged (before the router allowance was added) |
 
 ## Layout of the repository
@@ -143,7 +147,7 @@ Each item gives its figure from run r14, the build of release 1.1, and its cause
 | `rtl/` | SystemVerilog, one module per file; `xpic.sv` is the top (release 1.1) |
 | `eco/capture_done/` | release 1.2: the patch of `rtl/` and `tb/`, its design file, and the scripts of the ECO |
 | `tb/` | self-checking top-level testbench, twelve runs |
-| `tests/` | vectors written by `tests/cases/make_vectors.py` from the reference model, the scan flush, the four-state simulation, the read-back checks of the hand-off views and the verdict of the own checks |
+| `tests/` | vectors written by `tests/cases/make_vectors.py` from the reference model, the scan flush, the four-state simulation, the read-back checks of the hand-off views, the verdict of the own checks, and the mutant runs and equivalence proofs of release 1.2 |
 | `model/` | bit-exact reference model of the data path, per symbol |
 | `doc/` | specification, interface, integration notes and design review (reStructuredText) |
 | `flow/` | SDC for the modes `func` and `shift`, ORFS settings and the Tcl scripts of each stage |
@@ -160,6 +164,6 @@ The project needs these tools installed on the machine: the `signoff` command (t
 make test
 ```
 
-This is what CI runs (`.ci/run`). From a clean clone of commit 931b7dd, with an empty HOME, it passed in 21 minutes beside a record run of r15 (23 minutes for ed41636, beside r15's sign-off and hand-off). It runs the model's self-check and the selftest of the own checks' verdict, and then three jobs side by side with 4 threads each: `signoff run signoff/xpic.toml --only lock,design,bench,coverage,mutants` on the RTL of release 1.1; the same checks of `signoff/xpic_capture_done.toml` on the patched RTL and testbench of release 1.2 (`make bench-capture-done`); and the flow of release 1.1 through global placement with its checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, `signoff run --early` on the placed database, and the floorplan and scan check of the placed design.
+This is what CI runs (`.ci/run`). From a clean clone of commit 931b7dd, with an empty HOME, it passed in 21 minutes beside a record run of r15 (23 minutes for ed41636, beside r15's sign-off and hand-off). It runs the model's self-check and the selftest of the own checks' verdict, and then three jobs side by side with 4 threads each: `signoff run signoff/xpic.toml --only lock,design,bench,coverage,mutants` on the RTL of release 1.1; the same checks of `signoff/xpic_capture_done.toml` on the patched RTL and testbench of release 1.2 (`make bench-capture-done`); and the flow of release 1.1 through global placement with its checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, `signoff run --early` on the placed database, and the floorplan and scan check of the placed design. After them `make capture-done-mutants` runs the five mutants of release 1.2 on 4 jobs; it took 3 minutes 35 seconds on commit ac6ac00, on a machine shared with a layout run, so the test command should take about 25 minutes. No CI run with it has been made yet. `make capture-done-proofs` (about 14 minutes on 3 jobs) runs outside CI.
 
 `make place` runs the flow through detailed placement with a timing report and the loop report. `make signoff` rebuilds release 1.1 from a clean checkout to GDS, with the routed ECO of its flow, then the capture-done ECO of release 1.2 on its final database (`make capture-done`), and signs off both: `make signoff-xpic` runs `signoff run signoff/xpic.toml` with the loop and clock reports, the scan flush and the four-state simulation on release 1.1's database, and `make signoff-capture-done` the same for `signoff/xpic_capture_done.toml` on the patched database and RTL. Every check runs, and `tests/own/verdict.py` then prints, for each configuration, the command's verdict, each own check as pass, open (with its rows) or FAIL, and the whole; the last line gives both wholes, and `make signoff` exits 0 when neither failed, as the command does. `SIGNOFF_ARGS=--release` applies the release bars and `SIGNOFF_ARGS=--record` rewrites the configuration's rows of `runs/signoff.csv`; the command takes only one of the two in a run, so each record is a run of `make signoff-xpic` or `make signoff-capture-done` of its own. In r14, from an empty build folder with 8 threads, the flow took 2 hours 27 minutes (r11: 1 hour 57 minutes), the sign-off under the release bars 31 minutes and the own checks 9 minutes; a sign-off without the release bars also runs the kit's extra DRC rules and takes about 1 hour 40 minutes. In r15 the capture-done ECO took 35 minutes from the patched synthesis to its reports (the detailed routing of its changed nets 15 of them), and its sign-off under the release bars with the own checks 27 minutes. `make handoff` then writes the views of release 1.2 for chip integration into `build/handoff/` and reads each one back, and `make capture-done-lef` shows that release 1.2's LEF equals release 1.1's. A stage of the flow runs again only when the content of its inputs changes. `VARIANT=NAME` builds and judges a trial in its own folder.
