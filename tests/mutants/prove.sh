@@ -18,7 +18,7 @@ fail() { echo "proofs: $*"; echo "proofs: FAIL"; exit 1; }
 for tool in yosys yosys-abc patch python3 timeout; do
   command -v $tool >/dev/null || fail "$tool not found"
 done
-yosys -m slang -p "help read_slang" >/dev/null 2>&1 || fail "yosys has no slang frontend"
+yosys -p "help read_slang" >/dev/null 2>&1 || fail "yosys has no slang frontend"
 [ $# -gt 0 ] || fail "no mutant patch given"
 for file in "$here/clock_rule.v" "$here/sg13g2_slgcp_1.sv" "$kit/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
             "$kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$eco/rtl.patch" "$eco/design.json" "$@"; do
@@ -114,7 +114,7 @@ stat
 write_aiger -zinit -map $dir/miter.map $dir/miter.aig
 EOF
   } > "$dir/miter.ys"
-  if ! timeout 600 yosys -m slang -q -l "$dir/yosys.log" "$dir/miter.ys" > /dev/null 2>&1; then
+  if ! timeout 600 yosys -q -l "$dir/yosys.log" "$dir/miter.ys" > /dev/null 2>&1; then
     echo "FAIL  $name: the miter was not built, see $dir/yosys.log"
     return 1
   fi
