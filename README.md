@@ -70,7 +70,7 @@ The goals of `xpic_capture_done` were written from the ECO's plan before r15's E
 
 ### What the release run needs
 
-A fresh clone of the release commit, built into an empty folder with 8 threads: `make signoff SIGNOFF_ARGS=--release` (about 2 hours 40 minutes for release 1.1's flow, 35 minutes for the ECO stage, and about 30 minutes for each configuration's sign-off and own checks), then `make handoff` (15 minutes), and the records `make signoff-xpic SIGNOFF_ARGS=--record` and `make signoff-capture-done SIGNOFF_ARGS=--record`, each in a run of its own (about 1 hour 40 minutes each with the kit's extra DRC rules). Until then the rows of `xpic_capture_done` in `runs/signoff.csv` are r15's, written by the record run with `--only` above; the release's own record runs replace them.
+The candidate commit of release 1.2 is 65846ab. It carries the capture-done mutants and their proofs and the hand-off models margined over the range of drivers, and nothing that the release run builds changes after it. A fresh clone of it, built into an empty folder with 8 threads: `make signoff SIGNOFF_ARGS=--release` (on the machine of run r16, 1 hour 16 minutes for release 1.1's flow and 16 minutes for the ECO stage, then each configuration's sign-off and own checks), then `make handoff` (about 11 minutes), and the record `make signoff-capture-done SIGNOFF_ARGS=--record SIGNOFF_TAG=-record` in a run of its own (about 1 hour 40 minutes on the earlier machine with the kit's extra DRC rules). If the release run's `record` check of `xpic` passes against r14's record, r14's rows stand for `xpic`. Until the record run of release 1.2, the rows of `xpic_capture_done` in `runs/signoff.csv` are r15's, written by the record run with `--only` above.
 
 ## Targets and results
 
