@@ -66,6 +66,8 @@ Run r15 (`runs/r15_capture_done.rst`) rebuilt release 1.1 from a fresh clone of 
 | Power on `test=workload` (sign-off) | 62.7 mW | 62.75 mW |
 | Static IR drop (sign-off) | 0.136% | 0.136% |
 
+Run r16 (`runs/r16_rebuild.rst`) built the same layout again from commit fe4e671 on a new machine, since r15's build was lost with its machine. Every figure that both runs report is equal, and r16 keeps checksums of its final files. The candidate's function checks of `xpic_capture_done` (lock, design, bench, coverage, mutants, gatesim, equiv and rtl, 8 passed) and its hand-off (16 views passed, 15 of 15 damaged views caught) ran on r16. No sign-off of the layout was run on it.
+
 The goals of `xpic_capture_done` were written from the ECO's plan before r15's ECO ran. Their allowance for rerouted nets covered the nets whose pins the ECO changes, three for each spliced scan flop and the spare buffers, but not the nets beside them that detailed routing rips up and routes again. The ECO's trial on a copy of r14's database had already shown 1,042 rerouted nets, and that figure was not read before r15. `goals.py` now allows 400 such nets, measured on the trial and r15, so the goal is 1,118 for the next run; r15 is recorded as missing the goal that stood when it ran. The goals on cells no longer carry allowances for fillers and diodes, which the comparison does not count.
 
 ### What the release run needs
