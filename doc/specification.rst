@@ -7,7 +7,7 @@ The filter structure is that of equations (3) and (4) in "A Post-Equalization Te
 
 The block is one flat hard macro ``xpic`` on IHP SG13G2 with about 32,000 placed cells and four RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs. Ports and registers are specified in :doc:`interface`.
 
-Release 1.1 of the block is the layout built from commit b476e42 in run r14, from an empty build folder. The sign-off command passes it under the release bars, and the project's own checks pass with nothing on the pending list, so the whole ``make signoff`` ends in pass and the block is signed off. Release 1.0 (commit 213186c, run r11) missed two targets of Clock tree and power grid, register skew on ``clk`` (0.327 ns against 0.3 ns) and skew among the decision registers (0.108 ns against 0.05 ns); release 1.1 meets them with 0.211 ns and 0.018 ns. The placed design has 58,539 cells, more than the estimate above (see Size and FB_TAPS). Release 1.2 adds the capture-done interrupt as an ECO on the final database of release 1.1 (see Release 1.2: capture-done interrupt). It has been built and judged in run r15 but not yet released, because its release run, from a fresh clone of a release commit, has not been made.
+Release 1.1 of the block is the layout built from commit b476e42 in run r14, from an empty build folder. The sign-off command passes it under the release bars, and the project's own checks pass with nothing on the pending list, so the whole ``make signoff`` ends in pass and the block is signed off. Release 1.0 (commit 213186c, run r11) missed two targets of Clock tree and power grid, register skew on ``clk`` (0.327 ns against 0.3 ns) and skew among the decision registers (0.108 ns against 0.05 ns); release 1.1 meets them with 0.211 ns and 0.018 ns. The placed design has 58,539 cells, more than the estimate above (see Size and FB_TAPS). Release 1.2 adds the capture-done interrupt as an ECO on the final database of release 1.1 (see Release 1.2: capture-done interrupt). Release 1.2 is the layout built from commit 65846ab in run r17, from an empty build folder. The sign-off command passes both configurations, ``xpic`` and ``xpic_capture_done``, under the release bars, and the own checks pass on both final databases with nothing pending, so release 1.2 is signed off. It keeps the 58,539 cells of release 1.1 but the 251 that the ECO removed, and adds 420, for 58,707.
 
 Structure
 ---------

@@ -177,3 +177,13 @@ Every run that decided something, newest last. Timing is at the slow corner (set
      - not run (router 0 violations)
      - not run (design area 1,174,688 in the flow's report)
      - :doc:`r16_rebuild`
+   * - r17
+     - 65846ab (release 1.2, fresh clone, empty build folder)
+     - GDS of both; SIGNOFF PASS of ``xpic`` and ``xpic_capture_done`` under the release bars, own checks, hand-off
+     - +0.064 (func, sign-off, both)
+     - 0.000
+     - +0.111 (fast, sign-off, both)
+     - 0
+     - 0
+     - 789,621 (``xpic_capture_done``, sign-off); 788,199 (``xpic``)
+     - :doc:`r17_release`

@@ -2,9 +2,9 @@
 
 Kogelberg-XPIC is the joint cross-polar interference canceller of a dual-polarization microwave modem. It aligns the equalized X and Y symbol streams in two deskew SRAMs, cancels cross-polar and post-cursor interference with a 2x2 array of two-tap feedforward filters and a joint decision feedback unit adapted by sign-error LMS, and delivers a 10-bit decision and a 14-bit soft symbol per polarization at one symbol per polarization per cycle of a 140 MHz clock. Two capture SRAMs hold 256 soft symbol pairs for readout over AXI4-Lite. It is built as one flat hard macro `xpic` on IHP SG13G2 with four RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs. Release 1.2 adds an interrupt at the end of a capture (IRQ_STATUS bit 2, CAPTURE_DONE), made as an ECO on the routed layout of release 1.1.
 
-![Routed layout, run r14](runs/r14_route.png)
+![Cells added by the capture-done ECO ringed in red, run r17](runs/r17_marked.png)
 
-Release 1.1 is the layout built from commit b476e42 in run r14: a fresh clone of that commit, built into an empty build folder by `make signoff SIGNOFF_ARGS=--release` and then `make handoff`, at 8 threads. The sign-off command gave SIGNOFF PASS, 30 checks passed, and every own check passed with nothing on the pending list. The last lines of that `make signoff`:
+Release 1.2 is the layout built from commit 65846ab in run r17: a fresh clone of that commit, built into an empty build folder by `make signoff SIGNOFF_ARGS=--release` and then `make handoff`, at 8 threads. It is release 1.1's layout with the capture-done ECO made on its routed database. The sign-off command gave SIGNOFF PASS for both configurations, `xpic` (release 1.1, 30 passed) and `xpic_capture_done` (release 1.2, 31 passed), every own check passed on both databases, and nothing is pending. The last lines of that `make signoff`:
 
 ```
 SIGNOFF PASS xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
@@ -14,19 +14,27 @@ signoff: clock-report: pass
 signoff: scan-flush: pass
 signoff: xstate: pass
 signoff: PASS
+SIGNOFF PASS xpic_capture_done: 31 passed; not applicable: rebuilt, levels, faults
+signoff: sign-off command: SIGNOFF PASS
+signoff: loop-report: pass
+signoff: clock-report: pass
+signoff: scan-flush: pass
+signoff: xstate: pass
+signoff: PASS
+signoff: xpic PASS, xpic_capture_done PASS
 ```
 
-The block is signed off only when the whole `make signoff` ends in pass: SIGNOFF PASS from the command and a pass from each own check. Release 1.1 meets that. `make handoff` built every view from r14 and read each one back (16 passed), and `make handoff-selftest` caught all 12 damaged views. A sign-off run of r14 with `--record`, which the command takes only in a run of its own, wrote the 15 figures of `runs/signoff.csv` (SIGNOFF PASS, 29 passed, with the kit's extra DRC rules, which the release bars leave out above 10,000 cells). The run record is `runs/r14_release.rst`. Commit 80d61cd, after the release, merges two copies of a clock script procedure; its tree stage wrote a DEF byte for byte equal to the release build's (variant r13b in the r14 record), but a clone of it builds the stages from the tree on again, and that whole rebuild was not run.
+The block is signed off only when the whole `make signoff` ends in pass: SIGNOFF PASS from the command and a pass from each own check. Release 1.2 meets that. The ECO stayed inside its goals (420 cells added, 251 removed, none resized or moved, 1,061 nets rerouted against at most 1,118) and its `[frozen]` table (7 of 7). `make handoff` built every view of the patched database and read each one back (16 passed), and `make handoff-selftest` caught all 15 damaged views. The `record` check of `xpic` compared the build with r14's record and passed 17 of 17, so r14's rows in `runs/signoff.csv` stand for `xpic`. The record run of `xpic_capture_done` (`--record`, with the kit's extra DRC rules) was started on the same build beside the release run and had not ended when this was written, so the rows of `xpic_capture_done` in `runs/signoff.csv` are still those of r15's run with `--only`, which the release run's `record` check passed 17 of 17. The run record is is `runs/r17_release.rst`.
 
 | Release | Commit | Run | Sign-off command (release bars) | Own checks | Signed off |
 |---|---|---|---|---|---|
 | 1.0 | 213186c | r11 | SIGNOFF PASS, 30 passed | open: `clock_register_skew` 0.327 ns, `loop_register_skew` 0.108 ns (targets 0.3 and 0.05 ns) | no, two clock tree targets open |
-| 1.1 | b476e42 | r14 | SIGNOFF PASS, 30 passed | pass, pending list empty | yes |
-| 1.2 | not yet | r15 (not a release run) | SIGNOFF FAIL, 29 passed: `goals` (`nets_rerouted` 1,061 against the goal of 738 that stood then) and `record` (no record run yet) | pass on the patched database and RTL | no, release run not made |
+| 1.1 | b476e42 | r14 | SIGNOFF PASS xpic: 30 passed | pass, pending list empty | yes |
+| 1.2 | 65846ab | r17 | SIGNOFF PASS xpic: 30 passed; SIGNOFF PASS xpic_capture_done: 31 passed | pass on both databases, pending list empty | yes |
 
-Release 1.2 is not released yet. This commit builds release 1.1 unchanged (variant `base`) and then the capture-done ECO on its final database (variant `capture_done`), and `make signoff` signs off both configurations, `xpic` and `xpic_capture_done`. The release run of 1.2, a fresh clone of its release commit built into an empty folder, has not been made; it takes about 5 hours of machine time with both record runs. What was run instead is described under Release 1.2 below.
+Release 1.2 adds the capture-done interrupt (IRQ_STATUS bit 2 and IRQ_ENABLE bit 2, VERSION 0x00010101) as a functional ECO on release 1.1's routed layout. Its LEF, pins, outline, clock tree and every placed cell of release 1.1 but the 251 that the ECO removed are those of release 1.1. Its hand-off models are margined over a range of drivers at each pin class (integration notes, Liberty models).
 
-Release 1.1 stays buildable from this commit and from b476e42: `make final` builds its database as variant `base`, and `make signoff-xpic` and `make -f flow/Makefile handoff VARIANT=base` sign it off and write its views. Run r15, a fresh clone of commit da43741 built into an empty folder, gave a final database, DEF and netlist byte for byte equal to r14's; the stage scripts and settings of release 1.1 have not changed since. Release 1.0 stays buildable from its commit: clone the repository, `git checkout 213186c`, link `build/` to an empty folder, and run `make signoff SIGNOFF_ARGS=--release` and `make handoff` as for any release. Its flow has no decision register branch and no tree trim, and its `signoff/pending` lists the two open rows.
+Release 1.1 is built from this commit as variant `base`: `make final` builds its database, and `make signoff-xpic` and `make -f flow/Makefile handoff VARIANT=base` sign it off and write its views. In r17 its final database is byte for byte that of run r16, and its sign-off figures equal r14's. Release 1.0 stays buildable from its commit: clone the repository, `git checkout 213186c`, link `build/` to an empty folder, and run `make signoff SIGNOFF_ARGS=--release` and `make handoff` as for any release. Its flow has no decision register branch and no tree trim, and its `signoff/pending` lists the two open rows. Release 1.1 can be built the same way from b476e42.
 
 The RTL is frozen at the content of commit d53bdbb. A later RTL change needs a reason from a report, a review or a failing test, and the commit that makes it records that reason. None was needed after the freeze. The change of release 1.2 leaves `rtl/` and `tb/` as they are: it is a patch in `eco/capture_done/` that `make` applies to a copy under `build/capture_done/src/`.
 
@@ -42,60 +50,55 @@ Release 1.2 sets the flag CAPTURE_DONE when a capture has written its 256th entr
 | Mutants and proofs | `eco/capture_done/mutants/`, `tests/mutants/` | Five mutants of the patched RTL, each naming the runs that must catch it. `make capture-done-mutants` runs them with a monitor of the flag and CAPTURE_BUSY bound into the design, and `make capture-done-proofs` proves those that the ports cannot tell apart equivalent at the ports |
 | Goals | `eco/capture_done/goals.py`, `make -f flow/Makefile capture-done-goals` | Writes the `[frozen]` table and the goals of `signoff/xpic_capture_done.toml` from the ECO's plan, which applies the edits and the sweep without placement |
 
-### What was run
+### The release run
 
-Run r15 (`runs/r15_capture_done.rst`) rebuilt release 1.1 from a fresh clone of commit da43741 in an empty build folder, byte for byte as r14, and then made the ECO in that build from commit 7ed4871 and judged it. Its figures are not a release's: the commits of the ECO came into the clone after release 1.1 was built, and the goal on rerouted nets was changed after the run (below).
+Run r17 (`runs/r17_release.rst`) built commit 65846ab from a fresh clone into an empty folder in 2 hours 1 minute: release 1.1's flow, the sign-off of `xpic`, the ECO and the sign-off of `xpic_capture_done`, all under the release bars.
 
-| Check on release 1.2 (r15) | Result |
+| Check on release 1.2 (r17) | Result |
 |---|---|
-| `signoff run signoff/xpic_capture_done.toml --release` | SIGNOFF FAIL, 29 passed; failed `goals` (`nets_rerouted` 1,061, at most 738) and `record` (no row for `xpic_capture_done` in `runs/signoff.csv` yet) |
+| `signoff run signoff/xpic_capture_done.toml --release` | SIGNOFF PASS, 31 passed; goals 10 of 10, `[frozen]` 7 of 7, record 17 of 17 against r15's rows |
 | Own checks on the patched database and RTL | loop report pass (+0.295 ns), clock report pass (insertion 1.734 ns, register skew 0.211 ns, decision register skew 0.018 ns, 3,469 `clk` register pins against 3,468), scan flush pass (8 chains), four-state simulation pass (13) |
-| `[frozen]` against release 1.1's final database | ports, pins, pin order, outline, placement and clock tree unchanged but for the 251 removed cells and 4 new registers listed; cells added 420 (goal at most 430 after the change below, 1,950 before), removed 251, resized 0, moved 0 |
+| ECO goals | cells added 420 (at most 430), removed 251 (at most 251), resized 0, moved 0, nets rerouted 1,061 (at most 1,118) |
 | LEF | equal to release 1.1's byte for byte (`make capture-done-lef`, 2,786 lines) |
-| Hand-off of the patched database | 16 views passed, 14 of 14 damaged views caught; Liberty models 0.000 ns optimistic at every corner |
-| `--record` with `--only`, all checks but coverage, mutants, gatesim, equiv, rtl, drc and lvs | SIGNOFF PARTIAL, 23 passed, the ECO's goals as now set among them (10 of 10); wrote the 15 rows of `xpic_capture_done` in `runs/signoff.csv` |
+| Hand-off of the patched database | `make handoff`: 16 views passed in 10 minutes 35 seconds, Liberty models 0.000 ns optimistic at every corner and driver point; `make handoff-selftest`: 15 of 15 damaged views caught |
+| Record run of `xpic_capture_done` | open: started beside the release run, not ended when this was written |
 
-![Cells added by the capture-done ECO ringed in red, run r15](runs/r15_marked.png)
-
-| Figure | r14 (release 1.1) | r15 (release 1.2, ECO) |
+| Figure | r14 (release 1.1) | r17 (release 1.2) |
 |---|---|---|
 | Setup at slow, func (sign-off) | +0.064 ns | +0.064 ns |
+| Setup at slow, shift (sign-off) | +24.95 ns | +22.23 ns |
 | Hold at slow and fast (sign-off) | +0.295 ns, +0.111 ns | +0.295 ns, +0.111 ns |
 | Loop slack at slow (loop report) | +0.295 ns | +0.295 ns |
-| Cell area (sign-off) | 788,199 um2 | 789,620 um2 |
-| Power on `test=workload` (sign-off) | 62.7 mW | 62.75 mW |
+| Placed cells, cell area (sign-off) | 58,539, 788,199 um2 | 58,707, 789,621 um2 |
+| Power on `test=workload` (sign-off) | 62.72 mW | 62.75 mW |
 | Static IR drop (sign-off) | 0.136% | 0.136% |
 
-Run r16 (`runs/r16_rebuild.rst`) built the same layout again from commit fe4e671 on a new machine, since r15's build was lost with its machine. Every figure that both runs report is equal, and r16 keeps checksums of its final files. The candidate's function checks of `xpic_capture_done` (lock, design, bench, coverage, mutants, gatesim, equiv and rtl, 8 passed) and its hand-off (16 views passed, 15 of 15 damaged views caught) ran on r16. No sign-off of the layout was run on it.
+The shift slack fell because the worst shift path, from `rst_n` to `u_regs/reg_rdata[27]`, now runs through ten of the ECO's gates that read the new flag into the read data. Shift runs at 25 MHz, so 22.23 ns remain.
 
-The goals of `xpic_capture_done` were written from the ECO's plan before r15's ECO ran. Their allowance for rerouted nets covered the nets whose pins the ECO changes, three for each spliced scan flop and the spare buffers, but not the nets beside them that detailed routing rips up and routes again. The ECO's trial on a copy of r14's database had already shown 1,042 rerouted nets, and that figure was not read before r15. `goals.py` now allows 400 such nets, measured on the trial and r15, so the goal is 1,118 for the next run; r15 is recorded as missing the goal that stood when it ran. The goals on cells no longer carry allowances for fillers and diodes, which the comparison does not count.
-
-### What the release run needs
-
-The candidate commit of release 1.2 is 65846ab. It carries the capture-done mutants and their proofs and the hand-off models margined over the range of drivers, and nothing that the release run builds changes after it. A fresh clone of it, built into an empty folder with 8 threads: `make signoff SIGNOFF_ARGS=--release` (on the machine of run r16, 1 hour 16 minutes for release 1.1's flow and 16 minutes for the ECO stage, then each configuration's sign-off and own checks), then `make handoff` (about 11 minutes), and the record `make signoff-capture-done SIGNOFF_ARGS=--record SIGNOFF_TAG=-record` in a run of its own (about 1 hour 40 minutes on the earlier machine with the kit's extra DRC rules). If the release run's `record` check of `xpic` passes against r14's record, r14's rows stand for `xpic`. Until the record run of release 1.2, the rows of `xpic_capture_done` in `runs/signoff.csv` are r15's, written by the record run with `--only` above.
+Before the release run, run r15 (`runs/r15_capture_done.rst`) made the ECO on a rebuild of release 1.1 and judged it. It missed the goal on rerouted nets that stood then (1,061 against 738), because that goal left out the nets beside the changed ones that detailed routing rips up and routes again. `goals.py` now allows 400 such nets, measured on the ECO's trial and r15, and the goal of 1,118 was set before r17. Run r16 (`runs/r16_rebuild.rst`) built the same layout again on a new machine, since r15's build was lost with its machine, and the candidate's function checks and hand-off ran on it. r17's final databases are byte for byte r16's.
 
 ## Targets and results
 
-Figures from the flow are at the slow corner with extracted parasitics scaled to sign-off's maximum RC (x1.12). Figures from sign-off come from `make signoff` (`signoff run signoff/xpic.toml`) under the release bars on run r14, the release run, built from commit b476e42 in an empty build folder.
+Figures from the flow are at the slow corner with extracted parasitics scaled to sign-off's maximum RC (x1.12). Figures from sign-off come from `make signoff` (`signoff run signoff/xpic_capture_done.toml`) under the release bars on run r17, the release run of 1.2, built from commit 65846ab in an empty build folder. The figures of release 1.1 (`xpic`) in the same run equal r14's but where the table gives them.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C with 5% OCV and 0.21 ns uncertainty | 7.14 ns, slack >= 0 | +0.064 ns in func at slow (sign-off), +2.448 ns at typ, +2.770 ns at fast | r14, b476e42 | met |
-| Hold at every corner, func and shift | slack >= 0 | +0.295 ns at slow, +0.204 ns at typ, +0.111 ns at fast, in func and shift (sign-off) | r14, b476e42 | met |
-| Decision loop in one cycle, no added stage or exception | slack >= 0 | +0.295 ns at slow on the final database (loop report), bounding box 309 x 620 um | r14, b476e42 | met |
-| Port budgets (inputs 2.9 ns, outputs 3.6 ns, AXI 6.4 ns) | met at every corner | met (sign-off slack, constrained and sdc checks) | r14, b476e42 | met |
-| Scan shift at 25 MHz | slack >= 0 | setup +24.95 ns at slow, hold as in func (sign-off) | r14, b476e42 | met |
-| Throughput | 2 symbols per cycle | 2.0 (`bench_symbols_per_cycle`) | r14, b476e42 | met |
-| Static IR drop | 3% per rail | 0.136% (1.63 mV) at 62.7 mW (sign-off) | r14, b476e42 | met |
-| Signals on Metal1 to Metal5 | no signal above Metal5 | routing check passed | r14, b476e42 | met |
-| DRC, LVS, antennas | clean | 0 DRC violations, LVS passes, antenna check passes (sign-off; the kit's extra DRC rules in the record run) | r14, b476e42 | met |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | no miss (sign-off electrical and clocks); worst clock pin slew 43.1 ps | r14, b476e42 | met |
-| RTL against layout | equal | rtl and equiv pass, gate-level bench passes | r14, b476e42 | met |
-| Clock insertion delay on `clk` at slow | at most 1.8 ns | 1.734 ns latest register, 1.594 ns mean (clock report) | r14, b476e42 | met |
-| Register skew on `clk` at slow, SRAM lead aside | at most 0.3 ns | 0.211 ns (clock report) | r14, b476e42 | met |
-| Skew among the loop's decision registers at slow | at most 0.05 ns | 0.018 ns, 1.618 to 1.636 ns on 30 leaves of 6 (clock report) | r14, b476e42 | met |
-| Cells | about 32,000 placed | 49,122 after synthesis without buffers (FB_TAPS = 1), 58,539 placed | r14, b476e42 | over |
-| Outline | fixed at RTL freeze | die 1652.64 x 1183.14 um (1,955,304 um2), core 1592.16 x 1122.66 um, 65.6% routed | r14, b476e42 | met |
+| Core clock at slow, 1.08 V, 125 C with 5% OCV and 0.21 ns uncertainty | 7.14 ns, slack >= 0 | +0.064 ns in func at slow (sign-off), +2.448 ns at typ, +2.769 ns at fast | r17, 65846ab | met |
+| Hold at every corner, func and shift | slack >= 0 | +0.295 ns at slow, +0.204 ns at typ, +0.111 ns at fast, in func and shift (sign-off) | r17, 65846ab | met |
+| Decision loop in one cycle, no added stage or exception | slack >= 0 | +0.295 ns at slow on the final database (loop report), bounding box 309 x 620 um | r17, 65846ab | met |
+| Port budgets (inputs 2.9 ns, outputs 3.6 ns, AXI 6.4 ns) | met at every corner | met (sign-off slack, constrained and sdc checks) | r17, 65846ab | met |
+| Scan shift at 25 MHz | slack >= 0 | setup +22.23 ns at slow (+24.95 ns in release 1.1), hold as in func (sign-off) | r17, 65846ab | met |
+| Throughput | 2 symbols per cycle | 2.0 (`bench_symbols_per_cycle`) | r17, 65846ab | met |
+| Static IR drop | 3% per rail | 0.136% (1.63 mV) at 62.75 mW (sign-off) | r17, 65846ab | met |
+| Signals on Metal1 to Metal5 | no signal above Metal5 | routing check passed | r17, 65846ab | met |
+| DRC, LVS, antennas | clean | 0 DRC violations, LVS passes, antenna check passes (sign-off; the kit's extra DRC rules in the record run) | r17, 65846ab | met |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | no miss (sign-off electrical and clocks); worst clock pin slew 43.1 ps | r17, 65846ab | met |
+| RTL against layout | equal | rtl and equiv pass, gate-level bench passes | r17, 65846ab | met |
+| Clock insertion delay on `clk` at slow | at most 1.8 ns | 1.734 ns latest register, 1.594 ns mean (clock report) | r17, 65846ab | met |
+| Register skew on `clk` at slow, SRAM lead aside | at most 0.3 ns | 0.211 ns (clock report) | r17, 65846ab | met |
+| Skew among the loop's decision registers at slow | at most 0.05 ns | 0.018 ns, 1.618 to 1.636 ns on 30 leaves (clock report) | r17, 65846ab | met |
+| Cells | about 32,000 placed | 58,707 placed (release 1.1: 58,539); release 1.1 has 49,122 after synthesis without buffers (FB_TAPS = 1) | r17, 65846ab | over |
+| Outline | fixed at RTL freeze | die 1652.64 x 1183.14 um (1,955,304 um2), core 1592.16 x 1122.66 um, 65.7% routed | r17, 65846ab | met |
 
 Run records are in `runs/`, with the table of runs in `runs/index.rst`.
 
@@ -105,7 +108,7 @@ The power figure is the sign-off power check's own simulation of the testbench r
 
 ## Open items and known weaknesses
 
-Each item gives its figure from run r14, the build of release 1.1, and its cause. Nothing is on the pending list.
+Each item gives its figure and its cause. Figures of release 1.1 come from run r14 and are equal in r17; those of release 1.2 come from r17. Nothing is on the pending list.
 
 - Cells: the specification estimates about 32,000 placed cells; r14 has 58,539 (49,122 after synthesis without buffers, FB_TAPS = 1). The feedforward array alone is 32 products of 12 by 8 bits, and scan, the clock tree and repair add the rest. The outline was sized from the real count (see the specification, floorplan).
 - Loop slack fell from +0.323 ns (r11) to +0.295 ns. The worst loop path of r14 (decision register `g_component[0].g_position[3].g_slot[1].g_bit[8].select[1]` to `g_component[3].g_position[3].g_slot[1].g_bit[5].select[1]`) runs through the placement buffer `u_dfe_loop/place14554` (`buf_1`, 5 loads, 0.325 ns) after the launching register and has 6.248 ns of data path; in r11 the worst path of the same pair took another branch, with 6.040 ns. Its clock terms are 0.13 ns better than in r11. The tree stage moved only 126 of the loop unit's cells, by 4.8 um on average, so the longer path arose in routing or in the repairs after it; which of them was not traced.
@@ -117,6 +120,9 @@ Each item gives its figure from run r14, the build of release 1.1, and its cause
 - The Liberty models of release 1.1 as handed off in r14 carried no on-chip variation (up to 0.273 ns optimistic for input hold at slow and 0.094 ns at fast against the block). Release 1.2 margined them against the block's own timing, but only at the sign-off's drivers, an `sg13g2_buf_4` on every input. The hand-off now margins each model over a range of drivers, `sg13g2_buf_1` to `sg13g2_buf_16` on the data and AXI inputs and `sg13g2_buf_4` to `sg13g2_buf_16` on `clk` and `aclk`, and its check times each model at the ends of that range and at the sign-off's drivers and fails on any optimism above 1 ps. The integration notes (Liberty models) give the transitions at the pins and the figures. In the hand-off of run r16, which built release 1.1 and the capture-done ECO on it again as r15 did, the models margined at `sg13g2_buf_4` alone were up to 0.171 ns optimistic at slow (`rst_n` setup, with `sg13g2_buf_1` on the inputs and `sg13g2_buf_16` on the clocks), 0.078 ns at typ and 0.049 ns at fast, and `make handoff-selftest` shows the check failing on the slow one. Margined over the range, no model is optimistic at any of the five driver points. The range costs up to 0.171, 0.078 and 0.049 ns of input slack at the sign-off's drivers at slow, typ and fast (`rst_n` setup, and 0.101, 0.046 and 0.026 ns on the symbol and AXI inputs), and the largest pessimism over the range is 0.228, 0.109 and 0.062 ns (`rst_n` hold). The clock pins need at least `sg13g2_buf_4`: with `sg13g2_buf_2` on the clocks, 82 output arcs at slow had no single clock-to-output value that meets both output setup and output hold. The check times only the ends of the range. Nine driver points between them were timed once in a probe, which found no problem at any corner. The chip must derate the models' cell delays by 5%, because the clock-to-output arcs carry none of their own. The models leave out the paths between the clocks.
 - Five mutants made by hand on a copy of release 1.2's patched RTL (`eco/capture_done/mutants/`, design review M1 to M5) passed every run of the bench: the capture start does not clear the flag, a capture restarted at its 256th take still completes, the completion comes one cycle early, CAPTURE_BUSY without the OR with the synchronized capture status, and a clear that wins over a completion in the same cycle. `make capture-done-mutants` now catches all five (commit ac6ac00). The sign-off's own bench catches two of them, the early completion and the clear that wins, in its `capture` run, whose clears now land in the completion's cycle and in the cycles around it. The other three are caught only by the capture monitor, which reads the flag and CAPTURE_BUSY inside the design, so the sign-off, whose bench must not reach inside, does not compile it. `make capture-done-proofs` proves these three equivalent at the ports (commit ac6ac00), so no bench at the ports can catch them. The proofs hold `scan_en` and `test_mode` at 0 and assume a rising `clk` edge in every `aclk` period. The same proof run on the clear that wins, which is not equivalent, stopped undecided after 50 minutes, because its shortest difference at the ports lies beyond a whole capture of 256 pairs. Both mutants that the sign-off drew in the new logic (`clear_mask[2]` and `done_status` stuck at 1) are caught (`make bench-capture-done` on commit ac6ac00).
 - The bus guard relies on the core performing a command that it sampled just before a bus reset within the guard's 8 `aclk` cycles. Without the clock rule, the proof of CAPTURE_BUSY without the OR found this sequence in 180 steps: `clk` stops for 14 `aclk` cycles after a bus reset, the guard ends, a start write is accepted, and the bus side takes the core's late acknowledge of the earlier command for the start's. The core then performs the start after the start's transfer has completed and the busy register has cleared, so CAPTURE_BUSY reads 0 until the synchronized capture status rises, and a CAPX read in those cycles completes with OKAY while the capture may already write. At the specification's clocks the core acknowledges about 5 `clk` and 2 `aclk` periods after the reset, well inside the guard. The guard is release 1.1's. It was neither changed nor analysed further.
+- Release 1.2's setup slack in shift mode is +22.23 ns at slow, 2.72 ns below release 1.1's. The worst shift path, from `rst_n` to `u_regs/reg_rdata[27]`, runs through ten of the ECO's gates that read the new flag into the read data (r17). The ECO runs no timing repair, and shift runs at 25 MHz.
+- r17's final databases are byte for byte those of r16, built on the same machine. No file of r14 or r15 was kept, so release 1.1's database in r17 is r14's only as far as its equal sign-off figures show. r16 and r17 keep checksums of their final files for the next rebuild.
+- The hand-off models hold for clock drivers of `sg13g2_buf_4` and stronger only: with `sg13g2_buf_2` on the clocks, 82 output arcs at slow had no clock-to-output value that meets both output setup and output hold (integration notes, Liberty models).
 - `eco/capture_done/eco.tcl` repeats the 16 lines of routing settings and commands of the frozen ECO stage's `flow/scripts/eco.tcl`, which stays as it is so that release 1.1 builds unchanged.
 - The capture-done ECO runs no timing repair, because the resizer would also act on frozen nets. Its new cells are small gates on short nets with buffer trees in front of more than 8 loads, and its timing is judged after routing by the sign-off and the reports.
 - The GDS has filler cells but no metal density fill. No density rule was run on it beyond the sign-off DRC.
@@ -130,14 +136,14 @@ Each item gives its figure from run r14, the build of release 1.1, and its cause
 | Check | Command | Last result |
 |---|---|---|
 | Floorplan and scan targets (outline, SRAM corners and orientations, keep-outs, pin groups, chains, port buffers, routing layers) | `make -f flow/Makefile check-floorplan STAGE=...` | 0 failures on the placed r09 and the CI placement |
-| Loop slack, bounding box, paths from the LMS into the decision registers | `make loop-report` | +0.295 ns, no LMS path, r14 final and r15's patched database (fails below 0 ns; seen to fail at 6.5 ns) |
-| Clock tree fanout, insertion delay, skew, loop register skew, SRAM clock lead, worst register clock pin slew | `make -f flow/Makefile clock-report STAGE=...` | 0 failures on r14 final and on r15's patched database with its new `clk` register (insertion 1.734 ns, register skew 0.211 ns, decision register skew 0.018 ns); it failed on r11 with 2 and on the stock tree with 3 |
+| Loop slack, bounding box, paths from the LMS into the decision registers | `make loop-report` | +0.295 ns, no LMS path, on both final databases of r17, as on r14 and r15 (fails below 0 ns; seen to fail at 6.5 ns) |
+| Clock tree fanout, insertion delay, skew, loop register skew, SRAM clock lead, worst register clock pin slew | `make -f flow/Makefile clock-report STAGE=...` | 0 failures on both final databases of r17, as on r14 and r15, the patched one with its new `clk` register (insertion 1.734 ns, register skew 0.211 ns, decision register skew 0.018 ns); it failed on r11 with 2 and on the stock tree with 3 |
 | SRAM detour: routed length against pin box for SRAM pin nets and nets along the pin edges | `make -f flow/Makefile detour-report STAGE=...` | 1.02 and 1.08, r09 routed |
-| Scan shift through every chain on the netlist | `tests/scan/run.sh DB.odb` | 8 passed, r14 final and r15's patched database (chain lengths from the ECO's chain report) |
-| Four-state start-up in Icarus, no control output unknown after reset | `tests/xstate/run.sh [design file]` | 13 passed, r14, and on the patched RTL of release 1.2 in r15 |
-| Verdict of the own checks against the pending list: a listed miss is open, an unlisted miss, a crash or a row under which the check passes fails | `tests/own/verdict.py` (last step of `make signoff`), `make verdict-selftest` | PASS on r14 with an empty list; the selftest shows all 9 outcomes; on r11's logs a removed row, an added row (r11 record) and an empty list (r14 record) each failed |
-| Hand-off views read back by their consumers, Liberty models checked against the block's own timing at the ends of the range of drivers with no optimism allowed | `make handoff`, `make handoff-selftest` | 16 views passed on r16's patched database (largest optimism 0.000 ns at every corner and driver point), 15 of 15 damaged views caught, among them the slow model margined at `sg13g2_buf_4` alone (1,300 problems of optimism at the ends of the range); the unmargined models of r14 fail the model check (0.273 ns optimistic at slow, 0.094 ns at fast) |
-| Release 1.2 keeps release 1.1's LEF | `make capture-done-lef` | equal, r15 |
+| Scan shift through every chain on the netlist | `tests/scan/run.sh DB.odb` | 8 passed on both final databases of r17, as on r14 and r15 (chain lengths from the ECO's chain report) |
+| Four-state start-up in Icarus, no control output unknown after reset | `tests/xstate/run.sh [design file]` | 13 passed on the RTL of release 1.1 and the patched RTL of release 1.2 in r17 |
+| Verdict of the own checks against the pending list: a listed miss is open, an unlisted miss, a crash or a row under which the check passes fails | `tests/own/verdict.py` (last step of `make signoff`), `make verdict-selftest` | PASS on both configurations of r17 with an empty list, as on r14; the selftest shows all 9 outcomes; on r11's logs a removed row, an added row (r11 record) and an empty list (r14 record) each failed |
+| Hand-off views read back by their consumers, Liberty models checked against the block's own timing at the ends of the range of drivers with no optimism allowed | `make handoff`, `make handoff-selftest` | 16 views passed on the patched databases of r16 and of the release run r17, whose models are equal byte for byte (largest optimism 0.000 ns at every corner and driver point), 15 of 15 damaged views caught, among them the slow model margined at `sg13g2_buf_4` alone (1,300 problems of optimism at the ends of the range); the unmargined models of r14 fail the model check (0.273 ns optimistic at slow, 0.094 ns at fast) |
+| Release 1.2 keeps release 1.1's LEF | `make capture-done-lef` | equal (2,786 lines), r17 as in r15 |
 | Mutants of release 1.2's patch, each caught by the runs that its patch names, and the unmutated design passing all 12 runs with the capture monitor | `make capture-done-mutants` | 5 of 5 caught, 215 s at 4 jobs (commit ac6ac00). It failed on `busy_without_status` judged by `reset_core` alone (survives), and on a testbench whose clear sweep stops one edge before the completion and whose `reset_bus` run has no bus reset during a capture (the unmutated design fails `capture`, "no clear reached the completion's cycle", and `reset_bus`, "the reset_bus run never released a bus reset while the core captured") |
 | Equivalence at the ports of the mutants that the ports cannot tell apart: a Yosys miter of the control logic with the data path cut out, ABC `dprove` | `make capture-done-proofs` | 3 of 3 proved, 852 s at 3 jobs (the candidate commit of release 1.2; 824 s for ac6ac00). Not equivalent, as it must be, for IRQ_ENABLE[2] reset to 1 (frame 23) and for a capture that leaves out entry 3 (frame 227, commit b352749). With a 5 s limit `busy_without_status` failed as undecided |
 | ECO goals and `[frozen]` table regenerate from the plan | `make -f flow/Makefile capture-done-goals` | the plan of r15's database wrote the committed table again unchanged (before the router allowance was added) |
