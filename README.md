@@ -24,7 +24,7 @@ signoff: PASS
 signoff: xpic PASS, xpic_capture_done PASS
 ```
 
-The block is signed off only when the whole `make signoff` ends in pass: SIGNOFF PASS from the command and a pass from each own check. Release 1.2 meets that. The ECO stayed inside its goals (420 cells added, 251 removed, none resized or moved, 1,061 nets rerouted against at most 1,118) and its `[frozen]` table (7 of 7). `make handoff` built every view of the patched database and read each one back (16 passed), and `make handoff-selftest` caught all 15 damaged views. The `record` check of `xpic` compared the build with r14's record and passed 17 of 17, so r14's rows in `runs/signoff.csv` stand for `xpic`. The record run of `xpic_capture_done` (`--record`, with the kit's extra DRC rules) was started on the same build beside the release run and had not ended when this was written, so the rows of `xpic_capture_done` in `runs/signoff.csv` are still those of r15's run with `--only`, which the release run's `record` check passed 17 of 17. The run record is is `runs/r17_release.rst`.
+The block is signed off only when the whole `make signoff` ends in pass: SIGNOFF PASS from the command and a pass from each own check. Release 1.2 meets that. The ECO stayed inside its goals (420 cells added, 251 removed, none resized or moved, 1,061 nets rerouted against at most 1,118) and its `[frozen]` table (7 of 7). `make handoff` built every view of the patched database and read each one back (16 passed), and `make handoff-selftest` caught all 15 damaged views. The `record` check of `xpic` compared the build with r14's record and passed 17 of 17, so r14's rows in `runs/signoff.csv` stand for `xpic`. The record run of `xpic_capture_done` (`--record`, with the kit's extra DRC rules) was started on the same build beside the release run and had not ended when this was written, so the rows of `xpic_capture_done` in `runs/signoff.csv` are still those of r15's run with `--only`, which the release run's `record` check passed 17 of 17. The run record is `runs/r17_release.rst`.
 
 | Release | Commit | Run | Sign-off command (release bars) | Own checks | Signed off |
 |---|---|---|---|---|---|
@@ -32,7 +32,7 @@ The block is signed off only when the whole `make signoff` ends in pass: SIGNOFF
 | 1.1 | b476e42 | r14 | SIGNOFF PASS xpic: 30 passed | pass, pending list empty | yes |
 | 1.2 | 65846ab | r17 | SIGNOFF PASS xpic: 30 passed; SIGNOFF PASS xpic_capture_done: 31 passed | pass on both databases, pending list empty | yes |
 
-Release 1.2 adds the capture-done interrupt (IRQ_STATUS bit 2 and IRQ_ENABLE bit 2, VERSION 0x00010101) as a functional ECO on release 1.1's routed layout. Its LEF, pins, outline, clock tree and every placed cell of release 1.1 but the 251 that the ECO removed are those of release 1.1. Its hand-off models are margined over a range of drivers at each pin class (integration notes, Liberty models).
+Release 1.2 adds the capture-done interrupt (IRQ_STATUS bit 2 and IRQ_ENABLE bit 2, VERSION 0x00010101) as a functional ECO on release 1.1's routed layout. Its LEF, pins and outline are those of release 1.1, and so are its placement and clock tree but for the 251 cells that the ECO removed and the 4 registers that it added. Its hand-off models are margined over a range of drivers at each pin class (integration notes, Liberty models).
 
 Release 1.1 is built from this commit as variant `base`: `make final` builds its database, and `make signoff-xpic` and `make -f flow/Makefile handoff VARIANT=base` sign it off and write its views. In r17 its final database is byte for byte that of run r16, and its sign-off figures equal r14's. Release 1.0 stays buildable from its commit: clone the repository, `git checkout 213186c`, link `build/` to an empty folder, and run `make signoff SIGNOFF_ARGS=--release` and `make handoff` as for any release. Its flow has no decision register branch and no tree trim, and its `signoff/pending` lists the two open rows. Release 1.1 can be built the same way from b476e42.
 
