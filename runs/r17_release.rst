@@ -163,11 +163,18 @@ At typ and fast the largest pessimism over the range is 0.109 and 0.062 ns (``rs
 The record run
 --------------
 
-``signoff run signoff/xpic_capture_done.toml -D variant=capture_done --record --out build/signoff/capture_done-record -j 6`` started in the release clone at 15:56 UTC, once the release run's sign-off of ``xpic_capture_done`` had begun, without the release bars, so with the kit's extra DRC rules. It was called directly rather than through ``make signoff-capture-done``, because that target copies the patched sources again, which the release run's checks were reading. It had not ended when this record was written.
+``signoff run signoff/xpic_capture_done.toml -D variant=capture_done --record --out build/signoff/capture_done-record -j 6`` ran in the release clone from 15:56 to 16:51 UTC, beside the release run's sign-off of ``xpic_capture_done`` and the hand-off, without the release bars, so with the kit's extra DRC rules. It was called directly rather than through ``make signoff-capture-done``, because that target copies the patched sources again, which the release run's checks were reading. Its lines::
+
+   PASS  lvs          10 of 10 items passed, 782 s
+   PASS  drc          3 of 3 items passed, 3338 s
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS xpic_capture_done: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The 15 figures that it wrote equal the rows that r15's run with ``--record --only`` had written, so the committed ``runs/signoff.csv`` is r17's record unchanged. No record run of ``xpic`` was made, because the release run's ``record`` check of ``xpic`` passed against r14's rows.
 
 Not run
 -------
 
-- No record run of ``xpic``: its ``record`` check passed against r14's record.
-- The kit's extra DRC rules ran only in the record run of ``xpic_capture_done``, which the release bars leave out above 10,000 cells.
+- No record run of ``xpic``: its ``record`` check passed against r14's record. The kit's extra DRC rules therefore ran on release 1.2 only (record run above), and on release 1.1 last in r14's record run.
 - No chip-level timing, as the integration notes list.

@@ -24,7 +24,7 @@ signoff: PASS
 signoff: xpic PASS, xpic_capture_done PASS
 ```
 
-The block is signed off only when the whole `make signoff` ends in pass: SIGNOFF PASS from the command and a pass from each own check. Release 1.2 meets that. The ECO stayed inside its goals (420 cells added, 251 removed, none resized or moved, 1,061 nets rerouted against at most 1,118) and its `[frozen]` table (7 of 7). `make handoff` built every view of the patched database and read each one back (16 passed), and `make handoff-selftest` caught all 15 damaged views. The `record` check of `xpic` compared the build with r14's record and passed 17 of 17, so r14's rows in `runs/signoff.csv` stand for `xpic`. The record run of `xpic_capture_done` (`--record`, with the kit's extra DRC rules) was started on the same build beside the release run and had not ended when this was written, so the rows of `xpic_capture_done` in `runs/signoff.csv` are still those of r15's run with `--only`, which the release run's `record` check passed 17 of 17. The run record is `runs/r17_release.rst`.
+The block is signed off only when the whole `make signoff` ends in pass: SIGNOFF PASS from the command and a pass from each own check. Release 1.2 meets that. The ECO stayed inside its goals (420 cells added, 251 removed, none resized or moved, 1,061 nets rerouted against at most 1,118) and its `[frozen]` table (7 of 7). `make handoff` built every view of the patched database and read each one back (16 passed), and `make handoff-selftest` caught all 15 damaged views. The `record` check of `xpic` compared the build with r14's record and passed 17 of 17, so r14's rows in `runs/signoff.csv` stand for `xpic`. The record run of `xpic_capture_done` on the same build (`--record`, with the kit's extra DRC rules, which the release bars leave out above 10,000 cells) gave SIGNOFF PASS, 30 passed, and wrote its 15 figures to `runs/signoff.csv`. They equal the rows that r15's run with `--only` had written, so the committed file is r17's record unchanged. The run record is `runs/r17_release.rst`.
 
 | Release | Commit | Run | Sign-off command (release bars) | Own checks | Signed off |
 |---|---|---|---|---|---|
@@ -61,7 +61,7 @@ Run r17 (`runs/r17_release.rst`) built commit 65846ab from a fresh clone into an
 | ECO goals | cells added 420 (at most 430), removed 251 (at most 251), resized 0, moved 0, nets rerouted 1,061 (at most 1,118) |
 | LEF | equal to release 1.1's byte for byte (`make capture-done-lef`, 2,786 lines) |
 | Hand-off of the patched database | `make handoff`: 16 views passed in 10 minutes 35 seconds, Liberty models 0.000 ns optimistic at every corner and driver point; `make handoff-selftest`: 15 of 15 damaged views caught |
-| Record run of `xpic_capture_done` | open: started beside the release run, not ended when this was written |
+| Record run of `xpic_capture_done` | SIGNOFF PASS, 30 passed, the kit's extra DRC rules among them (drc 3 of 3); its 15 figures in `runs/signoff.csv` equal r15's rows |
 
 | Figure | r14 (release 1.1) | r17 (release 1.2) |
 |---|---|---|
@@ -75,7 +75,7 @@ Run r17 (`runs/r17_release.rst`) built commit 65846ab from a fresh clone into an
 
 The shift slack fell because the worst shift path, from `rst_n` to `u_regs/reg_rdata[27]`, now runs through ten of the ECO's gates that read the new flag into the read data. Shift runs at 25 MHz, so 22.23 ns remain.
 
-Before the release run, run r15 (`runs/r15_capture_done.rst`) made the ECO on a rebuild of release 1.1 and judged it. It missed the goal on rerouted nets that stood then (1,061 against 738), because that goal left out the nets beside the changed ones that detailed routing rips up and routes again. `goals.py` now allows 400 such nets, measured on the ECO's trial and r15, and the goal of 1,118 was set before r17. Run r16 (`runs/r16_rebuild.rst`) built the same layout again on a new machine, since r15's build was lost with its machine, and the candidate's function checks and hand-off ran on it. r17's final databases are byte for byte r16's.
+Before the release run, run r15 (`runs/r15_capture_done.rst`) made the ECO on a rebuild of release 1.1 and judged it. It missed the goal on rerouted nets that stood then (1,061 against 738), because that goal left out the nets beside the changed ones that detailed routing rips up and routes again. `goals.py` now allows 400 such nets, measured on the ECO's trial and r15, and the goal of 1,118 was set before r17. Run r16 (`runs/r16_rebuild.rst`) built the same layout again on a new machine, since r15's build was lost with its machine, and the function checks and hand-off of the release commit ran on it before r17. r17's final databases are byte for byte r16's.
 
 ## Targets and results
 
@@ -145,7 +145,7 @@ Each item gives its figure and its cause. Figures of release 1.1 come from run r
 | Hand-off views read back by their consumers, Liberty models checked against the block's own timing at the ends of the range of drivers with no optimism allowed | `make handoff`, `make handoff-selftest` | 16 views passed on the patched databases of r16 and of the release run r17, whose models are equal byte for byte (largest optimism 0.000 ns at every corner and driver point), 15 of 15 damaged views caught, among them the slow model margined at `sg13g2_buf_4` alone (1,300 problems of optimism at the ends of the range); the unmargined models of r14 fail the model check (0.273 ns optimistic at slow, 0.094 ns at fast) |
 | Release 1.2 keeps release 1.1's LEF | `make capture-done-lef` | equal (2,786 lines), r17 as in r15 |
 | Mutants of release 1.2's patch, each caught by the runs that its patch names, and the unmutated design passing all 12 runs with the capture monitor | `make capture-done-mutants` | 5 of 5 caught, 215 s at 4 jobs (commit ac6ac00). It failed on `busy_without_status` judged by `reset_core` alone (survives), and on a testbench whose clear sweep stops one edge before the completion and whose `reset_bus` run has no bus reset during a capture (the unmutated design fails `capture`, "no clear reached the completion's cycle", and `reset_bus`, "the reset_bus run never released a bus reset while the core captured") |
-| Equivalence at the ports of the mutants that the ports cannot tell apart: a Yosys miter of the control logic with the data path cut out, ABC `dprove` | `make capture-done-proofs` | 3 of 3 proved, 852 s at 3 jobs (the candidate commit of release 1.2; 824 s for ac6ac00). Not equivalent, as it must be, for IRQ_ENABLE[2] reset to 1 (frame 23) and for a capture that leaves out entry 3 (frame 227, commit b352749). With a 5 s limit `busy_without_status` failed as undecided |
+| Equivalence at the ports of the mutants that the ports cannot tell apart: a Yosys miter of the control logic with the data path cut out, ABC `dprove` | `make capture-done-proofs` | 3 of 3 proved, 852 s at 3 jobs (65846ab, the release commit of 1.2; 824 s for ac6ac00). Not equivalent, as it must be, for IRQ_ENABLE[2] reset to 1 (frame 23) and for a capture that leaves out entry 3 (frame 227, commit b352749). With a 5 s limit `busy_without_status` failed as undecided |
 | ECO goals and `[frozen]` table regenerate from the plan | `make -f flow/Makefile capture-done-goals` | the plan of r15's database wrote the committed table again unchanged (before the router allowance was added) |
 
 ## Layout of the repository
@@ -172,6 +172,6 @@ The project needs these tools installed on the machine: the `signoff` command (t
 make test
 ```
 
-This is what CI runs (`.ci/run`). From a clean clone of commit 2b968cd, with an empty HOME, it passed in 12 minutes on the machine of run r16 beside `make capture-done-proofs` (on the earlier machine, 21 minutes for 931b7dd beside a record run of r15). It runs the model's self-check and the selftest of the own checks' verdict, and then three jobs side by side with 4 threads each: `signoff run signoff/xpic.toml --only lock,design,bench,coverage,mutants` on the RTL of release 1.1; the same checks of `signoff/xpic_capture_done.toml` on the patched RTL and testbench of release 1.2 (`make bench-capture-done`); and the flow of release 1.1 through global placement with its checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, `signoff run --early` on the placed database, and the floorplan and scan check of the placed design. After them `make capture-done-mutants` runs the five mutants of release 1.2 on 4 jobs; it took 3 minutes 16 seconds in the CI run of 2b968cd above. `make capture-done-proofs` (about 14 minutes on 3 jobs) runs outside CI.
+This is what CI runs (`.ci/run`). From a clean clone of commit 2b968cd, with an empty HOME, it passed in 12 minutes on the machine of run r16 beside `make capture-done-proofs`, and from c9f46ac in 16 minutes beside r17's record run (on the earlier machine, 21 minutes for 931b7dd beside a record run of r15). It runs the model's self-check and the selftest of the own checks' verdict, and then three jobs side by side with 4 threads each: `signoff run signoff/xpic.toml --only lock,design,bench,coverage,mutants` on the RTL of release 1.1; the same checks of `signoff/xpic_capture_done.toml` on the patched RTL and testbench of release 1.2 (`make bench-capture-done`); and the flow of release 1.1 through global placement with its checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, `signoff run --early` on the placed database, and the floorplan and scan check of the placed design. After them `make capture-done-mutants` runs the five mutants of release 1.2 on 4 jobs; it took 3 minutes 16 seconds in the CI run of 2b968cd above. `make capture-done-proofs` (about 14 minutes on 3 jobs) runs outside CI.
 
 `make place` runs the flow through detailed placement with a timing report and the loop report. `make signoff` rebuilds release 1.1 from a clean checkout to GDS, with the routed ECO of its flow, then the capture-done ECO of release 1.2 on its final database (`make capture-done`), and signs off both: `make signoff-xpic` runs `signoff run signoff/xpic.toml` with the loop and clock reports, the scan flush and the four-state simulation on release 1.1's database, and `make signoff-capture-done` the same for `signoff/xpic_capture_done.toml` on the patched database and RTL. Every check runs, and `tests/own/verdict.py` then prints, for each configuration, the command's verdict, each own check as pass, open (with its rows) or FAIL, and the whole; the last line gives both wholes, and `make signoff` exits 0 when neither failed, as the command does. `SIGNOFF_ARGS=--release` applies the release bars and `SIGNOFF_ARGS=--record` rewrites the configuration's rows of `runs/signoff.csv`; the command takes only one of the two in a run, so each record is a run of `make signoff-xpic` or `make signoff-capture-done` of its own. With `SIGNOFF_TAG=-record` such a run writes into folders and logs of its own under `build/signoff/`, so that it can run on the same build beside another sign-off run. In r14, from an empty build folder with 8 threads, the flow took 2 hours 27 minutes (r11: 1 hour 57 minutes), the sign-off under the release bars 31 minutes and the own checks 9 minutes; a sign-off without the release bars also runs the kit's extra DRC rules and takes about 1 hour 40 minutes. In r15 the capture-done ECO took 35 minutes from the patched synthesis to its reports (the detailed routing of its changed nets 15 of them), and its sign-off under the release bars with the own checks 27 minutes. `make handoff` then writes the views of release 1.2 for chip integration into `build/handoff/` and reads each one back, and `make capture-done-lef` shows that release 1.2's LEF equals release 1.1's. A stage of the flow runs again only when the content of its inputs changes. `VARIANT=NAME` builds and judges a trial in its own folder.
