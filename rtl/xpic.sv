@@ -112,6 +112,7 @@ module xpic #(
   logic [17:0] coef_rdata;
   logic        capture_start;
   logic        capture_running;
+  logic        capture_complete;
   logic        overflow_event;
   logic        mismatch_event;
   logic [15:0] frame_offset;
@@ -192,6 +193,7 @@ module xpic #(
     .coef_rdata         (coef_rdata),
     .capture_start      (capture_start),
     .capture_running    (capture_running),
+    .capture_complete   (capture_complete),
     .overflow_event     (overflow_event),
     .mismatch_event     (mismatch_event),
     .frame_offset       (frame_offset),
@@ -540,6 +542,7 @@ module xpic #(
     .scan_en        (scan_en),
     .start          (capture_start),
     .running        (capture_running),
+    .capture_complete (capture_complete),
     .out_valid      (out_valid),
     .out_x_frame    (out_x_frame),
     .out_x_soft_i   (out_x_soft_i),

@@ -4,6 +4,7 @@ module xpic_capture (
   input  logic        scan_en,
   input  logic        start,
   output logic        running,
+  output logic        capture_complete,
 
   input  logic        out_valid,
   input  logic        out_x_frame,
@@ -74,6 +75,10 @@ module xpic_capture (
       sram_y_wr_data <= {out_y_order, out_y_frame, out_y_soft_i, out_y_soft_q};
     end
   end
+
+  // the 256th write of a capture that was not restarted: a start in the
+  // cycle of the 256th take has the unit taking again in the write cycle
+  assign capture_complete = write_valid & (write_address == 8'd255) & ~taking;
 
   assign sram_x_wr_en = write_valid;
   assign sram_x_wr_addr = write_address;

@@ -45,7 +45,7 @@ reason = "the slave answers OKAY or SLVERR only, never EXOKAY or DECERR"
 # configuration and crossings, states each handshake)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request", "u_regs.core_ack", "u_regs.core_ready", "u_regs.cfg_loaded", "u_capture.running", "u_regs.overflow_flag", "u_regs.mismatch_flag"]
+from = ["u_regs.request", "u_regs.core_ack", "u_regs.core_ready", "u_regs.cfg_loaded", "u_capture.running", "u_regs.overflow_flag", "u_regs.mismatch_flag", "u_regs.capture_done_flag"]
 modes = ["func"]
 reason = "request and acknowledge of the four-phase handshake, and the status levels and sticky flags, each through two flip-flops (xpic_sync); no two of the status bits are combined after the synchronizer"
 
@@ -73,6 +73,6 @@ reason = "held by the core from before the acknowledge rises until the request h
 # port past the reset synchronizers
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "u_regs.request", "u_regs.core_ack", "u_regs.core_ready", "u_regs.cfg_loaded", "u_capture.running", "u_regs.overflow_flag", "u_regs.mismatch_flag"]
+from = ["rst_n", "u_regs.request", "u_regs.core_ack", "u_regs.core_ready", "u_regs.cfg_loaded", "u_capture.running", "u_regs.overflow_flag", "u_regs.mismatch_flag", "u_regs.capture_done_flag"]
 modes = ["shift"]
 reason = "in shift no functional data is captured across domains, and the resets come straight from rst_n and aresetn, which the tester holds high while it shifts"
