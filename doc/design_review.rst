@@ -141,7 +141,7 @@ Each finding below is a fault of the plan, stated with the case in which it fail
 Capture-done interrupt (release 1.2)
 ------------------------------------
 
-Findings C1 to C5 come from the review of the plan for the capture-done interrupt, and C6 to C11 from a review of the specification sections of the change (the interface's "Capture-done interrupt (release 1.2)", the specification's "Release 1.2: capture-done interrupt" and the sections that they rely on), read against the requirements alone. Each fix is part of the specification of release 1.2. The testbench cases named in the last column are part of the patched testbench (``eco/capture_done/tb.patch``) and run on the patched RTL by ``make bench-capture-done``. M1 to M5 are mutants of the patched RTL made by hand (``eco/capture_done/mutants/``), each of which passed every run of that testbench. ``make capture-done-mutants`` runs them with the capture monitor of the patched testbench, which is compiled only there because it reads the flag and CAPTURE_BUSY inside the design, and ``make capture-done-proofs`` proves those that no sequence at the ports tells apart equivalent at the ports.
+Findings C1 to C5 come from the review of the plan for the capture-done interrupt, and C6 to C11 from a review of the specification sections of the change (the interface's "Capture-done interrupt", the specification's "Capture" and "Capture done", and the sections that they rely on), read against the requirements alone. Each fix is part of the specification. The testbench cases named in the last column are part of ``tb/xpic_tb.sv`` and run by ``make bench``. Release 1.2 was an ECO, and C2 concerns its goals alone. M1 to M5 are mutants of the RTL made by hand (``tests/mutants/capture_done/``), each of which passed every run of the testbench. ``make capture-done-mutants`` runs them with the capture monitor ``tb/xpic_capture_monitor.sv``, which is compiled only there because it reads the flag and CAPTURE_BUSY inside the design, and ``make capture-done-proofs`` proves those that no sequence at the ports tells apart equivalent at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -160,18 +160,18 @@ Findings C1 to C5 come from the review of the plan for the capture-done interrup
    * - C2
      - ECO goals set from the patch alone could not be met: splicing each new scan flop changes three nets that no netlist holds, and buffers and removed fillers come only from the layout.
      - medium
-     - The goals add three nets for each spliced scan flop and a stated allowance for buffers, diodes and fillers, written by ``eco/capture_done/goals.py`` from the ECO's plan before the ECO runs.
+     - The goals add three nets for each spliced scan flop and a stated allowance for buffers, diodes and fillers, written from the ECO's plan before the ECO ran.
      - Run r15: cells added 420 and removed 251 within the goals, but 1,061 rerouted nets against a goal of 738, because detailed routing also reroutes nets beside the changed ones, which the allowance left out although the ECO's trial had shown 1,042. The allowance now includes 400 such nets (goal 1,118), for the next run
    * - C3
      - "No change for existing software" held only for software that never sets IRQ_ENABLE bit 2, which release 1.1 accepted and ignored.
      - low
-     - The interface states the condition (Capture-done interrupt, "Software of release 1.1").
+     - The interface states the condition (Capture-done interrupt, "Software of releases 1.0 and 1.1").
      - ``capture``: a driver that writes 0xFFFFFFFF to IRQ_ENABLE and clears only bits 0 and 1 keeps ``irq`` high. ``axi_errors``: IRQ_ENABLE bit 2 reads back what was written
    * - C4
      - The first stage of the new synchronizer bit must stay a plain flop, and the crossing constraints must reach it.
      - low
-     - The bit goes through the existing status synchronizer, widened by one bit. The crossings are bounded by clock in the SDC, so the new bit is covered without a change of the SDC, and the crossing entry of ``xpic_capture_done`` names ``u_regs.capture_done_flag``.
-     - ``crossings`` of ``xpic_capture_done`` (the new bit among the synchronizers), the scan flush of the patched database, and the ECO's run record (the first stage left a plain flop)
+     - The bit goes through the existing status synchronizer, widened by one bit. The crossings are bounded by clock in the SDC, so the new bit is covered without a change of the SDC, and the crossing entry of ``xpic`` names ``u_regs.capture_done_flag``.
+     - ``crossings`` of the sign-off (the new bit among the synchronizers) and the scan flush, on release 1.2's database in run r17, and the ECO's run record (the first stage left a plain flop)
    * - C5
      - After a bus reset alone, a CAPX read in the cycles after the reset could complete with OKAY while the capture writes, unless CAPTURE_BUSY follows the synchronized capture status from the first cycle.
      - medium
@@ -195,8 +195,8 @@ Findings C1 to C5 come from the review of the plan for the capture-done interrup
    * - C9
      - The scan statement put every new ``aclk`` flop in chain 7, the unscanned first synchronizer stage too, and did not say which ``clk`` chain takes the new flag.
      - low
-     - The specification names the two flops that join chain 7 and the rule for the ``clk`` flop. The ECO's run record names the chain and the flop that each new scan flop was put in front of.
-     - The scan flush of the patched database and the ECO's run record (chain lengths, and the flop that each new scan flop precedes)
+     - The specification names the two flops that join chain 7 and the ``clk`` chains for the flag. In release 1.2 the ECO's run record names the chain and the flop that each new scan flop was put in front of.
+     - The scan flush of release 1.2's database and the ECO's run record (chain lengths, and the flop that each new scan flop precedes)
    * - C10
      - The note for drivers of release 1.1 said that ``irq`` stays high until bit 2 is cleared or disabled. It also falls when the next start write is accepted, because CAPTURE_BUSY masks the flag, and on either reset.
      - low
@@ -221,7 +221,7 @@ Findings C1 to C5 come from the review of the plan for the capture-done interrup
      - A completion in the cycle of the 256th take, one cycle before the 256th write (``early_completion``), passed every run, because the clear sweep accepted the change from a kept to a cleared flag anywhere within two edges of the completion.
      - medium
      - The ``capture`` run aims each clear at a ``clk`` cycle counted from the interface's access time, checks that the flag is kept for a clear in the completion's cycle or before it and cleared for a later one, and fails unless a clear has landed in the completion's cycle and one in the cycle after it.
-     - ``capture`` of the patched testbench ("clear 0 edges after the completion: flag kept 0, want 1"), and the monitor in the same run ("flag 1, want 0")
+     - ``capture`` ("clear 0 edges after the completion: flag kept 0, want 1"), and the monitor in the same run ("flag 1, want 0")
    * - M4
      - A clear that wins over a completion in the same cycle (``clear_wins``) passed every run, for the reason given under M3.
      - medium
@@ -232,3 +232,28 @@ Findings C1 to C5 come from the review of the plan for the capture-done interrup
      - low
      - None in the RTL. The monitor checks in every ``aclk`` cycle that CAPTURE_BUSY is 1 while the synchronized capture status is 1, and fails the ``reset_bus`` run unless a bus reset has ended while the core captured.
      - ``make capture-done-mutants``: the monitor fails ``reset_bus`` ("CAPTURE_BUSY 0 while the synchronized capture status is 1"). ``make capture-done-proofs``: equivalent at the ports while every ``aclk`` period holds a rising ``clk`` edge; with ``clk`` stopped for 14 ``aclk`` cycles after a bus reset the ports differ (README, open items)
+
+Release 2.0: new layout with power recovered
+--------------------------------------------
+
+Findings P4 and P5 come from the review of the plan for release 2.0, a new layout of this RTL that draws at most 56.4 mW on the workload run, read against the released design and its runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 39 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P4
+     - The workload's vectors (2,500 pairs of 16-QAM with fixed coupling) were not locked, so a shorter segment or another QAM order would move ``power_mw`` with no change of the design while the testbench and the throughput goal still passed.
+     - medium
+     - The workload's four files (``tests/cases/workload.*.hex``) are locked with the testbench.
+     - ``lock`` of the sign-off command, which ``make bench`` and ``make signoff`` run, and ``signoff lock``
+   * - P5
+     - Beside the lock of release 2.0, a clone of 65846ab or b476e42 lacks the power goal and the locked testbench, so ``make signoff`` there fails ``lock``.
+     - medium
+     - Releases 1.1 and 1.2 stand on runs r14 and r17 against the limits of their time, and their commits rebuild their views. The README says that their sign-off fails the lock check beside today's lock.
+     - The README's statement, with no run

@@ -291,9 +291,9 @@ The SRAMs are not in the scan chains and have no test access from the ports. Eac
 Hand-off views
 --------------
 
-The views are built from a clean checkout by ``make signoff``, which builds the block to GDS and runs the sign-off, and then ``make handoff``, which writes them from the final database into ``build/handoff/``. ``make handoff`` reads every view back with the checks under ``tests/handoff/``. Since release 1.2 ``make handoff`` writes the views of the patched database (variant ``capture_done``); those of release 1.1 come from ``make -f flow/Makefile handoff VARIANT=base``.
+The views are built from a clean checkout by ``make signoff``, which builds the block to GDS and runs the sign-off, and then ``make handoff``, which writes them from the final database into ``build/handoff/``. ``make handoff`` reads every view back with the checks under ``tests/handoff/``.
 
-Release 1.2 is the layout built from commit 65846ab in run r17, and its views are those that ``make handoff`` wrote in that run. It changes registers only. It adds the flag CAPTURE_DONE with its bits in IRQ_STATUS and IRQ_ENABLE and the revision in VERSION (see the interface's "Capture-done interrupt (release 1.2)"), and it adds no pin and changes no view format. The ECO keeps the outline, every pin shape, the pin order and the supply grid, so the LEF of release 1.2 equals that of release 1.1 byte for byte (``make capture-done-lef``). The GDS, the netlists, the SPEF and the Liberty models change with the new cells and wires, and ``irq`` can now also rise at the end of a capture.
+Release 1.2 is the layout built from commit 65846ab in run r17, and its views are those that ``make handoff`` wrote in that run. It differs from release 1.1 in registers only. It adds the flag CAPTURE_DONE with its bits in IRQ_STATUS and IRQ_ENABLE and the revision in VERSION (see the interface's "Capture-done interrupt"), which the RTL of this design holds, and it adds no pin and changes no view format. Release 1.2 was made on the routed layout of release 1.1, which kept the outline, every pin shape, the pin order and the supply grid, so its LEF equals that of release 1.1 byte for byte. Its GDS, netlists, SPEF and Liberty models differ from release 1.1's by the new cells and wires, and ``irq`` can also rise at the end of a capture.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +445,7 @@ Model check
 
 ``make handoff`` then times each model again at the same five driver points in a chip with the specification's clocks, budgets, loads and 5% derate (``tests/handoff/check_model.tcl``), which keeps its own copy of the range. A port fails if at any point the model's slack, worst or for either data edge, is more than 1 ps above the block's, which leaves room for the rounding of both tables. It also fails if the slack has a different sign from the block's, if the model is more pessimistic than a fifth of the mean clock arrival at that point plus 0.1 ns, or if the model times a path between ``clk`` and ``aclk``. The check fails as well if the block's table lacks a driver point or a port. It prints the largest optimism and pessimism at each driver point. ``make handoff-selftest`` gives it the slow model margined at ``sg13g2_buf_4`` alone, and passes only if the check then fails on optimism at a driver point with ``sg13g2_buf_1`` or ``sg13g2_buf_16``.
 
-The tables give the results in the hand-off of run r16 (``make -f flow/Makefile handoff-views handoff-check VARIANT=capture_done``). The release run r17 wrote the same three models byte for byte, and its model check passed as well. A difference is the model's slack less the block's, and a driver point is named by its input drivers and its clock drivers. The models of release 1.1 (run r14) had no margins at all and were up to 0.273 ns optimistic for input hold at slow at the sign-off's drivers.
+The tables give the results in the hand-off of release 1.2's final database in run r16. The release run r17 wrote the same three models byte for byte, and its model check passed as well. A difference is the model's slack less the block's, and a driver point is named by its input drivers and its clock drivers. The models of release 1.1 (run r14) had no margins at all and were up to 0.273 ns optimistic for input hold at slow at the sign-off's drivers.
 
 .. list-table:: Largest optimism of the models margined at ``sg13g2_buf_4`` alone
    :header-rows: 1

@@ -176,8 +176,8 @@ Addresses are byte addresses. Address bits [1:0] are ignored, ``awprot`` and ``a
    * - 0x004
      - VERSION
      - RO
-     - 0x00010001
-     - [31:16] version 1, [3:0] FB_TAPS (1 in this design)
+     - 0x00010101
+     - [31:16] version 1, [11:8] REVISION (1), [3:0] FB_TAPS (1 in this design)
    * - 0x008
      - CTRL
      - RW
@@ -212,12 +212,12 @@ Addresses are byte addresses. Address bits [1:0] are ignored, ``awprot`` and ``a
      - IRQ_STATUS
      - RW1C
      - 0x00000000
-     - [0] OVERFLOW, [1] MISMATCH
+     - [0] OVERFLOW, [1] MISMATCH, [2] CAPTURE_DONE
    * - 0x028
      - IRQ_ENABLE
      - RW
      - 0x00000003
-     - [0] OVERFLOW, [1] MISMATCH
+     - [0] OVERFLOW, [1] MISMATCH, [2] CAPTURE_DONE (reset 0)
    * - 0x02C
      - FRAME_OFFSET
      - RO, core
@@ -254,7 +254,7 @@ The capture word holds the order code in [31:29], the frame marker in [28], the 
 
 FRAME_OFFSET is the number of accepted X symbols up to the latest X frame marker minus the same count for Y, modulo 2^16 and read as a signed number. VALID is set once both streams have shown a marker since the core reset. A positive offset is aligned by DESKEW_X = offset and a negative one by DESKEW_Y = -offset.
 
-``irq`` is the registered OR of IRQ_STATUS AND IRQ_ENABLE.
+``irq`` is the registered OR of IRQ_STATUS AND IRQ_ENABLE over the three bits. CAPTURE_DONE is described under `Capture-done interrupt`_.
 
 AXI behaviour
 -------------
@@ -377,37 +377,10 @@ Design constants
      - ``aclk`` cycles of low acknowledge after a bus reset before a new command
      - 8
 
-Capture-done interrupt (release 1.2)
-------------------------------------
+Capture-done interrupt
+----------------------
 
-Release 1.2 adds an interrupt at the end of a capture. It is built from the same commit as release 1.1, as a patch of the RTL (``eco/capture_done/``) applied to release 1.1's routed layout. Everything in this chapter holds for both releases except what this section changes. The ports, their timing budgets and the access times are unchanged.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 16 10 14 48
-
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Fields in release 1.2
-   * - 0x004
-     - VERSION
-     - RO
-     - 0x00010101
-     - [31:16] version 1, [11:8] REVISION (1 in release 1.2, 0 in release 1.1), [3:0] FB_TAPS (1)
-   * - 0x024
-     - IRQ_STATUS
-     - RW1C
-     - 0x00000000
-     - [0] OVERFLOW, [1] MISMATCH, [2] CAPTURE_DONE
-   * - 0x028
-     - IRQ_ENABLE
-     - RW
-     - 0x00000003
-     - [0] OVERFLOW, [1] MISMATCH, [2] CAPTURE_DONE (reset 0)
-
-``irq`` is the registered OR of IRQ_STATUS AND IRQ_ENABLE over the three bits. A write to IRQ_STATUS is still a core access: writing 1 to bit 2 clears the flag, writing 0 leaves it, and the write completes with SLVERR while the core is in reset.
+The block raises an interrupt at the end of every capture, through bit 2 of IRQ_STATUS and IRQ_ENABLE. A write to IRQ_STATUS is a core access: writing 1 to bit 2 clears the flag, writing 0 leaves it, and the write completes with SLVERR while the core is in reset.
 
 The flag
 ~~~~~~~~
@@ -425,7 +398,7 @@ The flag crosses into ``aclk`` through the status synchronizer, two flip-flops, 
 What the bus side shows
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-STATUS.CAPTURE_BUSY (and CAPTURE[0]) in release 1.2 is the bus side's busy register OR the synchronized capture status of the core. The busy register is set when a start write is accepted and clears once that transfer is complete and the synchronized capture status is low (see the specification's "Capture" section). With the OR, CAPTURE_BUSY is 1 in every ``aclk`` cycle in which the synchronized capture status is 1, also in the first cycle after a bus reset alone, before the busy register is set again. A CAPX or CAPY read is refused with SLVERR whenever CAPTURE_BUSY is 1.
+STATUS.CAPTURE_BUSY (and CAPTURE[0]) is the bus side's busy register OR the synchronized capture status of the core. The busy register is set when a start write is accepted and clears once that transfer is complete and the synchronized capture status is low (see the specification's "Capture" section). With the OR, CAPTURE_BUSY is 1 in every ``aclk`` cycle in which the synchronized capture status is 1, also in the first cycle after a bus reset alone, before the busy register is set again. A CAPX or CAPY read is refused with SLVERR whenever CAPTURE_BUSY is 1.
 
 IRQ_STATUS[2] and its term in ``irq`` are the synchronized flag AND NOT CAPTURE_BUSY. The two status bits are synchronized separately and may resolve one ``aclk`` edge apart; the mask orders them. Hence:
 
@@ -459,12 +432,12 @@ Colliding requests of the flag
    * - A bus reset alone after a completion
      - The flag stays in the core. IRQ_STATUS[2] reads 1 again a few ``aclk`` cycles after the reset, once the synchronizer has passed it, and ``irq`` follows once IRQ_ENABLE[2] is written with 1.
 
-Software of release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~
+Software of releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 accepted a write of 1 to IRQ_ENABLE bit 2 and ignored it, and read both IRQ_ENABLE[2] and IRQ_STATUS[2] as 0. On release 1.2:
+Releases 1.0 and 1.1 (VERSION 0x00010001) have no CAPTURE_DONE. They accepted a write of 1 to IRQ_ENABLE bit 2 and ignored it, and read both IRQ_ENABLE[2] and IRQ_STATUS[2] as 0. Software written for them sees the following on this design:
 
-- ``irq`` behaves as in release 1.1 as long as software never writes 1 to IRQ_ENABLE bit 2. A driver that writes 0xFFFFFFFF to IRQ_ENABLE and clears only bits 0 and 1 sees ``irq`` rise at the end of every capture. It stays high until the driver clears IRQ_STATUS bit 2 or IRQ_ENABLE bit 2, or starts the next capture, or until a reset.
+- ``irq`` behaves as before as long as software never writes 1 to IRQ_ENABLE bit 2. A driver that writes 0xFFFFFFFF to IRQ_ENABLE and clears only bits 0 and 1 sees ``irq`` rise at the end of every capture. It stays high until the driver clears IRQ_STATUS bit 2 or IRQ_ENABLE bit 2, or starts the next capture, or until a reset.
 - IRQ_STATUS[2] reads 1 after every completed capture, whatever IRQ_ENABLE holds. Software that compares IRQ_STATUS with a value that it expects, rather than testing bits 0 and 1, sees that bit. IRQ_ENABLE[2] reads back what was written.
 - VERSION reads 0x00010101 instead of 0x00010001.
 

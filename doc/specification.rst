@@ -7,7 +7,7 @@ The filter structure is that of equations (3) and (4) in "A Post-Equalization Te
 
 The block is one flat hard macro ``xpic`` on IHP SG13G2 with about 32,000 placed cells and four RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs. Ports and registers are specified in :doc:`interface`.
 
-Release 1.1 of the block is the layout built from commit b476e42 in run r14, from an empty build folder. The sign-off command passes it under the release bars, and the project's own checks pass with nothing on the pending list, so the whole ``make signoff`` ends in pass and the block is signed off. Release 1.0 (commit 213186c, run r11) missed two targets of Clock tree and power grid, register skew on ``clk`` (0.327 ns against 0.3 ns) and skew among the decision registers (0.108 ns against 0.05 ns); release 1.1 meets them with 0.211 ns and 0.018 ns. The placed design has 58,539 cells, more than the estimate above (see Size and FB_TAPS). Release 1.2 adds the capture-done interrupt as an ECO on the final database of release 1.1 (see Release 1.2: capture-done interrupt). Release 1.2 is the layout built from commit 65846ab in run r17, from an empty build folder. The sign-off command passes both configurations, ``xpic`` and ``xpic_capture_done``, under the release bars, and the own checks pass on both final databases with nothing pending, so release 1.2 is signed off. It keeps the 58,539 cells of release 1.1 but the 251 that the ECO removed, and adds 420, for 58,707.
+Release 1.1 of the block is the layout built from commit b476e42 in run r14, from an empty build folder. The sign-off command passes it under the release bars, and the project's own checks pass with nothing on the pending list, so the whole ``make signoff`` ends in pass and the block is signed off. Release 1.0 (commit 213186c, run r11) missed two targets of Clock tree and power grid, register skew on ``clk`` (0.327 ns against 0.3 ns) and skew among the decision registers (0.108 ns against 0.05 ns); release 1.1 meets them with 0.211 ns and 0.018 ns. The placed design has 58,539 cells, more than the estimate above (see Size and FB_TAPS). Release 1.2 (commit 65846ab, run r17) added the capture-done interrupt (see Capture done) to the routed layout of release 1.1 by an ECO, which removed 251 cells and added 420, for 58,707, and it was signed off in the same way. The RTL of this design holds release 1.2's function, and the flow builds a new layout from it.
 
 Structure
 ---------
@@ -216,7 +216,18 @@ Capture
 
 A capture writes the next 256 output pairs, one per output valid, into ``u_capture_x`` and ``u_capture_y`` at entries 0 to 255. Each word holds the order code, the frame marker and the soft I and Q values. The core's ``capture_running`` is high from the start command to the 256th write.
 
-The bus side sets ``capture_busy`` in the ``aclk`` domain when the start write is accepted, after any capture read in progress, and then sends the start command. In every other cycle ``capture_busy`` loads the OR of "the start transfer is in flight" and the synchronized ``capture_running``, so it clears at the first edge at which that transfer is complete and the synchronized ``capture_running`` is low. The core raises ``capture_running`` in the cycle in which it raises the acknowledge, so busy cannot clear before the capture has started. A core reset drops ``capture_running`` and so clears busy. A bus reset alone clears ``capture_busy``, which is set again one edge after the synchronized ``capture_running`` is seen high, well before the bus guard lets the first access through. While busy, capture reads complete with SLVERR, so the memory is never read on port B while port A writes it.
+The bus side sets ``capture_busy`` in the ``aclk`` domain when the start write is accepted, after any capture read in progress, and then sends the start command. In every other cycle ``capture_busy`` loads the OR of "the start transfer is in flight" and the synchronized ``capture_running``, so it clears at the first edge at which that transfer is complete and the synchronized ``capture_running`` is low. The core raises ``capture_running`` in the cycle in which it raises the acknowledge, so busy cannot clear before the capture has started. A core reset drops ``capture_running`` and so clears busy. A bus reset alone clears ``capture_busy``, which is set again one edge after the synchronized ``capture_running`` is seen high. The bus side's ``busy``, which drives STATUS[1], CAPTURE[0] and the refusal of CAPX and CAPY reads, is ``capture_busy`` OR the synchronized ``capture_running``, so it follows the capture from the first cycle after a bus reset, one edge earlier than ``capture_busy`` alone. While busy, capture reads complete with SLVERR, so the memory is never read on port B while port A writes it.
+
+Capture done
+~~~~~~~~~~~~
+
+The flag CAPTURE_DONE and its interrupt behave at the ports as :doc:`interface`, "Capture-done interrupt" states. The capture unit holds its capture state in ``taking``, which a start sets and the 256th take clears. It reports a completion, ``capture_complete``, in the cycle in which it writes entry 255 while ``taking`` is clear. That is the 256th write of a capture that was not restarted. After a start performed in the cycle of the 256th take, ``taking`` is set in the write cycle whether or not a pair arrives then, so that write reports nothing. The core side of ``xpic_regs`` holds ``capture_done_flag`` beside ``overflow_flag`` and ``mismatch_flag``::
+
+   capture_done_flag <= ~capture_start & (capture_complete | (capture_done_flag & ~clear_mask[2]))
+
+where ``capture_start`` is the register that starts the capture unit, so the start wins over a completion and a completion over a clear. ``core_rst_n`` resets it. The flag is the top bit of the six-bit status synchronizer ``u_status_sync``. On the bus side, IRQ_STATUS[2] is the synchronized flag AND NOT ``busy``, ``irq_enable`` is three bits wide with reset value 3'b011, and the clear command carries bits [2:0]. VERSION holds REVISION = 1 in bits [11:8].
+
+``capture_done_flag`` is on ``clk``, and the flag's two synchronizer stages and ``irq_enable[2]`` are on ``aclk``. As in every synchronizer, the first stage stays a plain flip-flop. The others are scan flip-flops, ``capture_done_flag`` in a ``clk`` chain and the other two in chain 7.
 
 Configuration crossings
 -----------------------
@@ -327,7 +338,7 @@ The plan's first estimate was 440,000 um2 of cells (2,300 scan flip-flops at 64 
    * - Core at 56%, (613,269 + 385,067) / 0.56
      - 1,782,743 um2
 
-A die of W x H with W = 1.4 H and a core of (W - 2m) x (H - 2m) gives, after rounding to the site and row grids, a die of 1652.64 x 1183.14 um (1,955,304 um2, ratio 1.397) and a core of 1592.16 x 1122.66 um (1,787,454 um2, 55.9%). Scan replacement, clock tree and timing repair add area after this count, so placed utilization is higher (65% after the clock tree in run r04). The RTL is frozen at the content of commit d53bdbb, after the first full pass to GDS and sign-off (runs r05 and r07), and this outline is fixed with it. A later RTL change needs a reason from a report, a review or a failing test, recorded with the change.
+A die of W x H with W = 1.4 H and a core of (W - 2m) x (H - 2m) gives, after rounding to the site and row grids, a die of 1652.64 x 1183.14 um (1,955,304 um2, ratio 1.397) and a core of 1592.16 x 1122.66 um (1,787,454 um2, 55.9%). Scan replacement, clock tree and timing repair add area after this count, so placed utilization is higher (65% after the clock tree in run r04). The RTL was frozen at the content of commit d53bdbb, after the first full pass to GDS and sign-off (runs r05 and r07), and this outline is fixed with it. A later RTL change needs a reason from a report, a review or a failing test, recorded with the change. The first such change is release 1.2's capture-done interrupt, whose reason is that release, and it keeps the outline.
 
 Size and FB_TAPS
 ~~~~~~~~~~~~~~~~
@@ -460,21 +471,6 @@ Sizes and margins
      - 36 mV
 
 The SRAM figures are read from the kit's Liberty for the macro at the slow corner, with 5.35 ns of clock to output at a clock transition of 0.15 ns. The cell areas are estimates. No figure in this chapter comes from a synthesis, placement or timing run of this design.
-
-Release 1.2: capture-done interrupt
------------------------------------
-
-Release 1.2 adds the flag CAPTURE_DONE and its interrupt, as :doc:`interface`, "Capture-done interrupt (release 1.2)" states at the ports. The RTL of release 1.1 stays in ``rtl/`` and the change is a patch in ``eco/capture_done/``, which the build applies to a copy of ``rtl/`` and ``tb/``. The patched design has its own sign-off configuration, ``xpic_capture_done``, with the same limits as ``xpic``.
-
-The capture unit holds its capture state in ``taking``, which a start sets and the 256th take clears. It reports a completion, ``capture_complete``, in the cycle in which it writes entry 255 while ``taking`` is clear. That is the 256th write of a capture that was not restarted. After a start performed in the cycle of the 256th take, ``taking`` is set in the write cycle whether or not a pair arrives then, so that write reports nothing. The core side of ``xpic_regs`` holds ``capture_done_flag`` beside ``overflow_flag`` and ``mismatch_flag``::
-
-   capture_done_flag <= ~capture_start & (capture_complete | (capture_done_flag & ~clear_mask[2]))
-
-where ``capture_start`` is the register that starts the capture unit, so the start wins over a completion and a completion over a clear. ``core_rst_n`` resets it. The status synchronizer ``u_status_sync`` is widened from five to six bits, with the flag as its new top bit, so the existing bits keep their flip-flops. On the bus side, ``busy`` = ``capture_busy`` OR the synchronized ``capture_running`` drives STATUS[1], CAPTURE[0], the refusal of CAPX and CAPY reads and the mask. The OR makes busy follow the synchronized ``capture_running`` from its first cycle after a bus reset, one edge earlier than ``capture_busy`` alone; IRQ_STATUS[2] is the synchronized flag AND NOT ``busy``; ``irq_enable`` is three bits wide with reset value 3'b011; the clear command carries bits [2:0]; VERSION gains REVISION = 1 in bits [11:8].
-
-The new flip-flops are ``capture_done_flag`` (``clk``), the sixth bit of both stages of ``u_status_sync`` and ``irq_enable[2]`` (both ``aclk``). The first stage of the synchronizer stays a plain flip-flop, as in every synchronizer. ``capture_done_flag`` is a scan flip-flop in the ``clk`` chain that passes nearest to it, and the second synchronizer stage and ``irq_enable[2]`` are scan flip-flops in chain 7, which grows by two. The ECO's run record names the flops that each one was put in front of.
-
-Release 1.2 is made without a new placement. No spare cells exist, so the change is an all-layer ECO on the final database of release 1.1 as ``make`` rebuilds it: the patched RTL is synthesized with release 1.1's synthesis settings, the fan-in cones of the changed registers are copied into the database and the gates that no longer drive anything are removed, the new cells are placed beside the cells that they connect to while every other cell stays locked, the new scan flip-flops are spliced into their chains, and only the nets whose pins changed are routed again. Ports, pins, pin order and the outline do not change, so release 1.2 has release 1.1's LEF. Its sign-off configuration compares the result with release 1.1's final database (placement, clock tree, pins and outline) and holds the ECO to goals on the cells added, removed and moved and the nets routed again, which were set from the patch before the ECO ran.
 
 Reference model
 ---------------

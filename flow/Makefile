@@ -94,7 +94,7 @@ endef
 
 .PHONY: yosys synth floorplan global-place place cts grt route eco final gds ci-place ci-check \
 	check-floorplan loop-report clock-report detour-report path-picture clean handoff handoff-views handoff-check \
-	handoff-selftest handoff-parasitics handoff-netlists handoff-sdc handoff-liberty handoff-loop handoff-gds
+	handoff-selftest handoff-parasitics handoff-netlists handoff-lef handoff-sdc handoff-liberty handoff-loop handoff-gds
 
 yosys:
 	$(call check,yosys)
@@ -171,83 +171,6 @@ final gds: eco
 		$(MAKE) -f $(ROOT)/flow/Makefile -k clock-report loop-report STAGE=6_final || \
 		echo "final: the clock or loop report has failures, see its log"; }; }
 	@mv $(RESULTS)/final.hash $(RESULTS)/final.stamp
-
-# release 1.2: the capture-done change, an ECO on the final database of
-# release 1.1 (variant base) in a variant of its own. The patched RTL is
-# synthesized with the frozen settings, cones.py finds the logic to copy, and
-# eco.tcl copies it into the database, places and routes it
-CD = capture_done
-CD_SRC = $(ROOT)/build/capture_done/src
-CD_RESULTS = $(WORK)/results/ihp-sg13g2/xpic/$(CD)
-CD_REPORTS = $(WORK)/reports/ihp-sg13g2/xpic/$(CD)
-CD_BASE = $(WORK)/results/ihp-sg13g2/xpic/base
-CD_DESIGN = $(ROOT)/eco/capture_done/design.json
-CD_FILES = $(addprefix $(ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(CD_DESIGN)"))["files"]))'))
-CD_SCRIPTS = $(addprefix $(ROOT)/eco/capture_done/,cones.py eco.tcl finish.tcl) $(SCRIPTS)/name_check.tcl
-CD_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-CD_RUN = $(ORFS) run FLOW_VARIANT=$(CD) RUN_SCRIPT=$(ROOT)/eco/capture_done/eco.tcl XPIC_CD_START=../base/6_final \
-	XPIC_CD_EDITS=$(CD_RESULTS)/patch/edits.json
-CD_HASH = { cat $(CD_BASE)/final.stamp $(CD_RESULTS)/patch/edits.json $(CD_SCRIPTS) && \
-	echo "FILL_CELLS=$(FILL_CELLS)"; } | sha256sum
-
-.PHONY: capture-done-src capture-done-synth capture-done-patch capture-done-plan capture-done-goals capture-done capture-done-picture capture-done-lef handoff-lef
-
-# the patched copy is made anew on every call; stages judge its content
-capture-done-src:
-	rm -rf $(CD_SRC)
-	mkdir -p $(CD_SRC)
-	cp -r $(ROOT)/rtl $(ROOT)/tb $(CD_SRC)/
-	patch -s -p1 -d $(CD_SRC) < $(ROOT)/eco/capture_done/rtl.patch
-	if [ -f $(ROOT)/eco/capture_done/tb.patch ]; then patch -s -p1 -d $(CD_SRC) < $(ROOT)/eco/capture_done/tb.patch; fi
-
-capture-done-synth: capture-done-src
-	$(MAKE) -f $(ROOT)/flow/Makefile yosys VARIANT=$(CD) VERILOG_FILES="$(CD_FILES)" RTL="$(CD_DESIGN) $(CD_FILES)"
-
-capture-done-patch: capture-done-synth
-	$(MAKE) -f $(ROOT)/flow/Makefile yosys VARIANT=base
-	mkdir -p $(CD_RESULTS)/patch $(CD_REPORTS)
-	python3 $(ROOT)/eco/capture_done/cones.py $(CD_BASE)/1_2_yosys.v $(CD_RESULTS)/1_2_yosys.v $(CD_LIBERTY) \
-		$(ROOT)/rtl $(CD_SRC)/rtl $(CD_RESULTS)/patch | tee $(CD_REPORTS)/patch.txt
-
-# the edits and the sweep alone, without placement or routing: the cells
-# that the ECO adds and removes, before it runs
-capture-done-plan: capture-done-patch
-	$(MAKE) -f $(ROOT)/flow/Makefile final VARIANT=base
-	$(CD_RUN) RUN_LOG_NAME_STEM=capture_done_plan XPIC_CD_PLAN=$(CD_REPORTS)/plan.txt
-
-# the [frozen] table and goals of signoff/xpic_capture_done.toml, from the plan
-capture-done-goals: capture-done-plan
-	python3 $(ROOT)/eco/capture_done/goals.py $(CD_REPORTS)/plan.txt $(ROOT)/signoff/xpic_capture_done.toml
-
-capture-done: capture-done-patch
-	$(MAKE) -f $(ROOT)/flow/Makefile final VARIANT=base
-	@$(CD_HASH) >$(CD_RESULTS)/capture_done.hash
-	@cmp -s $(CD_RESULTS)/capture_done.hash $(CD_RESULTS)/capture_done.stamp || { \
-		echo "capture_done: inputs changed, removing its database"; \
-		rm -f $(CD_RESULTS)/5_* $(CD_RESULTS)/6_* $(CD_RESULTS)/capture_done.stamp; }
-	@[ -f $(CD_RESULTS)/6_final.gds ] || { $(CD_RUN) RUN_LOG_NAME_STEM=capture_done_eco && \
-		$(ORFS) run FLOW_VARIANT=$(CD) RUN_SCRIPT=$(ROOT)/eco/capture_done/finish.tcl RUN_LOG_NAME_STEM=capture_done_finish && \
-		$(ORFS) do-finish do-gds FLOW_VARIANT=$(CD) && { \
-		$(MAKE) -f $(ROOT)/flow/Makefile -k clock-report loop-report STAGE=6_final VARIANT=$(CD) || \
-		echo "capture_done: the clock or loop report has failures, see its log"; }; }
-	@mv $(CD_RESULTS)/capture_done.hash $(CD_RESULTS)/capture_done.stamp
-
-# the layout of release 1.2 with the cells that the ECO added ringed in red
-capture-done-picture:
-	python3 $(ROOT)/eco/capture_done/added.py $(CD_RESULTS)/6_final.def $(CD_RESULTS)/capture_done_start_cells.txt \
-		>$(CD_REPORTS)/added.txt
-	$(MAKE) -f $(ROOT)/flow/Makefile path-picture STAGE=6_final VARIANT=$(CD) MARK=$(CD_REPORTS)/added.txt
-
-# release 1.2 keeps the abstract of release 1.1: both are written by the
-# hand-off script and compared byte for byte
-CD_LEF = $(ROOT)/build/capture_done/lef
-capture-done-lef:
-	rm -rf $(CD_LEF)
-	mkdir -p $(CD_LEF)/base $(CD_LEF)/$(CD)
-	$(MAKE) -f $(ROOT)/flow/Makefile handoff-lef VARIANT=base HANDOFF=$(CD_LEF)/base
-	$(MAKE) -f $(ROOT)/flow/Makefile handoff-lef VARIANT=$(CD) HANDOFF=$(CD_LEF)/$(CD)
-	cmp $(CD_LEF)/base/xpic.lef $(CD_LEF)/$(CD)/xpic.lef
-	@echo "capture_done: the LEF of release 1.2 equals that of release 1.1 ($$(wc -l < $(CD_LEF)/$(CD)/xpic.lef) lines)"
 
 # views for chip integration from the final database, each read back by the
 # tool that uses it; handoff-views and handoff-check alone take the database

@@ -4,9 +4,8 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-eco=$root/eco/capture_done
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-work=$root/build/capture_done/proofs
+work=$root/build/mutants/proofs
 seconds=${PROOF_SECONDS:-3600}
 jobs=1
 if [ "${1:-}" = -j ]; then
@@ -21,14 +20,13 @@ done
 yosys -p "help read_slang" >/dev/null 2>&1 || fail "yosys has no slang frontend"
 [ $# -gt 0 ] || fail "no mutant patch given"
 for file in "$here/clock_rule.v" "$here/sg13g2_slgcp_1.sv" "$kit/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
-            "$kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$eco/rtl.patch" "$eco/design.json" "$@"; do
+            "$kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$root/design.json" "$@"; do
   [ -f "$file" ] || fail "missing $file"
 done
 
 sources=$(python3 -c '
 import json, sys
-print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$eco/design.json")
-sources=${sources//build\/capture_done\/src\//}
+print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json")
 
 # the data path and the memories are cut out of both copies: each output
 # of theirs becomes an input shared by the copies, and each input of theirs
@@ -77,8 +75,7 @@ prove() {
   rm -rf "$dir"
   mkdir -p "$dir/gold" "$dir/gate"
   cp -r "$root/rtl" "$dir/gold/"
-  patch -s -p1 -d "$dir/gold" < "$eco/rtl.patch" || { echo "FAIL  $name: rtl.patch does not apply"; return 1; }
-  cp -r "$dir/gold/rtl" "$dir/gate/"
+  cp -r "$root/rtl" "$dir/gate/"
   patch -s -p1 -N -d "$dir/gate" < "$patch" > "$dir/patch.log" 2>&1 || { echo "FAIL  $name: the patch does not apply"; return 1; }
   ! diff -rq "$dir/gold/rtl" "$dir/gate/rtl" >/dev/null || { echo "FAIL  $name: the patch changes nothing"; return 1; }
   for module in $cut_modules; do
@@ -158,6 +155,6 @@ for patch in "$@"; do
   fi
   grep -q '^proved ' "$result" 2>/dev/null || failures=$((failures + 1))
 done
-echo "proofs: $# mutants, $failures not proved, $((SECONDS - started)) s"
+echo "proofs: $(($# - failures)) of $# proved, $((SECONDS - started)) s"
 [ "$failures" -eq 0 ] || { echo "proofs: FAIL"; exit 1; }
 echo "proofs: PASS"

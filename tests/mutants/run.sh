@@ -4,9 +4,8 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-eco=$root/eco/capture_done
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-work=$root/build/capture_done/mutants
+work=$root/build/mutants/bench
 jobs=4
 if [ "${1:-}" = -j ]; then
   jobs=$2
@@ -22,29 +21,28 @@ models=(
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 )
-for file in "${models[@]}" "$eco/rtl.patch" "$eco/tb.patch" "$eco/design.json"; do
+for file in "${models[@]}" "$root/design.json" "$root/tb/xpic_capture_monitor.sv"; do
   [ -f "$file" ] || fail "missing $file"
 done
 if [ $# -gt 0 ]; then
   patches=("$@")
 else
-  patches=("$eco"/mutants/*.patch)
+  patches=("$here"/capture_done/*.patch)
 fi
 for file in "${patches[@]}"; do
   [ -f "$file" ] || fail "no mutant patch $file"
 done
 
-# design file: sources of the patched copy, clock period and bench runs,
-# each named by its test
+# design file: sources, clock period and bench runs, each named by its test
 mapfile -t design < <(python3 -c '
 import json, sys
 design = json.load(open(sys.argv[1]))
 print(" ".join(design["files"] + design["bench"]["files"]))
 print(design["clocks"][0]["period_ns"])
 for run in design["bench"]["plusargs"]:
-    print(run.split()[0].replace("+test=", ""), run)' "$eco/design.json")
-[ "${#design[@]}" -ge 3 ] || fail "cannot read $eco/design.json"
-sources=${design[0]//build\/capture_done\/src\//}
+    print(run.split()[0].replace("+test=", ""), run)' "$root/design.json")
+[ "${#design[@]}" -ge 3 ] || fail "cannot read $root/design.json"
+sources=${design[0]}
 period=${design[1]}
 declare -A plusargs
 all_runs=""
@@ -56,14 +54,12 @@ done
 rm -rf "$work"
 mkdir -p "$work"
 
-# patched copies: the unmutated design runs every bench run, a mutant the
-# runs named on its "runs:" line
+# copies of rtl/ and tb/: the unmutated design runs every bench run, a
+# mutant the runs named on its "runs:" line
 copy() {
   rm -rf "$work/$1"
   mkdir -p "$work/$1/src"
   cp -r "$root/rtl" "$root/tb" "$work/$1/src/"
-  patch -s -p1 -d "$work/$1/src" < "$eco/rtl.patch" || fail "$1: rtl.patch does not apply"
-  patch -s -p1 -d "$work/$1/src" < "$eco/tb.patch" || fail "$1: tb.patch does not apply"
 }
 
 names=(unmutated)
@@ -145,6 +141,7 @@ first_failures() {
 }
 
 failures=0
+caught_mutants=0
 cd "$root"
 for name in "${names[@]}"; do
   caught=""
@@ -166,12 +163,13 @@ for name in "${names[@]}"; do
     echo "mutants: the unmutated design ran $(wc -w <<< "${runs[$name]}") runs"
   elif [ -n "$caught" ]; then
     echo "caught  $name: ${caught%; }"
+    caught_mutants=$((caught_mutants + 1))
   else
     echo "FAIL  $name: survives ${runs[$name]}"
     failures=$((failures + 1))
   fi
 done
 
-echo "mutants: $(( ${#names[@]} - 1 )) mutants, $failures failures, $((SECONDS - started)) s"
+echo "mutants: $caught_mutants of $(( ${#names[@]} - 1 )) caught, $failures failures, $((SECONDS - started)) s"
 [ "$failures" -eq 0 ] || { echo "mutants: FAIL"; exit 1; }
 echo "mutants: PASS"

@@ -1,30 +1,14 @@
 # Kogelberg-XPIC
 
-Kogelberg-XPIC is the joint cross-polar interference canceller of a dual-polarization microwave modem. It aligns the equalized X and Y symbol streams in two deskew SRAMs, cancels cross-polar and post-cursor interference with a 2x2 array of two-tap feedforward filters and a joint decision feedback unit adapted by sign-error LMS, and delivers a 10-bit decision and a 14-bit soft symbol per polarization at one symbol per polarization per cycle of a 140 MHz clock. Two capture SRAMs hold 256 soft symbol pairs for readout over AXI4-Lite. It is built as one flat hard macro `xpic` on IHP SG13G2 with four RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs. Release 1.2 adds an interrupt at the end of a capture (IRQ_STATUS bit 2, CAPTURE_DONE), made as an ECO on the routed layout of release 1.1.
+Kogelberg-XPIC is the joint cross-polar interference canceller of a dual-polarization microwave modem. It aligns the equalized X and Y symbol streams in two deskew SRAMs, cancels cross-polar and post-cursor interference with a 2x2 array of two-tap feedforward filters and a joint decision feedback unit adapted by sign-error LMS, and delivers a 10-bit decision and a 14-bit soft symbol per polarization at one symbol per polarization per cycle of a 140 MHz clock. Two capture SRAMs hold 256 soft symbol pairs for readout over AXI4-Lite, and an interrupt is raised at the end of every capture (IRQ_STATUS bit 2, CAPTURE_DONE). It is built as one flat hard macro `xpic` on IHP SG13G2 with four RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs.
 
-![Cells added by the capture-done ECO ringed in red, run r17](runs/r17_marked.png)
+![Layout of release 1.2 with its worst setup path at slow, run r17](runs/r17_worst_path.png)
 
-Release 1.2 is the layout built from commit 65846ab in run r17: a fresh clone of that commit, built into an empty build folder by `make signoff SIGNOFF_ARGS=--release` and then `make handoff`, at 8 threads. It is release 1.1's layout with the capture-done ECO made on its routed database. The sign-off command gave SIGNOFF PASS for both configurations, `xpic` (release 1.1, 30 passed) and `xpic_capture_done` (release 1.2, 31 passed), every own check passed on both databases, and nothing is pending. The last lines of that `make signoff`:
+The RTL in `rtl/` has the function of release 1.2, whose capture-done interrupt was first made as an ECO on the routed layout of release 1.1. The flow builds one design from it, `xpic`, signed off by `signoff/xpic.toml`. Release 2.0 will be the new layout built from this RTL. The interface specification gives the interrupt at the ports (section "Capture-done interrupt"), including the colliding requests and what software of release 1.1 sees, and the specification gives its implementation (sections "Capture" and "Capture done").
 
-```
-SIGNOFF PASS xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
-signoff: sign-off command: SIGNOFF PASS
-signoff: loop-report: pass
-signoff: clock-report: pass
-signoff: scan-flush: pass
-signoff: xstate: pass
-signoff: PASS
-SIGNOFF PASS xpic_capture_done: 31 passed; not applicable: rebuilt, levels, faults
-signoff: sign-off command: SIGNOFF PASS
-signoff: loop-report: pass
-signoff: clock-report: pass
-signoff: scan-flush: pass
-signoff: xstate: pass
-signoff: PASS
-signoff: xpic PASS, xpic_capture_done PASS
-```
+The RTL was frozen at the content of commit d53bdbb. A later RTL change needs a reason from a report, a review or a failing test, and the commit that makes it records that reason. The first such change is the capture-done interrupt in commit fc722a7, whose reason is release 1.2 itself. The same commit put release 1.2's testbench into `tb/` and took in the lock, which holds that testbench, the workload's files and the limits with release 2.0's power goal (`power_mw` at most 56.4 mW).
 
-The block is signed off only when the whole `make signoff` ends in pass: SIGNOFF PASS from the command and a pass from each own check. Release 1.2 meets that. The ECO stayed inside its goals (420 cells added, 251 removed, none resized or moved, 1,061 nets rerouted against at most 1,118) and its `[frozen]` table (7 of 7). `make handoff` built every view of the patched database and read each one back (16 passed), and `make handoff-selftest` caught all 15 damaged views. The `record` check of `xpic` compared the build with r14's record and passed 17 of 17, so r14's rows in `runs/signoff.csv` stand for `xpic`. The record run of `xpic_capture_done` on the same build (`--record`, with the kit's extra DRC rules, which the release bars leave out above 10,000 cells) gave SIGNOFF PASS, 30 passed, and wrote its 15 figures to `runs/signoff.csv`. They equal the rows that r15's run with `--only` had written, so the committed file is r17's record unchanged. The run record is `runs/r17_release.rst`.
+## Releases
 
 | Release | Commit | Run | Sign-off command (release bars) | Own checks | Signed off |
 |---|---|---|---|---|---|
@@ -32,34 +16,16 @@ The block is signed off only when the whole `make signoff` ends in pass: SIGNOFF
 | 1.1 | b476e42 | r14 | SIGNOFF PASS xpic: 30 passed | pass, pending list empty | yes |
 | 1.2 | 65846ab | r17 | SIGNOFF PASS xpic: 30 passed; SIGNOFF PASS xpic_capture_done: 31 passed | pass on both databases, pending list empty | yes |
 
-Release 1.2 adds the capture-done interrupt (IRQ_STATUS bit 2 and IRQ_ENABLE bit 2, VERSION 0x00010101) as a functional ECO on release 1.1's routed layout. Its LEF, pins and outline are those of release 1.1, and so are its placement and clock tree but for the 251 cells that the ECO removed and the 4 registers that it added. Its hand-off models are margined over a range of drivers at each pin class (integration notes, Liberty models).
+Each release is built from its commit. For release 1.2, clone the repository, check out 65846ab, link `build/` to an empty folder, and run `make signoff SIGNOFF_ARGS=--release` and then `make handoff`. Releases 1.1 (b476e42) and 1.0 (213186c) are built the same way. Release 1.0's flow has no decision register branch and no tree trim, and its `signoff/pending` lists the two open rows. The sign-off of releases 1.2, 1.1 and 1.0 stands on runs r17, r14 and r11, against the limits of their time. Beside today's lock, which holds release 2.0's testbench and power goal, their sign-off from their commits fails the lock check, while their views still build.
 
-Release 1.1 is built from this commit as variant `base`: `make final` builds its database, and `make signoff-xpic` and `make -f flow/Makefile handoff VARIANT=base` sign it off and write its views. In r17 its final database is byte for byte that of run r16, and its sign-off figures equal r14's. Release 1.0 stays buildable from its commit: clone the repository, `git checkout 213186c`, link `build/` to an empty folder, and run `make signoff SIGNOFF_ARGS=--release` and `make handoff` as for any release. Its flow has no decision register branch and no tree trim, and its `signoff/pending` lists the two open rows. Release 1.1 can be built the same way from b476e42.
-
-The RTL is frozen at the content of commit d53bdbb. A later RTL change needs a reason from a report, a review or a failing test, and the commit that makes it records that reason. None was needed after the freeze. The change of release 1.2 leaves `rtl/` and `tb/` as they are: it is a patch in `eco/capture_done/` that `make` applies to a copy under `build/capture_done/src/`.
-
-## Release 1.2: capture-done interrupt
-
-Release 1.2 sets the flag CAPTURE_DONE when a capture has written its 256th entry to both capture SRAMs, shows it in IRQ_STATUS bit 2 and raises `irq` when IRQ_ENABLE bit 2 is set; VERSION reads 0x00010101. The interface's section "Capture-done interrupt (release 1.2)" gives the behaviour at the ports, including the colliding requests and what software of release 1.1 sees, and the specification's section "Release 1.2: capture-done interrupt" gives the implementation. No target of the specification changes, and `signoff/xpic_capture_done.limits.toml` holds the same limits as `xpic`.
-
-| Part | Files | What it does |
-|---|---|---|
-| RTL and testbench patch | `eco/capture_done/rtl.patch`, `tb.patch`, `design.json` | The flag beside OVERFLOW and MISMATCH, the sixth bit of the status synchronizer, the masked IRQ_STATUS bit, IRQ_ENABLE bit 2 and VERSION; the review's cases in the runs `capture`, `reset_core`, `reset_bus` and `axi_errors` |
-| Functional patch | `eco/capture_done/cones.py` | Synthesizes nothing itself: it compares the patched netlist, synthesized with release 1.1's settings, with release 1.1's, module instance by module instance, and lists the logic to copy (60 changed register inputs, 4 new registers, 388 gates copied, 82 gates of release 1.1 reused, 219 gates that nothing reads any more) |
-| ECO | `eco/capture_done/eco.tcl`, `finish.tcl` | Copies the cones into release 1.1's final database, removes the dead cells, keeps every net at 8 loads or fewer, places the new cells with every other cell locked, splices the three new scan flops into their chains, routes the changed nets, then adds antenna diodes and fill in a session of its own |
-| Mutants and proofs | `eco/capture_done/mutants/`, `tests/mutants/` | Five mutants of the patched RTL, each naming the runs that must catch it. `make capture-done-mutants` runs them with a monitor of the flag and CAPTURE_BUSY bound into the design, and `make capture-done-proofs` proves those that the ports cannot tell apart equivalent at the ports |
-| Goals | `eco/capture_done/goals.py`, `make -f flow/Makefile capture-done-goals` | Writes the `[frozen]` table and the goals of `signoff/xpic_capture_done.toml` from the ECO's plan, which applies the edits and the sweep without placement |
-
-### The release run
-
-Run r17 (`runs/r17_release.rst`) built commit 65846ab from a fresh clone into an empty folder in 2 hours 1 minute: release 1.1's flow, the sign-off of `xpic`, the ECO and the sign-off of `xpic_capture_done`, all under the release bars.
+Release 1.2 is release 1.1's layout with the capture-done interrupt made as a functional ECO on its routed database. Its LEF, pins and outline are those of release 1.1, and so are its placement and clock tree but for the 251 cells that the ECO removed and the 4 registers that it added. In run r17 a fresh clone of 65846ab was built into an empty build folder at 8 threads in 2 hours 1 minute. The sign-off command gave SIGNOFF PASS for both of its configurations, `xpic` (release 1.1, 30 passed) and `xpic_capture_done` (release 1.2, 31 passed), every own check passed on both databases, and nothing was pending. The run record is `runs/r17_release.rst`.
 
 | Check on release 1.2 (r17) | Result |
 |---|---|
 | `signoff run signoff/xpic_capture_done.toml --release` | SIGNOFF PASS, 31 passed; goals 10 of 10, `[frozen]` 7 of 7, record 17 of 17 against r15's rows |
 | Own checks on the patched database and RTL | loop report pass (+0.295 ns), clock report pass (insertion 1.734 ns, register skew 0.211 ns, decision register skew 0.018 ns, 3,469 `clk` register pins against 3,468), scan flush pass (8 chains), four-state simulation pass (13) |
 | ECO goals | cells added 420 (at most 430), removed 251 (at most 251), resized 0, moved 0, nets rerouted 1,061 (at most 1,118) |
-| LEF | equal to release 1.1's byte for byte (`make capture-done-lef`, 2,786 lines) |
+| LEF | equal to release 1.1's byte for byte (2,786 lines) |
 | Hand-off of the patched database | `make handoff`: 16 views passed in 10 minutes 35 seconds, Liberty models 0.000 ns optimistic at every corner and driver point; `make handoff-selftest`: 15 of 15 damaged views caught |
 | Record run of `xpic_capture_done` | SIGNOFF PASS, 30 passed, the kit's extra DRC rules among them (drc 3 of 3); its 15 figures in `runs/signoff.csv` equal r15's rows |
 
@@ -73,13 +39,11 @@ Run r17 (`runs/r17_release.rst`) built commit 65846ab from a fresh clone into an
 | Power on `test=workload` (sign-off) | 62.72 mW | 62.75 mW |
 | Static IR drop (sign-off) | 0.136% | 0.136% |
 
-The shift slack fell because the worst shift path, from `rst_n` to `u_regs/reg_rdata[27]`, now runs through ten of the ECO's gates that read the new flag into the read data. Shift runs at 25 MHz, so 22.23 ns remain.
-
-Before the release run, run r15 (`runs/r15_capture_done.rst`) made the ECO on a rebuild of release 1.1 and judged it. It missed the goal on rerouted nets that stood then (1,061 against 738), because that goal left out the nets beside the changed ones that detailed routing rips up and routes again. `goals.py` now allows 400 such nets, measured on the ECO's trial and r15, and the goal of 1,118 was set before r17. Run r16 (`runs/r16_rebuild.rst`) built the same layout again on a new machine, since r15's build was lost with its machine, and the function checks and hand-off of the release commit ran on it before r17. r17's final databases are byte for byte r16's.
+Run r15 (`runs/r15_capture_done.rst`) made the ECO on a rebuild of release 1.1 and missed the goal on rerouted nets that stood then (1,061 against 738), because that goal left out the nets beside the changed ones that detailed routing rips up and routes again. The goal of 1,118 that r17 met allows 400 such nets. Run r16 (`runs/r16_rebuild.rst`) built the same layout again on a new machine, and r17's final databases are byte for byte r16's.
 
 ## Targets and results
 
-Figures from the flow are at the slow corner with extracted parasitics scaled to sign-off's maximum RC (x1.12). Figures from sign-off come from `make signoff` (`signoff run signoff/xpic_capture_done.toml`) under the release bars on run r17, the release run of 1.2, built from commit 65846ab in an empty build folder. The figures of release 1.1 (`xpic`) in the same run equal r14's but where the table gives them.
+Figures from the flow are at the slow corner with extracted parasitics scaled to sign-off's maximum RC (x1.12). Figures from sign-off come from release 1.2's sign-off (`signoff run signoff/xpic_capture_done.toml` of commit 65846ab) under the release bars on run r17, built in an empty build folder. The figures of release 1.1 (`xpic`) in the same run equal r14's but where the table gives them.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -104,7 +68,7 @@ Run records are in `runs/`, with the table of runs in `runs/index.rst`.
 
 ## Power figure
 
-The power figure is the sign-off power check's own simulation of the testbench run `test=workload` on the final netlist with `clk` at 7.14 ns, averaged over the whole run, because `signoff/xpic.toml` sets no `[power]` window and the testbench writes no activity file. About two thirds of that run is steady traffic of 2,500 symbol pairs at one pair per cycle, and the rest is reset, reload and coefficient read-back with the data path idle, so the figure lies below the power of sustained traffic.
+The power figure is the sign-off power check's own simulation of the testbench run `test=workload` on the final netlist with `clk` at 7.14 ns, averaged over the whole run, because the `[power]` table of `signoff/xpic.limits.toml` sets no window and the testbench writes no activity file. About two thirds of that run is steady traffic of 2,500 symbol pairs at one pair per cycle, and the rest is reset, reload and coefficient read-back with the data path idle, so the figure lies below the power of sustained traffic.
 
 ## Open items and known weaknesses
 
@@ -118,13 +82,11 @@ Each item gives its figure and its cause. Figures of release 1.1 come from run r
 - The tree trim moved 14 gate clones one level up on placement parasitics; the moves undo balancing buffers of the tree builder, whose own estimate had called for them.
 - Mutant 18 (`u_dfe_loop.hot` never reset) survives, because the tool's equivalence proof does not finish. It is argued equivalent, not proven: `hot` and the first-tap row values share one gated clock and one reset, `hot` is read only through `select & value`, and the rows reset to zero, so no row depends on `hot` until the first symbol edge after a reset, at which both versions load the same value.
 - The Liberty models of release 1.1 as handed off in r14 carried no on-chip variation (up to 0.273 ns optimistic for input hold at slow and 0.094 ns at fast against the block). Release 1.2 margined them against the block's own timing, but only at the sign-off's drivers, an `sg13g2_buf_4` on every input. The hand-off now margins each model over a range of drivers, `sg13g2_buf_1` to `sg13g2_buf_16` on the data and AXI inputs and `sg13g2_buf_4` to `sg13g2_buf_16` on `clk` and `aclk`, and its check times each model at the ends of that range and at the sign-off's drivers and fails on any optimism above 1 ps. The integration notes (Liberty models) give the transitions at the pins and the figures. In the hand-off of run r16, which built release 1.1 and the capture-done ECO on it again as r15 did, the models margined at `sg13g2_buf_4` alone were up to 0.171 ns optimistic at slow (`rst_n` setup, with `sg13g2_buf_1` on the inputs and `sg13g2_buf_16` on the clocks), 0.078 ns at typ and 0.049 ns at fast, and `make handoff-selftest` shows the check failing on the slow one. Margined over the range, no model is optimistic at any of the five driver points. The range costs up to 0.171, 0.078 and 0.049 ns of input slack at the sign-off's drivers at slow, typ and fast (`rst_n` setup, and 0.101, 0.046 and 0.026 ns on the symbol and AXI inputs), and the largest pessimism over the range is 0.228, 0.109 and 0.062 ns (`rst_n` hold). The clock pins need at least `sg13g2_buf_4`: with `sg13g2_buf_2` on the clocks, 82 output arcs at slow had no single clock-to-output value that meets both output setup and output hold. The check times only the ends of the range. Nine driver points between them were timed once in a probe, which found no problem at any corner. The chip must derate the models' cell delays by 5%, because the clock-to-output arcs carry none of their own. The models leave out the paths between the clocks.
-- Five mutants made by hand on a copy of release 1.2's patched RTL (`eco/capture_done/mutants/`, design review M1 to M5) passed every run of the bench: the capture start does not clear the flag, a capture restarted at its 256th take still completes, the completion comes one cycle early, CAPTURE_BUSY without the OR with the synchronized capture status, and a clear that wins over a completion in the same cycle. `make capture-done-mutants` now catches all five (commit ac6ac00). The sign-off's own bench catches two of them, the early completion and the clear that wins, in its `capture` run, whose clears now land in the completion's cycle and in the cycles around it. The other three are caught only by the capture monitor, which reads the flag and CAPTURE_BUSY inside the design, so the sign-off, whose bench must not reach inside, does not compile it. `make capture-done-proofs` proves these three equivalent at the ports (commit ac6ac00), so no bench at the ports can catch them. The proofs hold `scan_en` and `test_mode` at 0 and assume a rising `clk` edge in every `aclk` period. The same proof run on the clear that wins, which is not equivalent, stopped undecided after 50 minutes, because its shortest difference at the ports lies beyond a whole capture of 256 pairs. Both mutants that the sign-off drew in the new logic (`clear_mask[2]` and `done_status` stuck at 1) are caught (`make bench-capture-done` on commit ac6ac00).
+- Five mutants of the capture-done logic made by hand (`tests/mutants/capture_done/`, design review M1 to M5) passed every run of the bench: the capture start does not clear the flag, a capture restarted at its 256th take still completes, the completion comes one cycle early, CAPTURE_BUSY without the OR with the synchronized capture status, and a clear that wins over a completion in the same cycle. `make capture-done-mutants` catches all five (RTL of commit fc722a7, 214 s at 4 jobs). The sign-off's own bench catches two of them, the early completion and the clear that wins, in its `capture` run, whose clears now land in the completion's cycle and in the cycles around it. The other three are caught only by the capture monitor, which reads the flag and CAPTURE_BUSY inside the design, so the sign-off, whose bench must not reach inside, does not compile it. `make capture-done-proofs` proves these three equivalent at the ports (RTL of commit fc722a7, 985 s at 3 jobs), so no bench at the ports can catch them. The proofs hold `scan_en` and `test_mode` at 0 and assume a rising `clk` edge in every `aclk` period. The same proof run on the clear that wins, which is not equivalent, stopped undecided after 50 minutes, because its shortest difference at the ports lies beyond a whole capture of 256 pairs. Both mutants that the sign-off drew in the new logic (`clear_mask[2]` and `done_status` stuck at 1) are caught (the function checks of `xpic_capture_done` on commit ac6ac00).
 - The bus guard relies on the core performing a command that it sampled just before a bus reset within the guard's 8 `aclk` cycles. Without the clock rule, the proof of CAPTURE_BUSY without the OR found this sequence in 180 steps: `clk` stops for 14 `aclk` cycles after a bus reset, the guard ends, a start write is accepted, and the bus side takes the core's late acknowledge of the earlier command for the start's. The core then performs the start after the start's transfer has completed and the busy register has cleared, so CAPTURE_BUSY reads 0 until the synchronized capture status rises, and a CAPX read in those cycles completes with OKAY while the capture may already write. At the specification's clocks the core acknowledges about 5 `clk` and 2 `aclk` periods after the reset, well inside the guard. The guard is release 1.1's. It was neither changed nor analysed further.
 - Release 1.2's setup slack in shift mode is +22.23 ns at slow, 2.72 ns below release 1.1's. The worst shift path, from `rst_n` to `u_regs/reg_rdata[27]`, runs through ten of the ECO's gates that read the new flag into the read data (r17). The ECO runs no timing repair, and shift runs at 25 MHz.
 - r17's final databases are byte for byte those of r16, built on the same machine. No file of r14 or r15 was kept, so release 1.1's database in r17 is r14's only as far as its equal sign-off figures show. r16 and r17 keep checksums of their final files for the next rebuild.
 - The hand-off models hold for clock drivers of `sg13g2_buf_4` and stronger only: with `sg13g2_buf_2` on the clocks, 82 output arcs at slow had no clock-to-output value that meets both output setup and output hold (integration notes, Liberty models).
-- `eco/capture_done/eco.tcl` repeats the 16 lines of routing settings and commands of the frozen ECO stage's `flow/scripts/eco.tcl`, which stays as it is so that release 1.1 builds unchanged.
-- The capture-done ECO runs no timing repair, because the resizer would also act on frozen nets. Its new cells are small gates on short nets with buffer trees in front of more than 8 loads, and its timing is judged after routing by the sign-off and the reports.
 - The GDS has filler cells but no metal density fill. No density rule was run on it beyond the sign-off DRC.
 - The own clock report aborted once in run r11 (OpenROAD `ORD-2018`, in a worker thread of its arrival search, while it seeded the input delays that count from a reference pin). The cause inside OpenROAD was not found. The clock and loop reports now time on one thread, so that search runs no worker threads: the clock report then ran 8 times in a row on r11's final database and 4 times on a copy of r14's, and once each in r14's final stage and `make signoff`, without an abort (r14 record). A crash still fails the check.
 - Two reports run at once on one build shared the flow's extraction files: a clock report run by hand beside another report on r14's build stopped on a SPEF syntax error (`STA-1670`). Each report now extracts into a folder of its own and removes it after reading (`flow/scripts/report_parasitics.tcl`); a clock report and a loop report then ran at once on a copy of r14's final database and both passed (r15 record).
@@ -140,31 +102,28 @@ Each item gives its figure and its cause. Figures of release 1.1 come from run r
 | Clock tree fanout, insertion delay, skew, loop register skew, SRAM clock lead, worst register clock pin slew | `make -f flow/Makefile clock-report STAGE=...` | 0 failures on both final databases of r17, as on r14 and r15, the patched one with its new `clk` register (insertion 1.734 ns, register skew 0.211 ns, decision register skew 0.018 ns); it failed on r11 with 2 and on the stock tree with 3 |
 | SRAM detour: routed length against pin box for SRAM pin nets and nets along the pin edges | `make -f flow/Makefile detour-report STAGE=...` | 1.02 and 1.08, r09 routed |
 | Scan shift through every chain on the netlist | `tests/scan/run.sh DB.odb` | 8 passed on both final databases of r17, as on r14 and r15 (chain lengths from the ECO's chain report) |
-| Four-state start-up in Icarus, no control output unknown after reset | `tests/xstate/run.sh [design file]` | 13 passed on the RTL of release 1.1 and the patched RTL of release 1.2 in r17 |
+| Four-state start-up in Icarus, no control output unknown after reset | `tests/xstate/run.sh` | 13 passed on the RTL of commit fc722a7, as on the RTL of release 1.1 and the patched RTL of release 1.2 in r17 |
 | Verdict of the own checks against the pending list: a listed miss is open, an unlisted miss, a crash or a row under which the check passes fails | `tests/own/verdict.py` (last step of `make signoff`), `make verdict-selftest` | PASS on both configurations of r17 with an empty list, as on r14; the selftest shows all 9 outcomes; on r11's logs a removed row, an added row (r11 record) and an empty list (r14 record) each failed |
 | Hand-off views read back by their consumers, Liberty models checked against the block's own timing at the ends of the range of drivers with no optimism allowed | `make handoff`, `make handoff-selftest` | 16 views passed on the patched databases of r16 and of the release run r17, whose models are equal byte for byte (largest optimism 0.000 ns at every corner and driver point), 15 of 15 damaged views caught, among them the slow model margined at `sg13g2_buf_4` alone (1,300 problems of optimism at the ends of the range); the unmargined models of r14 fail the model check (0.273 ns optimistic at slow, 0.094 ns at fast) |
-| Release 1.2 keeps release 1.1's LEF | `make capture-done-lef` | equal (2,786 lines), r17 as in r15 |
-| Mutants of release 1.2's patch, each caught by the runs that its patch names, and the unmutated design passing all 12 runs with the capture monitor | `make capture-done-mutants` | 5 of 5 caught, 215 s at 4 jobs (commit ac6ac00). It failed on `busy_without_status` judged by `reset_core` alone (survives), and on a testbench whose clear sweep stops one edge before the completion and whose `reset_bus` run has no bus reset during a capture (the unmutated design fails `capture`, "no clear reached the completion's cycle", and `reset_bus`, "the reset_bus run never released a bus reset while the core captured") |
-| Equivalence at the ports of the mutants that the ports cannot tell apart: a Yosys miter of the control logic with the data path cut out, ABC `dprove` | `make capture-done-proofs` | 3 of 3 proved, 852 s at 3 jobs (65846ab, the release commit of 1.2; 824 s for ac6ac00). Not equivalent, as it must be, for IRQ_ENABLE[2] reset to 1 (frame 23) and for a capture that leaves out entry 3 (frame 227, commit b352749). With a 5 s limit `busy_without_status` failed as undecided |
-| ECO goals and `[frozen]` table regenerate from the plan | `make -f flow/Makefile capture-done-goals` | the plan of r15's database wrote the committed table again unchanged (before the router allowance was added) |
+| Mutants of the capture-done logic, each caught by the runs that its patch names, and the unmutated design passing all 12 runs with the capture monitor | `make capture-done-mutants` | 5 of 5 caught in 214 s at 4 jobs on the RTL and testbench of commit fc722a7 (215 s on the patched RTL of release 1.2, commit ac6ac00). It failed on `busy_without_status` judged by `reset_core` alone (survives), and on a testbench whose clear sweep stops one edge before the completion and whose `reset_bus` run has no bus reset during a capture (the unmutated design fails `capture`, "no clear reached the completion's cycle", and `reset_bus`, "the reset_bus run never released a bus reset while the core captured") |
+| Equivalence at the ports of the mutants that the ports cannot tell apart: a Yosys miter of the control logic with the data path cut out, ABC `dprove` | `make capture-done-proofs` | 3 of 3 proved in 985 s at 3 jobs on the RTL of commit fc722a7, beside a flow run at 8 threads (852 s on the patched RTL of release 1.2 at 65846ab, 824 s at ac6ac00). Not equivalent, as it must be, for IRQ_ENABLE[2] reset to 1 (frame 23) and for a capture that leaves out entry 3 (frame 227, commit b352749). With a 5 s limit `busy_without_status` failed as undecided |
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `xpic.sv` is the top (release 1.1) |
-| `eco/capture_done/` | release 1.2: the patch of `rtl/` and `tb/`, its design file, and the scripts of the ECO |
-| `tb/` | self-checking top-level testbench, twelve runs |
-| `tests/` | vectors written by `tests/cases/make_vectors.py` from the reference model, the scan flush, the four-state simulation, the read-back checks of the hand-off views, the verdict of the own checks, and the mutant runs and equivalence proofs of release 1.2 |
+| `rtl/` | SystemVerilog, one module per file; `xpic.sv` is the top |
+| `tb/` | self-checking top-level testbench with twelve runs, and the capture monitor that only the mutant runs compile (both locked) |
+| `tests/` | vectors written by `tests/cases/make_vectors.py` from the reference model (the workload's four files locked), the scan flush, the four-state simulation, the read-back checks of the hand-off views, the verdict of the own checks, and the mutants of the capture-done logic in `tests/mutants/capture_done/` with their runs and equivalence proofs |
 | `model/` | bit-exact reference model of the data path, per symbol |
 | `doc/` | specification, interface, integration notes and design review (reStructuredText) |
 | `flow/` | SDC for the modes `func` and `shift`, ORFS settings and the Tcl scripts of each stage |
-| `signoff/` | sign-off configurations `xpic.toml` (release 1.1) and `xpic_capture_done.toml` (release 1.2, with the ECO's `[frozen]` table and goals); `pending` lists open items (keys with a colon for the command's checks, keys without for the own checks); the `*.limits.toml` files hold the specification's limits |
+| `signoff/` | sign-off configuration `xpic.toml`; `xpic.limits.toml` holds the specification's limits and the power goal (locked); `pending` lists open items (keys with a colon for the command's checks, keys without for the own checks) |
 | `runs/` | run table and records |
 
 ## Tools
 
-The project needs these tools installed on the machine: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 PDK (`PDK_ROOT`). It also uses `patch`. Only SIGNOFF PASS from `signoff run signoff/xpic.toml` (release 1.1) and `signoff run signoff/xpic_capture_done.toml` (release 1.2) counts as signed off.
+The project needs these tools installed on the machine: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 PDK (`PDK_ROOT`). It also uses `patch`. Only SIGNOFF PASS from `signoff run signoff/xpic.toml` counts as signed off.
 
 ## Test command
 
@@ -172,6 +131,6 @@ The project needs these tools installed on the machine: the `signoff` command (t
 make test
 ```
 
-This is what CI runs (`.ci/run`). From a clean clone of commit 2b968cd, with an empty HOME, it passed in 12 minutes on the machine of run r16 beside `make capture-done-proofs`, and from c9f46ac in 16 minutes beside r17's record run (on the earlier machine, 21 minutes for 931b7dd beside a record run of r15). It runs the model's self-check and the selftest of the own checks' verdict, and then three jobs side by side with 4 threads each: `signoff run signoff/xpic.toml --only lock,design,bench,coverage,mutants` on the RTL of release 1.1; the same checks of `signoff/xpic_capture_done.toml` on the patched RTL and testbench of release 1.2 (`make bench-capture-done`); and the flow of release 1.1 through global placement with its checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, `signoff run --early` on the placed database, and the floorplan and scan check of the placed design. After them `make capture-done-mutants` runs the five mutants of release 1.2 on 4 jobs; it took 3 minutes 16 seconds in the CI run of 2b968cd above. `make capture-done-proofs` (about 14 minutes on 3 jobs) runs outside CI.
+This is what CI runs (`.ci/run`, with `JOBS=4`). It runs the model's self-check and the selftest of the own checks' verdict, and then two jobs side by side. `make bench` is `signoff run signoff/xpic.toml --only lock,design,bench,coverage,mutants` on the RTL and testbench, on `JOBS` threads. `make early` is the flow through global placement in variant `ci` on `NUM_CORES` threads (8 unless given) with its checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, then `signoff run --early` on the placed database on `JOBS` threads, and the floorplan and scan check of the placed design. After them `make capture-done-mutants` runs the five mutants of the capture-done logic on 4 jobs. `make capture-done-proofs` (14 to 17 minutes on 3 jobs) runs outside CI. The last run of `make test JOBS=2 NUM_CORES=2`, with an empty HOME and beside a flow run at 8 threads, passed in 13 minutes 29 seconds, the mutants taking 231 s of it.
 
-`make place` runs the flow through detailed placement with a timing report and the loop report. `make signoff` rebuilds release 1.1 from a clean checkout to GDS, with the routed ECO of its flow, then the capture-done ECO of release 1.2 on its final database (`make capture-done`), and signs off both: `make signoff-xpic` runs `signoff run signoff/xpic.toml` with the loop and clock reports, the scan flush and the four-state simulation on release 1.1's database, and `make signoff-capture-done` the same for `signoff/xpic_capture_done.toml` on the patched database and RTL. Every check runs, and `tests/own/verdict.py` then prints, for each configuration, the command's verdict, each own check as pass, open (with its rows) or FAIL, and the whole; the last line gives both wholes, and `make signoff` exits 0 when neither failed, as the command does. `SIGNOFF_ARGS=--release` applies the release bars and `SIGNOFF_ARGS=--record` rewrites the configuration's rows of `runs/signoff.csv`; the command takes only one of the two in a run, so each record is a run of `make signoff-xpic` or `make signoff-capture-done` of its own. With `SIGNOFF_TAG=-record` such a run writes into folders and logs of its own under `build/signoff/`, so that it can run on the same build beside another sign-off run. In r14, from an empty build folder with 8 threads, the flow took 2 hours 27 minutes (r11: 1 hour 57 minutes), the sign-off under the release bars 31 minutes and the own checks 9 minutes; a sign-off without the release bars also runs the kit's extra DRC rules and takes about 1 hour 40 minutes. In r15 the capture-done ECO took 35 minutes from the patched synthesis to its reports (the detailed routing of its changed nets 15 of them), and its sign-off under the release bars with the own checks 27 minutes. `make handoff` then writes the views of release 1.2 for chip integration into `build/handoff/` and reads each one back, and `make capture-done-lef` shows that release 1.2's LEF equals release 1.1's. A stage of the flow runs again only when the content of its inputs changes. `VARIANT=NAME` builds and judges a trial in its own folder.
+`make place` runs the flow through detailed placement with a timing report and the loop report. `make signoff` builds the block from a clean checkout to GDS, with the routed timing ECO of its flow, and signs it off: `signoff run signoff/xpic.toml`, then the loop and clock reports, the scan flush and the four-state simulation on the final database and the RTL. Every check runs, and `tests/own/verdict.py` then prints the command's verdict, each own check as pass, open (with its rows) or FAIL, and the whole. `make signoff` exits 0 when the whole is pass or open, as the command does. `SIGNOFF_ARGS=--release` applies the release bars and `SIGNOFF_ARGS=--record` rewrites the rows of `runs/signoff.csv`. The command takes only one of the two in a run, so a record is a run of `make signoff` of its own. With `SIGNOFF_TAG=-record` such a run writes into folders and logs of its own under `build/signoff/`, so that it can run on the same build beside another sign-off run. In r14, from an empty build folder with 8 threads, the flow took 2 hours 27 minutes (r11: 1 hour 57 minutes), the sign-off under the release bars 31 minutes and the own checks 9 minutes. A sign-off without the release bars also runs the kit's extra DRC rules and takes about 1 hour 40 minutes. `make handoff` then writes the views for chip integration into `build/handoff/` and reads each one back, and `make handoff-selftest` gives the read-back checks damaged views and passes only if every one is caught. A stage of the flow runs again only when the content of its inputs changes. `VARIANT=NAME` builds and judges a trial in its own folder.
