@@ -187,3 +187,13 @@ Every run that decided something, newest last. Timing is at the slow corner (set
      - 0
      - 789,621 (``xpic_capture_done``, sign-off); 788,199 (``xpic``)
      - :doc:`r17_release`
+   * - r18
+     - fc722a7 (release 1.2's RTL, release 1.1's flow)
+     - GDS; sign-off under the release bars, SIGNOFF FAIL on the power goal (63.23 mW) and the record, own checks pass
+     - +0.020 (func, sign-off)
+     - 0.000
+     - +0.134 (fast, sign-off)
+     - 0
+     - 0
+     - 792,316 (sign-off)
+     - :doc:`r18_baseline`
