@@ -40,10 +40,10 @@ floorplan.settings = MAKE_TRACKS FASTROUTE_TCL ROUTING_LAYER_ADJUSTMENT POST_FLO
 place.files = $(addprefix $(SCRIPTS)/,io_place.tcl post_global_place.tcl scan_chains.tcl)
 place.settings = PLACE_DENSITY PRE_IO_PLACEMENT_TCL POST_GLOBAL_PLACE_TCL \
 	XPIC_SCAN_CHAINS OR_SEED
-cts.files = $(addprefix $(SCRIPTS)/,clone_gates.tcl clock_fanout.tcl post_cts.tcl clock_taps.tcl loop_branch.tcl \
+cts.files = $(addprefix $(SCRIPTS)/,clone_gates.tcl clock_fanout.tcl clock_sizes.tcl post_cts.tcl clock_taps.tcl loop_branch.tcl \
 	sram_clock.tcl clock_trim.tcl)
 cts.settings = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_ARGS PRE_CTS_TCL XPIC_GATE_SINKS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL XPIC_SRAM_CLOCK_LEAD \
-	XPIC_LOOP_BRANCH XPIC_LOOP_BRANCH_CELL XPIC_LOOP_ROOT_CELLS XPIC_LOOP_TAP_REACH XPIC_CLOCK_SKEW \
+	XPIC_LOOP_BRANCH XPIC_LOOP_BRANCH_CELL XPIC_LOOP_ROOT_CELLS XPIC_LOOP_TAP_REACH XPIC_CLOCK_SKEW XPIC_CLOCK_SIZE_LEVELS XPIC_CLOCK_SLEW \
 	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 grt.files = $(SCRIPTS)/sram_diodes.tcl $(SCRIPTS)/route_layers.tcl $(SCRIPTS)/antennas.tcl
 grt.settings = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR XPIC_GRT_REPAIR_ITERATIONS
@@ -92,7 +92,7 @@ define run
 	@mv $(RESULTS)/$(1).hash $(RESULTS)/$(1).stamp
 endef
 
-.PHONY: yosys synth floorplan global-place place cts grt route eco final gds ci-place ci-check \
+.PHONY: seed yosys synth floorplan global-place place cts grt route eco final gds ci-place ci-check \
 	check-floorplan loop-report clock-report detour-report path-picture clean handoff handoff-views handoff-check \
 	handoff-selftest handoff-parasitics handoff-netlists handoff-lef handoff-sdc handoff-liberty handoff-loop handoff-gds
 
@@ -281,6 +281,18 @@ ci-check:
 	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/ci_check.tcl RUN_LOG_NAME_STEM=ci_check
 	$(MAKE) -f $(ROOT)/flow/Makefile check-floorplan STAGE=3_3_place_gp
 
+# a trial takes the results of variant FROM up to stage UPTO and their
+# stamps, so that it makes again only the stages that its own settings change
+FROM ?= base
+UPTO ?= place
+upto = $(filter-out $(call from,$(1),$(STAGES)),$(STAGES)) $(1)
+seed:
+	@[ "$(FROM)" != "$(VARIANT)" ] && [ -f $(WORK)/results/ihp-sg13g2/xpic/$(FROM)/$(UPTO).stamp ]
+	mkdir -p $(RESULTS) $(REPORTS) $(WORK)/objects/ihp-sg13g2/xpic/$(VARIANT)
+	cd $(WORK)/results/ihp-sg13g2/xpic/$(FROM) && cp $(foreach stage,$(call upto,$(UPTO)),$($(stage).results) $(stage).stamp) \
+		clock_period.txt $(RESULTS)/
+	cp $(WORK)/objects/ihp-sg13g2/xpic/$(FROM)/abc.constr $(WORK)/objects/ihp-sg13g2/xpic/$(VARIANT)/
+
 clean:
 	rm -rf $(WORK)/results/ihp-sg13g2/xpic/$(VARIANT) $(WORK)/logs/ihp-sg13g2/xpic/$(VARIANT) \
 		$(WORK)/reports/ihp-sg13g2/xpic/$(VARIANT) $(WORK)/objects/ihp-sg13g2/xpic/$(VARIANT)
@@ -288,3 +300,5 @@ clean:
 # prints the input hash of STAGE as check computes it
 stage-hash:
 	@$(call hash,$(STAGE))
+
+include $(ROOT)/flow/power.mk

@@ -70,6 +70,10 @@ Run records are in `runs/`, with the table of runs in `runs/index.rst`.
 
 The power figure is the sign-off power check's own simulation of the testbench run `test=workload` on the final netlist with `clk` at 7.14 ns, averaged over the whole run, because the `[power]` table of `signoff/xpic.limits.toml` sets no window and the testbench writes no activity file. About two thirds of that run is steady traffic of 2,500 symbol pairs at one pair per cycle, and the rest is reset, reload and coefficient read-back with the data path idle, so the figure lies below the power of sustained traffic.
 
+Between sign-off runs, `make -f flow/Makefile power-report STAGE=3_place VARIANT=...` reports the power of any stage's database (`flow/power.mk`). It writes the stage's netlist, runs the workload run of the locked testbench on it in Verilator (cells from the kit's typical Liberty, the clock gate model of the scan check and the kit's SRAM model, `tests/power/`), splits the activity into windows and reads each into OpenROAD with the typical Liberty and the `func` SDC (`flow/scripts/power_report.tcl`). Parasitics are estimated from the placement before routing and extracted at nominal RC after it. The traffic window runs from the first to the last cycle in which a valid input or output is sampled high, and idle is the rest of the run. The tables in `build/flow/reports/ihp-sg13g2/xpic/VARIANT/power_STAGE/` give the power by group, kind and unit for the whole run, the traffic and the idle windows, and the 30 largest instances. The report fails unless the run ends in BENCH PASS, every read of activity annotates at least 95% of the pins, and every line of the tool's reports is parsed. `make -f flow/Makefile power-selftest STAGE=... VARIANT=...` damages copies of a finished report's inputs, each of which must fail.
+
+The whole run and the time-weighted mean of its windows agree in the combinational group and in the switching power of every group but the clock group. They differ in the internal power of the SRAMs and scan flops, which the Liberty gives under conditions on several pins whose joint probability report_power forms from each pin's own duty. Over the whole run this gives the deskew SRAMs about two thirds of the power that the windows give them, because their enables are high together in traffic only.
+
 ## Open items and known weaknesses
 
 Each item gives its figure and its cause. Figures of release 1.1 come from run r14 and are equal in r17; those of release 1.2 come from r17. Nothing is on the pending list.
@@ -114,7 +118,7 @@ Each item gives its figure and its cause. Figures of release 1.1 come from run r
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `xpic.sv` is the top |
 | `tb/` | self-checking top-level testbench with twelve runs, and the capture monitor that only the mutant runs compile (both locked) |
-| `tests/` | vectors written by `tests/cases/make_vectors.py` from the reference model (the workload's four files locked), the scan flush, the four-state simulation, the read-back checks of the hand-off views, the verdict of the own checks, and the mutants of the capture-done logic in `tests/mutants/capture_done/` with their runs and equivalence proofs |
+| `tests/` | vectors written by `tests/cases/make_vectors.py` from the reference model (the workload's four files locked), the scan flush, the four-state simulation, the power report's netlist simulation, the read-back checks of the hand-off views, the verdict of the own checks, and the mutants of the capture-done logic in `tests/mutants/capture_done/` with their runs and equivalence proofs |
 | `model/` | bit-exact reference model of the data path, per symbol |
 | `doc/` | specification, interface, integration notes and design review (reStructuredText) |
 | `flow/` | SDC for the modes `func` and `shift`, ORFS settings and the Tcl scripts of each stage |
