@@ -432,6 +432,95 @@ As built in release 1.1 (run r14), the decision registers, which all lie behind 
 
 The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps. The TopMetal1 straps are the block's supply pins, because TopMetal2 belongs to the chip. The Metal5 straps cross the Metal4 supply pins of each SRAM. The VDD pins of the data columns lie within 47 um of the pin edge and the array supply beyond 53 um, so each SRAM has two Metal5 straps per net on its far half and one VDD strap 44 um from its pin edge, which keeps the 42 um next to the pin edge free for signals. The SRAM supply pins whose names end in "!" have explicit global connections. Signals use Metal1 to Metal5. The static drop must stay within 3% of the supply on VDD and on VSS.
 
+Power
+-----
+
+The power figure is the sign-off's ``power_mw``: the testbench run ``+test=workload`` simulated on the final netlist without cell delays, ``func`` mode, the typical corner (typ_1p20V_25C), extracted parasitics, averaged over the whole run of 26.92 us (3,770 ``clk`` cycles). The specification's limit is 56.4 mW, 10% below release 1.2 (62.75 mW in run r17). Two thirds of the run (2,506 cycles) is traffic at one symbol pair per cycle, and the rest is idle: reset and configuration before the traffic (395 cycles) and coefficient read-back after it (869 cycles). Glitches are not counted, because the activity comes from a zero-delay simulation.
+
+The flow's own power report (``make -f flow/Makefile power-report STAGE=... VARIANT=...``) simulates the same run on the netlist of any stage and reports the groups, the units and the largest instances for the whole run and for the traffic and idle windows, with placement estimates before routing and extracted parasitics after it. On the baseline's final database (run r18) it reads 63.09 mW for the whole run, against the sign-off's 63.23 mW. The SRAMs' internal power is given in their Liberty under conditions on several pins at once, which the timer forms from each pin's own duty, so the macro group of the whole run (7.66 mW) is not the time-weighted mean of its windows (11.30 mW).
+
+Baseline
+~~~~~~~~
+
+Run r18 is release 1.2's RTL through release 1.1's flow. Its groups, from the sign-off and from the flow's report on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - Whole run (sign-off)
+     - Traffic
+     - Idle
+   * - Clock (tree buffers and clock gates)
+     - 20.99
+     - 28.26
+     - 6.58
+   * - Sequential
+     - 20.55
+     - 29.12
+     - 2.70
+   * - Combinational
+     - 14.02
+     - 20.79
+     - 0.42
+   * - Macro
+     - 7.67
+     - 16.86
+     - 0.29
+   * - Total
+     - 63.23
+     - 95.03
+     - 9.98
+
+Internal power is 45.70 mW of the whole, switching 17.52 mW and leakage 0.01 mW. In traffic the units draw, in mW: clock tree 26.38, ``u_ffe`` 18.18 (11.35 of it combinational), ``u_deskew_x`` and ``u_deskew_y`` 8.52 each (the SRAMs), ``u_lms`` 15.22, ``u_dfe_loop`` 9.59, ``u_deskew`` 5.54, ``u_fb_tail`` 1.01 and ``u_regs`` 0.82. In idle every data path gate is closed, and 6.0 of the 9.98 mW are the clock tree above the gate clones and the ungated registers.
+
+The tree builder chose ``sg13g2_buf_16`` for every buffer it added, also for the 786 leaf buffers that each drive up to 8 register clock pins a few microns away. The 1,035 such buffers draw 19.30 mW of the whole run. They are the one large item that the flow can change without touching the function.
+
+Out of reach
+~~~~~~~~~~~~
+
+No lever of this release reaches these parts, about 42 mW of the 63.23 mW:
+
+- The deskew SRAMs write and read in every traffic cycle (7.67 mW over the run).
+- The registers draw 20.55 mW, 18.29 mW of it internal power, which comes with every clock edge behind an open gate and with every change of their data. Only fewer registers or fewer cycles with an open gate would lower it, and both change the RTL.
+- The combinational logic of the feedforward products, the LMS updates and the loop switches with the data (14.02 mW). Its form is the synthesis script's, and a different adder form saves little (below).
+
+Levers
+~~~~~~
+
+Ranked by the expected saving over the whole run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 22 24
+
+   * - Lever
+     - Saving (mW)
+     - Judged at
+     - Taken
+   * - Leaf buffers of the clock tree sized to their loads: each tree buffer that drives no other tree buffer takes the smallest of ``sg13g2_buf_4``, ``_8`` and ``_16`` whose output slew at slow stays within 0.10 ns (``flow/scripts/clock_sizes.tcl``)
+     - 8.77
+     - Tree stage, propagated clocks, flow's power report (run r19)
+     - yes, run r20
+   * - Upper levels of the tree sized down as well
+     - about 3
+     - Tree stage (run r19)
+     - no: with the level above the leaves sized too, the latest registers arrived 0.18 ns later, and the register skew after the trim was 0.46 ns against 0.25 ns with the leaves alone
+   * - A gate of the symbol enable ahead of the tree above the gate clones, which stops it in idle
+     - at most 2.0 (6.0 mW of idle clock tree over a third of the run)
+     - RTL change with a proof, then the tree stage
+     - no
+   * - Cells on paths with slack sized down after the post-tree repair and after the routed repair (``repair_timing -recover_power``)
+     - about 0.3
+     - After each repair, with fanout, slew, capacitance, hold at fast and the loop slack held
+     - no
+   * - Brent-Kung carry trees in place of the platform's Kogge-Stone map in synthesis
+     - about 0.3
+     - Placement
+     - no
+
+The second lever's figure is the clock tree's remaining 11.5 mW at the tree stage of run r19 less what ``sg13g2_buf_8`` would draw in the ~270 upper buffers. The fourth comes from a trial on r18's tree database, where ``repair_timing -recover_power 100`` with a setup margin of 0.3 ns resized 644 cells and lowered the default-activity estimate by 1.7%, and left 0.005 ns of hold, so hold repair would have to follow. The fifth comes from synthesizing ``xpic_ffe`` alone with the two maps, which differ by 3.2% of its cell area. Radix-4 Booth multipliers (Yosys ``synth -booth``) made that module 15% larger and were dropped.
+
 Sizes and margins
 -----------------
 

@@ -64,6 +64,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(XPIC_ROOT)/flow/scripts/post_cts.tcl
+# tree buffers of the lowest levels sized down to the clock slew at slow
+export XPIC_CLOCK_SIZE_LEVELS ?= 1
+export XPIC_CLOCK_SLEW ?= 0.10
 export XPIC_SRAM_CLOCK_LEAD = 0.6
 # the decision registers' branch (loop_branch.tcl): fanouts from its root
 # down, the buffer at every level, the root sizes and the reach of its tap

@@ -6,6 +6,10 @@ set ::clock_tree_built 1
 source $::env(XPIC_SDC_FILE)
 estimate_parasitics -placement
 
+# smallest leaf buffers that keep the clock slew
+source $::env(XPIC_ROOT)/flow/scripts/clock_sizes.tcl
+estimate_parasitics -placement
+
 # the decision registers' own branch, then the sram taps, then the trim of
 # the rest toward the register skew target
 source $::env(XPIC_ROOT)/flow/scripts/loop_branch.tcl
