@@ -37,8 +37,8 @@ synth.settings = ADDITIONAL_LEFS CORNERS SLOW_LIB_FILES FAST_LIB_FILES
 floorplan.files = $(addprefix $(SCRIPTS)/,floorplan.tcl scan.tcl tracks.tcl macro_place.tcl keep_out.tcl pdn.tcl)
 floorplan.settings = MAKE_TRACKS FASTROUTE_TCL ROUTING_LAYER_ADJUSTMENT POST_FLOORPLAN_TCL MACRO_PLACEMENT_TCL \
 	MACRO_PLACE_HALO POST_MACRO_PLACE_TCL PDN_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-place.files = $(addprefix $(SCRIPTS)/,io_place.tcl post_global_place.tcl scan_chains.tcl)
-place.settings = PLACE_DENSITY PRE_IO_PLACEMENT_TCL POST_GLOBAL_PLACE_TCL \
+place.files = $(addprefix $(SCRIPTS)/,io_place.tcl post_global_place.tcl scan_chains.tcl) $(ROOT)/flow/pins.txt
+place.settings = PLACE_DENSITY PRE_IO_PLACEMENT_TCL XPIC_PIN_LIST POST_GLOBAL_PLACE_TCL \
 	XPIC_SCAN_CHAINS OR_SEED
 cts.files = $(addprefix $(SCRIPTS)/,clone_gates.tcl clock_fanout.tcl clock_sizes.tcl post_cts.tcl clock_taps.tcl loop_branch.tcl \
 	sram_clock.tcl clock_trim.tcl)

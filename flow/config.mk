@@ -47,6 +47,8 @@ export MAX_ROUTING_LAYER = Metal5
 # placement
 export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = $(XPIC_ROOT)/flow/scripts/io_place.tcl
+# pins of releases 1.1 and 1.2 (flow/scripts/pin_list.tcl)
+export XPIC_PIN_LIST = $(XPIC_ROOT)/flow/pins.txt
 # the loop cells are placed freely: the placer draws them to the output
 # registers that they feed (see the specification, floorplan)
 export POST_GLOBAL_PLACE_TCL = $(XPIC_ROOT)/flow/scripts/post_global_place.tcl

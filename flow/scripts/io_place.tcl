@@ -1,51 +1,36 @@
+# every signal pin takes the place, layer and shape of releases 1.1 and 1.2
+# from XPIC_PIN_LIST, so that the abstract stays theirs. The list was
+# written from the placement of commit 65846ab, where the pin placer put
+# the groups on the edges that the floorplan gives them (check_floorplan.tcl
+# holds every pin to its group's edge and range)
 set block [ord::get_db_block]
 
-# srams by role
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+set listed 0
+set source [open $::env(XPIC_PIN_LIST)]
+while {[gets $source line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
         continue
     }
-    set box [$inst getBBox]
-    foreach role {deskew_x deskew_y capture_x capture_y} {
-        if {[string match *${role}* [$inst getName]]} {
-            set left($role) [ord::dbu_to_microns [$box xMin]]
-            set right($role) [ord::dbu_to_microns [$box xMax]]
-            set bottom($role) [ord::dbu_to_microns [$box yMin]]
-            set top($role) [ord::dbu_to_microns [$box yMax]]
-        }
+    lassign $line name layer x_low y_low x_high y_high
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "io place: $name of $::env(XPIC_PIN_LIST) is no port"
+    }
+    set width [ord::dbu_to_microns [expr {$x_high - $x_low}]]
+    set height [ord::dbu_to_microns [expr {$y_high - $y_low}]]
+    set x [ord::dbu_to_microns [expr {($x_low + $x_high) / 2}]]
+    set y [ord::dbu_to_microns [expr {($y_low + $y_high) / 2}]]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr listed
+}
+close $source
+
+set signals 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signals
     }
 }
-
-# port groups by name
-proc ports {patterns} {
-    set found {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend found [$bterm getName]
-                break
-            }
-        }
-    }
-    return $found
+if {$listed != $signals} {
+    error "io place: $listed pins listed in $::env(XPIC_PIN_LIST), the design has $signals signal ports"
 }
-
-# the band between the sram rows, and the gaps between the srams of a row
-set band_bottom $top(deskew_x)
-set band_top $bottom(deskew_y)
-set middle [expr {($band_bottom + $band_top) / 2.0}]
-set gap_left [expr {$right(deskew_y) + 15.0}]
-set gap_right [expr {$left(capture_y) - 15.0}]
-
-# symbols enter west, Y above X, with the core clock and reset between them
-set_io_pin_constraint -pin_names [ports {in_y_*}] -region left:[expr {$middle + 20.0}]-[expr {$band_top - 20.0}]
-set_io_pin_constraint -pin_names [ports {clk rst_n}] -region left:[expr {$middle - 8.0}]-[expr {$middle + 8.0}]
-set_io_pin_constraint -pin_names [ports {in_x_*}] -region left:[expr {$band_bottom + 20.0}]-[expr {$middle - 20.0}]
-
-# decisions and soft symbols leave east, Y above X
-set_io_pin_constraint -pin_names [ports {out_y_*}] -region right:[expr {$middle + 10.0}]-[expr {$band_top - 20.0}]
-set_io_pin_constraint -pin_names [ports {out_x_*}] -region right:[expr {$band_bottom + 20.0}]-[expr {$middle - 10.0}]
-
-# bus, its clock and reset and the interrupt in the north gap, test ports in the south gap
-set_io_pin_constraint -pin_names [ports {aclk aresetn s_axi_* irq}] -region top:$gap_left-$gap_right
-set_io_pin_constraint -pin_names [ports {scan_en test_mode scan_in* scan_out*}] -region bottom:$gap_left-$gap_right
+puts "io place: $listed pins placed from $::env(XPIC_PIN_LIST)"
