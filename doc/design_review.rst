@@ -236,7 +236,7 @@ Findings C1 to C5 come from the review of the plan for the capture-done interrup
 Release 2.0: new layout with power recovered
 --------------------------------------------
 
-Findings P4 and P5 come from the review of the plan for release 2.0, a new layout of this RTL that draws at most 56.4 mW on the workload run, read against the released design and its runs.
+Findings P1 to P5 come from the review of the plan for release 2.0, a new layout of this RTL that draws at most 56.4 mW on the workload run, read against the released design and its runs.
 
 .. list-table::
    :header-rows: 1
@@ -247,6 +247,21 @@ Findings P4 and P5 come from the review of the plan for release 2.0, a new layou
      - Severity
      - Fix
      - Covered by
+   * - P1
+     - The flow repairs timing first after the clock tree, so sizing down before the tree would act on cells that electrical repair added for fanout, slew and capacitance. Placement has ideal clocks, and the worst path of release 1.2 (an LMS accumulator into the feedforward sum, +0.064 ns) runs from a late gate branch into an early one, so a lever accepted on placed timing could fail at sign-off.
+     - high
+     - Synthesis and RTL levers are judged for power at placement, the clock lever at the tree stage with propagated clocks, sizing only after the post-tree and the routed repair with the electrical limits held, and timing only on a routed trial timed as the sign-off times it.
+     - Run r19 (the clock lever at the tree stage against the clock report's targets and the loop report), run r20 (its routed trial, sign-off timing and power against r18)
+   * - P2
+     - An RTL change for power was judged by nothing that compares it with release 1.2: the locked testbench's one unfreeze during traffic accepts a tolerance, and ``equiv`` and ``rtl`` compare the layout with the changed RTL.
+     - high
+     - Each RTL change is proved sequentially equivalent to release 1.2's module at its ports, or at the top with the SRAM pins shared, before a flow run, and an unproved change is not taken.
+     - No RTL change was made for power: ``rtl/`` is that of commit fc722a7 (release 1.2's function). The lever that would need one, a gate of the symbol enable ahead of the tree above the gate clones, was not taken (specification, Power)
+   * - P3
+     - The data path gates already have clones near the leaves and every data path gate is open in traffic, so moving gates nearer the leaves only adds clock pins that switch in every cycle.
+     - medium
+     - The clock lever works on the tree's own buffering, and for idle on stopping the tree above the clones. The levers are ranked on the baseline's breakdown, split into traffic and idle.
+     - Run r18 (the baseline's breakdown by group and unit, traffic and idle, in the specification's section Power) and run r19
    * - P4
      - The workload's vectors (2,500 pairs of 16-QAM with fixed coupling) were not locked, so a shorter segment or another QAM order would move ``power_mw`` with no change of the design while the testbench and the throughput goal still passed.
      - medium
