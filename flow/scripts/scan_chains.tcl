@@ -77,17 +77,24 @@ dict for {chain flops} $chains {
 close $report
 
 # the chains reach scan_in and scan_out after the flow has buffered the
-# ports, so each scan port gets its own buffer here, placed at its pin
+# ports, so each scan port gets its own buffer here, placed at its pin.
+# scan_en gets one too: the port buffering skips it under case analysis,
+# and the resizer's fanout repair may hang two buffers on the port (r21)
 set core [$block getCoreArea]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 foreach port [$block getBTerms] {
     set name [$port getName]
-    if {![regexp {^scan_(in|out)\[(\d+)\]$} $name found direction chain]} {
+    if {$name eq "scan_en"} {
+        set direction in
+        set label scan_en
+    } elseif {[regexp {^scan_(in|out)\[(\d+)\]$} $name found direction chain]} {
+        set label scan_${direction}_${chain}
+    } else {
         continue
     }
     set net [$port getNet]
-    set inner [odb::dbNet_create $block "scan_${direction}_${chain}_buffered"]
-    set buffer [odb::dbInst_create $block $buffer_master "scan_${direction}_${chain}_buffer"]
+    set inner [odb::dbNet_create $block "${label}_buffered"]
+    set buffer [odb::dbInst_create $block $buffer_master "${label}_buffer"]
     if {$direction eq "in"} {
         foreach iterm [$net getITerms] {
             $iterm disconnect
