@@ -97,6 +97,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # sign-off scales them. on r05 the flow read setup within 0.03 ns of
 # sign-off, and hold at fast 0.08 ns better than sign-off
 export XPIC_ECO_SETUP_MARGIN ?= 0.05
+# register skew bound of eco_lift.tcl at slow on extracted parasitics
+export XPIC_ECO_CLOCK_SKEW ?= 0.27
 export XPIC_ECO_HOLD_MARGIN ?= 0.15
 export XPIC_ECO_ITERATIONS ?= 300
 export XPIC_ECO_SLEW ?= 1.0

@@ -80,6 +80,9 @@ remove_fillers
 est::set_parasitics_src placement
 set_dont_use $::env(DONT_USE_CELLS)
 
+# early registers lifted toward the register skew target
+source $::env(XPIC_ROOT)/flow/scripts/eco_lift.tcl
+
 # nets that the router took round an sram channel load their small drivers
 # far beyond what the placement estimate showed, and the resizer loses sight
 # of that once it touches the net. each such driver gets a strong buffer
