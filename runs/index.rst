@@ -197,3 +197,23 @@ Every run that decided something, newest last. Timing is at the slow corner (set
      - 0
      - 792,316 (sign-off)
      - :doc:`r18_baseline`
+   * - r19
+     - 8d83106 (six tree settings from r18's placement)
+     - tree stage of each
+     - +0.004 to -0.035 (tree stage)
+     - up to -0.103
+     - +0.099 (leaves sized, slow)
+     - not run
+     - not run
+     - not run
+     - :doc:`r19_clock_sizes`
+   * - r20
+     - 8d83106 (clock leaves sized, r18's placement)
+     - GDS; sign-off under the release bars, SIGNOFF FAIL on the record only, power 54.53 mW, own checks of loop, clock and scan pass
+     - +0.034 (func, sign-off)
+     - 0.000
+     - +0.125 (fast, sign-off)
+     - 0
+     - 0
+     - 769,322 (sign-off)
+     - :doc:`r20_clock_lever`

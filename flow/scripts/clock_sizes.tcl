@@ -17,18 +17,37 @@ proc tree_buffer {inst} {
         && [[$output getNet] getSigType] eq "CLOCK"}]
 }
 
-# height above the leaves, 0 for a buffer that drives no tree buffer
+# height above the leaves, 0 for a buffer that drives no tree buffer and no
+# clock gate: a gate's branch lies behind it, so a buffer in front of a gate
+# is no leaf (r21: sized down, it made one gate's registers the latest, 1.862 ns)
 proc tree_height {inst} {
     if {[info exists ::clock_height($inst)]} {
         return $::clock_height($inst)
     }
     set height 0
     foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [tree_buffer [$iterm getInst]]} {
-            set height [expr {max($height, [tree_height [$iterm getInst]] + 1)}]
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && ([tree_buffer $load] || [[$load getMaster] getName] eq "sg13g2_slgcp_1")} {
+            set height [expr {max($height, [tree_height_of $load] + 1)}]
         }
     }
     set ::clock_height($inst) $height
+    return $height
+}
+
+proc tree_height_of {inst} {
+    if {[tree_buffer $inst]} {
+        return [tree_height $inst]
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set height 0
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [tree_buffer [$iterm getInst]]} {
+                set height [expr {max($height, [tree_height [$iterm getInst]] + 1)}]
+            }
+        }
+    }
     return $height
 }
 
