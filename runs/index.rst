@@ -209,7 +209,7 @@ Every run that decided something, newest last. Timing is at the slow corner (set
      - :doc:`r19_clock_sizes`
    * - r20
      - 8d83106 (clock leaves sized, r18's placement)
-     - GDS; sign-off under the release bars, SIGNOFF FAIL on the record only, power 54.53 mW, own checks of loop, clock and scan pass
+     - GDS; sign-off under the release bars, SIGNOFF FAIL on the record only, power 54.53 mW, own checks pass
      - +0.034 (func, sign-off)
      - 0.000
      - +0.125 (fast, sign-off)

@@ -13,26 +13,40 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(OBJECTS_DIR)/${input}_$corner.spef
 }
 
-# the clock tree's figures on the extracted parasitics of the routed input,
-# at slow: the tree stage judged them on placement parasitics
-proc eco_clock_lines {when} {
-    set loop {}
-    foreach pattern $::env(XPIC_LOOP_REGISTERS) {
-        foreach cell [get_cells -quiet $pattern] {
-            lappend loop [get_full_name $cell]
-        }
-    }
-    set all {}
-    set decision {}
+# clock pins of the clk registers, SRAMs aside: {pin arrival_at_slow cell}
+proc clk_register_pins {} {
+    set pins {}
     foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
         set cell [get_cells -of_objects $pin]
         if {"clk" ni [lmap found [get_property $pin clocks] {get_name $found}]
             || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
             continue
         }
-        set arrival [get_property $pin arrival_max_rise]
+        lappend pins [list $pin [get_property $pin arrival_max_rise] [get_full_name $cell]]
+    }
+    return $pins
+}
+
+proc loop_register_cells {} {
+    set loop {}
+    foreach pattern $::env(XPIC_LOOP_REGISTERS) {
+        foreach cell [get_cells -quiet $pattern] {
+            lappend loop [get_full_name $cell]
+        }
+    }
+    return $loop
+}
+
+# the clock tree's figures on the extracted parasitics of the routed input,
+# at slow: the tree stage judged them on placement parasitics
+proc eco_clock_lines {when} {
+    set loop [loop_register_cells]
+    set all {}
+    set decision {}
+    foreach entry [clk_register_pins] {
+        lassign $entry pin arrival cell
         lappend all $arrival
-        if {[get_full_name $cell] in $loop} {
+        if {$cell in $loop} {
             lappend decision $arrival
         }
     }

@@ -7,27 +7,8 @@
 # hold the specification's 0.3 ns.
 # the first size of equal cost is kept, so the small cells come first
 set lift_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_2}
-set lift_loop {}
-foreach pattern $::env(XPIC_LOOP_REGISTERS) {
-    foreach cell [get_cells -quiet $pattern] {
-        lappend lift_loop [get_full_name $cell]
-    }
-}
-
-proc lift_pins {} {
-    set pins {}
-    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {"clk" ni [lmap found [get_property $pin clocks] {get_name $found}]
-            || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
-            continue
-        }
-        lappend pins [list $pin [get_property $pin arrival_max_rise] [get_full_name $cell]]
-    }
-    return $pins
-}
-
-set pins [lift_pins]
+set lift_loop [loop_register_cells]
+set pins [clk_register_pins]
 set latest [tcl::mathfunc::max {*}[lmap entry $pins {lindex $entry 1}]]
 set floor [expr {$latest - $::env(XPIC_ECO_CLOCK_SKEW)}]
 set groups [dict create]
