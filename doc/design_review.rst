@@ -261,7 +261,7 @@ Findings P1 to P5 come from the review of the plan for release 2.0, a new layout
      - The data path gates already have clones near the leaves and every data path gate is open in traffic, so moving gates nearer the leaves only adds clock pins that switch in every cycle.
      - medium
      - The clock lever works on the tree's own buffering, and for idle on stopping the tree above the clones. The levers are ranked on the baseline's breakdown, split into traffic and idle.
-     - Run r18 (the baseline's breakdown by group and unit, traffic and idle, in the specification's section Power) and run r19
+     - Run r18 (the baseline's breakdown by group and unit, traffic and idle, in the specification's section Power), run r19 (the tree stage's trials against the 1.8 ns insertion, 0.3 ns skew and 0.05 ns among the decision registers), and runs r20 and r22 on the final database, where the own clock report judges the same three figures; the first candidate, run r21, missed the insertion delay there (1.853 ns) and r22 met it (1.665 ns)
    * - P4
      - The workload's vectors (2,500 pairs of 16-QAM with fixed coupling) were not locked, so a shorter segment or another QAM order would move ``power_mw`` with no change of the design while the testbench and the throughput goal still passed.
      - medium

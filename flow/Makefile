@@ -40,16 +40,16 @@ floorplan.settings = MAKE_TRACKS FASTROUTE_TCL ROUTING_LAYER_ADJUSTMENT POST_FLO
 place.files = $(addprefix $(SCRIPTS)/,io_place.tcl post_global_place.tcl scan_chains.tcl) $(ROOT)/flow/pins.txt
 place.settings = PLACE_DENSITY PRE_IO_PLACEMENT_TCL XPIC_PIN_LIST POST_GLOBAL_PLACE_TCL \
 	XPIC_SCAN_CHAINS OR_SEED
-cts.files = $(addprefix $(SCRIPTS)/,clone_gates.tcl clock_fanout.tcl clock_sizes.tcl post_cts.tcl clock_taps.tcl loop_branch.tcl \
+cts.files = $(addprefix $(SCRIPTS)/,clone_gates.tcl clock_fanout.tcl clock_port.tcl clock_sizes.tcl post_cts.tcl clock_taps.tcl loop_branch.tcl \
 	sram_clock.tcl clock_trim.tcl)
 cts.settings = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_ARGS PRE_CTS_TCL XPIC_GATE_SINKS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL XPIC_SRAM_CLOCK_LEAD \
-	XPIC_LOOP_BRANCH XPIC_LOOP_BRANCH_CELL XPIC_LOOP_ROOT_CELLS XPIC_LOOP_TAP_REACH XPIC_CLOCK_SKEW XPIC_CLOCK_SIZE_LEVELS XPIC_CLOCK_SLEW \
+	XPIC_LOOP_BRANCH XPIC_LOOP_BRANCH_CELL XPIC_LOOP_ROOT_CELLS XPIC_LOOP_TAP_REACH XPIC_CLOCK_SKEW XPIC_CLOCK_LATEST XPIC_CLOCK_SIZE_LEVELS XPIC_CLOCK_SLEW \
 	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 grt.files = $(SCRIPTS)/sram_diodes.tcl $(SCRIPTS)/route_layers.tcl $(SCRIPTS)/antennas.tcl
 grt.settings = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR XPIC_GRT_REPAIR_ITERATIONS
 route.settings = FILL_CELLS MAX_REPAIR_ANTENNAS_ITER_DRT
 eco.files = $(addprefix $(SCRIPTS)/,eco.tcl eco_lift.tcl extract.tcl parasitics.tcl name_check.tcl)
-eco.settings = XPIC_ECO_ROUNDS XPIC_ECO_CLOCK_SKEW XPIC_ECO_SETUP_MARGIN XPIC_ECO_HOLD_MARGIN XPIC_ECO_ITERATIONS XPIC_ECO_SLEW XPIC_ECO_BUFFER XPIC_ECO_SRAM_SLEW XPIC_ECO_SRAM_REACH XPIC_ECO_SRAM_BUFFER FILL_CELLS
+eco.settings = XPIC_ECO_ROUNDS XPIC_ECO_CLOCK_SKEW XPIC_ECO_CLOCK_LATEST XPIC_ECO_SETUP_MARGIN XPIC_ECO_HOLD_MARGIN XPIC_ECO_ITERATIONS XPIC_ECO_SLEW XPIC_ECO_BUFFER XPIC_ECO_SRAM_SLEW XPIC_ECO_SRAM_REACH XPIC_ECO_SRAM_BUFFER FILL_CELLS
 final.settings = USE_FILL
 handoff.files = $(addprefix $(SCRIPTS)/,handoff_load.tcl handoff_extract.tcl handoff_views.tcl handoff_lef.py \
 	handoff_sdc.tcl handoff_ports.tcl handoff_model.tcl handoff_margin.tcl handoff_chip.tcl loop_report.tcl report_parasitics.tcl) \

@@ -79,6 +79,10 @@ export XPIC_LOOP_TAP_REACH = 600
 # register skew bound of clock_trim.tcl at slow with placement parasitics,
 # below the specification's 0.3 ns for the change after routing
 export XPIC_CLOCK_SKEW = 0.26
+# insertion delay bound of clock_trim.tcl at slow with placement parasitics;
+# the latest register came 0.04 ns earlier on the final database of run r21
+# than at its tree stage
+export XPIC_CLOCK_LATEST ?= 1.78
 export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.0
 
@@ -99,6 +103,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export XPIC_ECO_SETUP_MARGIN ?= 0.05
 # register skew bound of eco_lift.tcl at slow on extracted parasitics
 export XPIC_ECO_CLOCK_SKEW ?= 0.27
+# insertion delay bound of eco_lift.tcl at slow on extracted parasitics
+export XPIC_ECO_CLOCK_LATEST ?= 1.76
 export XPIC_ECO_HOLD_MARGIN ?= 0.15
 export XPIC_ECO_ITERATIONS ?= 300
 export XPIC_ECO_SLEW ?= 1.0

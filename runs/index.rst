@@ -217,3 +217,23 @@ Every run that decided something, newest last. Timing is at the slow corner (set
      - 0
      - 769,322 (sign-off)
      - :doc:`r20_clock_lever`
+   * - r21
+     - 7419fa3 (first candidate of release 2.0)
+     - GDS; clock report FAIL on insertion (1.853 ns); sign-off lost with the machine
+     - +0.036 (func, flow)
+     - not recorded
+     - +0.056 (fast, flow)
+     - 0
+     - not recorded
+     - not recorded
+     - :doc:`r21_candidate`
+   * - r22
+     - this record's commit (pin buffer, trim over the whole path, late leaves)
+     - GDS; SIGNOFF PASS under the release bars, power 54.95 mW, own checks pass
+     - +0.084 (func, sign-off)
+     - 0.000
+     - +0.134 (fast, sign-off)
+     - 0
+     - 0
+     - 770,494 (sign-off)
+     - :doc:`r22_candidate`

@@ -8,6 +8,40 @@
 # the first size of equal cost is kept, so the small cells come first
 set lift_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_2}
 set lift_loop [loop_register_cells]
+
+# leaves of registers that arrive after XPIC_ECO_CLOCK_LATEST take the next
+# larger size where that makes those registers earlier by 5 ps or more, as
+# the tree trim sizes them at placement: on the final database of run r21
+# the latest register arrived at 1.853 ns, against the specification's 1.8 ns
+set leaves [dict create]
+foreach entry [clk_register_pins] {
+    lassign $entry pin arrival name
+    if {$arrival > $::env(XPIC_ECO_CLOCK_LATEST) && $name ni $lift_loop} {
+        set leaf [[[sta::sta_to_db_pin $pin] getNet] getName]
+        foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in {sg13g2_buf_4 sg13g2_buf_8}} {
+                dict lappend leaves [[$iterm getInst] getName] $pin
+            }
+        }
+    }
+}
+set raised 0
+dict for {name group} $leaves {
+    set leaf [[ord::get_db_block] findInst $name]
+    set old [[$leaf getMaster] getName]
+    set before [tcl::mathfunc::max {*}[lmap pin $group {get_property $pin arrival_max_rise}]]
+    $leaf swapMaster [[ord::get_db] findMaster [expr {$old eq "sg13g2_buf_4" ? "sg13g2_buf_8" : "sg13g2_buf_16"}]]
+    set after [tcl::mathfunc::max {*}[lmap pin $group {get_property $pin arrival_max_rise}]]
+    if {$after > $before - 0.005} {
+        $leaf swapMaster [[ord::get_db] findMaster $old]
+    } else {
+        incr raised
+        puts [format "eco lift: %s %s to %s, %d registers from %.3f to %.3f ns" $name $old \
+            [[$leaf getMaster] getName] [llength $group] $before $after]
+    }
+}
+puts [format "eco lift: %d of %d leaves sized up for registers after %.3f ns" $raised [dict size $leaves] $::env(XPIC_ECO_CLOCK_LATEST)]
+
 set pins [clk_register_pins]
 set latest [tcl::mathfunc::max {*}[lmap entry $pins {lindex $entry 1}]]
 set floor [expr {$latest - $::env(XPIC_ECO_CLOCK_SKEW)}]

@@ -6,6 +6,10 @@ set ::clock_tree_built 1
 source $::env(XPIC_SDC_FILE)
 estimate_parasitics -placement
 
+# a buffer at the clk pin ahead of the tree's root
+source $::env(XPIC_ROOT)/flow/scripts/clock_port.tcl
+estimate_parasitics -placement
+
 # smallest leaf buffers that keep the clock slew
 source $::env(XPIC_ROOT)/flow/scripts/clock_sizes.tcl
 estimate_parasitics -placement

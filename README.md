@@ -76,25 +76,20 @@ The whole run and the time-weighted mean of its windows agree in the combination
 
 ## Open items and known weaknesses
 
-Each item gives its figure and its cause. Figures of release 1.1 come from run r14 and are equal in r17; those of release 1.2 come from r17. Nothing is on the pending list.
+Each item gives its figure and its cause. Figures of release 2.0 come from its candidate run r22 unless another run is named. Nothing is on the pending list.
+
+- Loop slack fell from +0.302 ns in the first candidate (r21) and +0.330 ns in the routed trial of the clock lever (r20) to +0.218 ns in r22, which trimmed the tree over whole clock paths and sized up late leaves. The worst loop path of r22 was not traced.
+- The LEF of release 2.0 was compared with a LEF written by the same step from the placed database of commit 65846ab, not with the LEF that run r17 handed off, which was not at hand: they are equal but for 87 antenna lines (r22 record).
 
 - Cells: the specification estimates about 32,000 placed cells; r14 has 58,539 (49,122 after synthesis without buffers, FB_TAPS = 1). The feedforward array alone is 32 products of 12 by 8 bits, and scan, the clock tree and repair add the rest. The outline was sized from the real count (see the specification, floorplan).
-- Loop slack fell from +0.323 ns (r11) to +0.295 ns. The worst loop path of r14 (decision register `g_component[0].g_position[3].g_slot[1].g_bit[8].select[1]` to `g_component[3].g_position[3].g_slot[1].g_bit[5].select[1]`) runs through the placement buffer `u_dfe_loop/place14554` (`buf_1`, 5 loads, 0.325 ns) after the launching register and has 6.248 ns of data path; in r11 the worst path of the same pair took another branch, with 6.040 ns. Its clock terms are 0.13 ns better than in r11. The tree stage moved only 126 of the loop unit's cells, by 4.8 um on average, so the longer path arose in routing or in the repairs after it; which of them was not traced.
-- Hold at fast fell from +0.113 ns to +0.111 ns on the same path as in r11 (an SRAM read address register into `u_deskew_y`): its output load after the ECO's routing is 2 fF lighter, so the data arrives 3 ps earlier.
-- Static IR drop rose from 0.110% to 0.136% (1.63 mV on VSS). The worst node moved from (1605, 680) um to (1512, 681) um, inside the decision register cluster where the branch's buffers now stand; this was not analysed further.
-- The branch's tap is a fourth-level tree net 411 um from its clock gate clone, and that wire delays the net's other branches by a few picoseconds. The SRAM clock taps changed with the tree: `u_capture_y/u_macro/A_CLK` shares its tap with `u_capture_x`, 591 um from its pin.
-- The tree trim moved 14 gate clones one level up on placement parasitics; the moves undo balancing buffers of the tree builder, whose own estimate had called for them.
 - Mutant 18 (`u_dfe_loop.hot` never reset) survives, because the tool's equivalence proof does not finish. It is argued equivalent, not proven: `hot` and the first-tap row values share one gated clock and one reset, `hot` is read only through `select & value`, and the rows reset to zero, so no row depends on `hot` until the first symbol edge after a reset, at which both versions load the same value.
 - The Liberty models of release 1.1 as handed off in r14 carried no on-chip variation (up to 0.273 ns optimistic for input hold at slow and 0.094 ns at fast against the block). Release 1.2 margined them against the block's own timing, but only at the sign-off's drivers, an `sg13g2_buf_4` on every input. The hand-off now margins each model over a range of drivers, `sg13g2_buf_1` to `sg13g2_buf_16` on the data and AXI inputs and `sg13g2_buf_4` to `sg13g2_buf_16` on `clk` and `aclk`, and its check times each model at the ends of that range and at the sign-off's drivers and fails on any optimism above 1 ps. The integration notes (Liberty models) give the transitions at the pins and the figures. In the hand-off of run r16, which built release 1.1 and the capture-done ECO on it again as r15 did, the models margined at `sg13g2_buf_4` alone were up to 0.171 ns optimistic at slow (`rst_n` setup, with `sg13g2_buf_1` on the inputs and `sg13g2_buf_16` on the clocks), 0.078 ns at typ and 0.049 ns at fast, and `make handoff-selftest` shows the check failing on the slow one. Margined over the range, no model is optimistic at any of the five driver points. The range costs up to 0.171, 0.078 and 0.049 ns of input slack at the sign-off's drivers at slow, typ and fast (`rst_n` setup, and 0.101, 0.046 and 0.026 ns on the symbol and AXI inputs), and the largest pessimism over the range is 0.228, 0.109 and 0.062 ns (`rst_n` hold). The clock pins need at least `sg13g2_buf_4`: with `sg13g2_buf_2` on the clocks, 82 output arcs at slow had no single clock-to-output value that meets both output setup and output hold. The check times only the ends of the range. Nine driver points between them were timed once in a probe, which found no problem at any corner. The chip must derate the models' cell delays by 5%, because the clock-to-output arcs carry none of their own. The models leave out the paths between the clocks.
 - Five mutants of the capture-done logic made by hand (`tests/mutants/capture_done/`, design review M1 to M5) passed every run of the bench: the capture start does not clear the flag, a capture restarted at its 256th take still completes, the completion comes one cycle early, CAPTURE_BUSY without the OR with the synchronized capture status, and a clear that wins over a completion in the same cycle. `make capture-done-mutants` catches all five (RTL of commit fc722a7, 214 s at 4 jobs). The sign-off's own bench catches two of them, the early completion and the clear that wins, in its `capture` run, whose clears now land in the completion's cycle and in the cycles around it. The other three are caught only by the capture monitor, which reads the flag and CAPTURE_BUSY inside the design, so the sign-off, whose bench must not reach inside, does not compile it. `make capture-done-proofs` proves these three equivalent at the ports (RTL of commit fc722a7, 985 s at 3 jobs), so no bench at the ports can catch them. The proofs hold `scan_en` and `test_mode` at 0 and assume a rising `clk` edge in every `aclk` period. The same proof run on the clear that wins, which is not equivalent, stopped undecided after 50 minutes, because its shortest difference at the ports lies beyond a whole capture of 256 pairs. Both mutants that the sign-off drew in the new logic (`clear_mask[2]` and `done_status` stuck at 1) are caught (the function checks of `xpic_capture_done` on commit ac6ac00).
 - The bus guard relies on the core performing a command that it sampled just before a bus reset within the guard's 8 `aclk` cycles. Without the clock rule, the proof of CAPTURE_BUSY without the OR found this sequence in 180 steps: `clk` stops for 14 `aclk` cycles after a bus reset, the guard ends, a start write is accepted, and the bus side takes the core's late acknowledge of the earlier command for the start's. The core then performs the start after the start's transfer has completed and the busy register has cleared, so CAPTURE_BUSY reads 0 until the synchronized capture status rises, and a CAPX read in those cycles completes with OKAY while the capture may already write. At the specification's clocks the core acknowledges about 5 `clk` and 2 `aclk` periods after the reset, well inside the guard. The guard is release 1.1's. It was neither changed nor analysed further.
-- Release 1.2's setup slack in shift mode is +22.23 ns at slow, 2.72 ns below release 1.1's. The worst shift path, from `rst_n` to `u_regs/reg_rdata[27]`, runs through ten of the ECO's gates that read the new flag into the read data (r17). The ECO runs no timing repair, and shift runs at 25 MHz.
-- r17's final databases are byte for byte those of r16, built on the same machine. No file of r14 or r15 was kept, so release 1.1's database in r17 is r14's only as far as its equal sign-off figures show. r16 and r17 keep checksums of their final files for the next rebuild.
 - The hand-off models hold for clock drivers of `sg13g2_buf_4` and stronger only: with `sg13g2_buf_2` on the clocks, 82 output arcs at slow had no clock-to-output value that meets both output setup and output hold (integration notes, Liberty models).
 - The GDS has filler cells but no metal density fill. No density rule was run on it beyond the sign-off DRC.
 - The own clock report aborted once in run r11 (OpenROAD `ORD-2018`, in a worker thread of its arrival search, while it seeded the input delays that count from a reference pin). The cause inside OpenROAD was not found. The clock and loop reports now time on one thread, so that search runs no worker threads: the clock report then ran 8 times in a row on r11's final database and 4 times on a copy of r14's, and once each in r14's final stage and `make signoff`, without an abort (r14 record). A crash still fails the check.
 - Two reports run at once on one build shared the flow's extraction files: a clock report run by hand beside another report on r14's build stopped on a SPEF syntax error (`STA-1670`). Each report now extracts into a folder of its own and removes it after reading (`flow/scripts/report_parasitics.tcl`); a clock report and a loop report then ran at once on a copy of r14's final database and both passed (r15 record).
-- The `scan_en` port gets its port buffer from the resizer after the chains are stitched, not from the stitching script. The placed design passes the port buffer check, the global placement alone does not.
 - The rtl mismatch of runs r05 and r07 (`s_axi_awready` and 474 registers) was not reproduced on this flow. The first tree of r09 showed one real cause of such a mismatch, an SRAM clock pin moved onto a buffer behind a clock gate, which the tree stage now prevents and `sram_clock.tcl` now stops on. Whether it caused the old mismatch was not shown.
 
 ## Own checks
