@@ -36,8 +36,14 @@ capture-done-mutants:
 capture-done-proofs:
 	tests/mutants/prove.sh -j 3 $(addprefix tests/mutants/capture_done/,busy_without_status.patch start_keeps_flag.patch restart_completes.patch)
 
+# one make of the flow at a time on a build: two at once race on the stage
+# stamps. In run r23 a record run and make handoff, started together after
+# the release sign-off, each checked the stages while the other rewrote the
+# stamps, and one of them found the synthesis changed and removed the build
+FLOW_LOCK = mkdir -p build && flock build/.flow.lock
+
 synth floorplan place cts grt route final ci-place:
-	$(MAKE) -f flow/Makefile $@
+	$(FLOW_LOCK) $(MAKE) -f flow/Makefile $@
 
 early: ci-place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/results/ihp-sg13g2/xpic/ci/3_3_place_gp.odb --out build/signoff/early -j $(JOBS)
@@ -79,7 +85,7 @@ signoff: final
 # views for chip integration from the final database, each read back by the
 # tool that uses it
 handoff handoff-selftest:
-	$(MAKE) -f flow/Makefile $@ VARIANT=$(VARIANT)
+	$(FLOW_LOCK) $(MAKE) -f flow/Makefile $@ VARIANT=$(VARIANT)
 
 clean:
 	rm -rf build/flow build/signoff build/handoff build/mutants
