@@ -163,7 +163,7 @@ Clocks
 
 The two clocks need no phase or frequency relation to each other, and every crossing between them is inside the block. ``aclk`` can be derived from the source of ``clk`` (for example divided by two), and the block still treats the two as asynchronous. The block is timed with 5% on-chip variation on cell and net delays.
 
-Each clock has its own tree inside the block, from its pin to the registers. The clock report of run r14 gives a mean insertion delay of 1.594 ns on ``clk`` (latest register 1.734 ns) and 1.387 ns on ``aclk`` at the slow corner, and 0.582 ns and 0.508 ns at the fast corner, with extracted parasitics (run r11: 1.590, 1.384, 0.582 and 0.508 ns). The SRAM clock pins are reached earlier than the registers, by design: on ``clk`` at 1.017 to 1.063 ns at slow (0.53 to 0.58 ns ahead of the register mean) and 0.354 to 0.368 ns at fast, and the capture SRAMs' read clocks on ``aclk`` at 0.652 and 0.658 ns at slow and 0.222 and 0.224 ns at fast.
+Each clock has its own tree inside the block, from its pin to the registers. In release 2.0 the clock report of run r24 gives a mean insertion delay of 1.562 ns on ``clk`` (latest register 1.665 ns) and 1.327 ns on ``aclk`` at the slow corner, and 0.590 ns and 0.475 ns at the fast corner, with extracted parasitics (release 1.1 and 1.2, runs r14 and r17: 1.594, 1.387, 0.582 and 0.508 ns). The SRAM clock pins are reached earlier than the registers, by design: on ``clk`` at 0.971 to 1.042 ns at slow (0.52 to 0.59 ns ahead of the register mean) and 0.360 to 0.389 ns at fast, and the capture SRAMs' read clocks on ``aclk`` at 0.820 and 0.788 ns at slow and 0.292 and 0.278 ns at fast. From release 2.0 on, the ``clk`` pin drives one ``sg13g2_buf_16`` a few microns inside the die, which drives the tree's root; in releases 1.0 to 1.2 it drove the wire to the root, 886 um away, itself.
 
 Port timing
 -----------
@@ -293,6 +293,8 @@ Hand-off views
 
 The views are built from a clean checkout by ``make signoff``, which builds the block to GDS and runs the sign-off, and then ``make handoff``, which writes them from the final database into ``build/handoff/``. ``make handoff`` reads every view back with the checks under ``tests/handoff/``.
 
+Release 2.0 is the layout built from commit 8928089 in run r24, and its views are those that ``make handoff`` wrote in that run. It has release 1.2's function, ports and view formats, and it is a new layout built from RTL, so every view but the LEF differs from release 1.2's. Its LEF has release 1.2's pins, their layers and shapes, its outline and its obstructions; the antenna areas of 85 pins differ and two pins gain a diffusion area, since they follow the port buffers and diodes inside (run r22). Its power is 54.95 mW on the locked workload, against 62.75 mW for release 1.2. The figures of the Liberty models below come from the hand-off of release 1.2 (run r16) unless release 2.0 is named.
+
 Release 1.2 is the layout built from commit 65846ab in run r17, and its views are those that ``make handoff`` wrote in that run. It differs from release 1.1 in registers only. It adds the flag CAPTURE_DONE with its bits in IRQ_STATUS and IRQ_ENABLE and the revision in VERSION (see the interface's "Capture-done interrupt"), which the RTL of this design holds, and it adds no pin and changes no view format. Release 1.2 was made on the routed layout of release 1.1, which kept the outline, every pin shape, the pin order and the supply grid, so its LEF equals that of release 1.1 byte for byte. Its GDS, netlists, SPEF and Liberty models differ from release 1.1's by the new cells and wires, and ``irq`` can also rise at the end of a capture.
 
 .. list-table::
@@ -397,7 +399,7 @@ The models hold for the drivers in the table below, each a buffer of the kit tha
      - 0.083 to 0.102
      - 0.021 to 0.023
 
-The clock pins need a driver of at least ``sg13g2_buf_4``. ``clk`` carries 0.170 pF and ``aclk`` 0.176 pF, most of it the wire to the two ``sg13g2_buf_16`` at the root of each tree, so a weaker driver gives a slow edge. At slow, ``clk`` sees 0.44 to 0.54 ns with an ``sg13g2_buf_2`` and 0.87 to 1.07 ns with an ``sg13g2_buf_1``. Such an edge delays the first tree buffers, and with them every clock-to-output path, by more than one value of a clock-to-output arc can cover. In a probe on the hand-off of run r16 at slow, the margin step was given clock drivers from ``sg13g2_buf_2`` to ``sg13g2_buf_16`` and found no margin for 82 output arcs. The rising arc of ``irq``, for example, needed a raise of at least 0.093 ns for output setup with ``sg13g2_buf_2`` on the clocks and allowed at most 0.081 ns for output hold with ``sg13g2_buf_16``. The margin step stops on such an arc.
+The clock pins need a driver of at least ``sg13g2_buf_4``. In release 1.2 ``clk`` carried 0.170 pF and ``aclk`` 0.176 pF, most of it the wire to the two ``sg13g2_buf_16`` at the root of each tree, so a weaker driver gave a slow edge. In release 2.0 (the slow model of run r24) ``clk`` carries 0.020 pF, the input of the buffer at its pin and a few microns of wire, and ``aclk`` 0.146 pF. Release 2.0's hand-off margins its models over the same range of drivers, from ``sg13g2_buf_4`` up on the clocks, and no weaker clock driver was probed on it. The figures of release 1.2 follow. At slow, ``clk`` sees 0.44 to 0.54 ns with an ``sg13g2_buf_2`` and 0.87 to 1.07 ns with an ``sg13g2_buf_1``. Such an edge delays the first tree buffers, and with them every clock-to-output path, by more than one value of a clock-to-output arc can cover. In a probe on the hand-off of run r16 at slow, the margin step was given clock drivers from ``sg13g2_buf_2`` to ``sg13g2_buf_16`` and found no margin for 82 output arcs. The rising arc of ``irq``, for example, needed a raise of at least 0.093 ns for output setup with ``sg13g2_buf_2`` on the clocks and allowed at most 0.081 ns for output hold with ``sg13g2_buf_16``. The margin step stops on such an arc.
 
 The port budgets count from the mean clock arrival at the registers, which moves with the driver of the clock pin. Counted from the edge at the driver's input, it is as follows in the same hand-off.
 

@@ -7,7 +7,7 @@ The filter structure is that of equations (3) and (4) in "A Post-Equalization Te
 
 The block is one flat hard macro ``xpic`` on IHP SG13G2 with about 32,000 placed cells and four RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs. Ports and registers are specified in :doc:`interface`.
 
-Release 1.1 of the block is the layout built from commit b476e42 in run r14, from an empty build folder. The sign-off command passes it under the release bars, and the project's own checks pass with nothing on the pending list, so the whole ``make signoff`` ends in pass and the block is signed off. Release 1.0 (commit 213186c, run r11) missed two targets of Clock tree and power grid, register skew on ``clk`` (0.327 ns against 0.3 ns) and skew among the decision registers (0.108 ns against 0.05 ns); release 1.1 meets them with 0.211 ns and 0.018 ns. The placed design has 58,539 cells, more than the estimate above (see Size and FB_TAPS). Release 1.2 (commit 65846ab, run r17) added the capture-done interrupt (see Capture done) to the routed layout of release 1.1 by an ECO, which removed 251 cells and added 420, for 58,707, and it was signed off in the same way. The RTL of this design holds release 1.2's function, and the flow builds a new layout from it.
+Release 1.1 of the block is the layout built from commit b476e42 in run r14, from an empty build folder. The sign-off command passes it under the release bars, and the project's own checks pass with nothing on the pending list, so the whole ``make signoff`` ends in pass and the block is signed off. Release 1.0 (commit 213186c, run r11) missed two targets of Clock tree and power grid, register skew on ``clk`` (0.327 ns against 0.3 ns) and skew among the decision registers (0.108 ns against 0.05 ns); release 1.1 meets them with 0.211 ns and 0.018 ns. The placed design has 58,539 cells, more than the estimate above (see Size and FB_TAPS). Release 1.2 (commit 65846ab, run r17) added the capture-done interrupt (see Capture done) to the routed layout of release 1.1 by an ECO, which removed 251 cells and added 420, for 58,707, and it was signed off in the same way. The RTL of this design holds release 1.2's function. Release 2.0 (commit 8928089, run r24) is a new layout of it, built from RTL in the same outline and with the same pins, and draws 54.95 mW on the locked workload against release 1.2's 62.75 mW (see Power); the sign-off command passes it under the release bars with its power goal, and the own checks pass with nothing pending. It has 59,427 placed cells.
 
 Structure
 ---------
@@ -503,7 +503,7 @@ Ranked by the expected saving over the whole run:
    * - Leaf buffers of the clock tree sized to their loads: each tree buffer that drives no other tree buffer and no clock gate takes the smallest of ``sg13g2_buf_4``, ``_8`` and ``_16`` whose output slew at slow stays within 0.10 ns (``flow/scripts/clock_sizes.tcl``)
      - 8.77 at the tree stage (run r19), 8.71 at sign-off (run r20)
      - Tree stage, propagated clocks, flow's power report (run r19)
-     - yes, runs r20 and r21
+     - yes, runs r20 to r24; the steps that hold the insertion delay in release 2.0 (run r22, Clock tree and power grid) give back 0.42 mW of it, and release 2.0 draws 54.95 mW (run r24)
    * - Upper levels of the tree sized down as well
      - about 3
      - Tree stage (run r19)

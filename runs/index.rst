@@ -228,7 +228,7 @@ Every run that decided something, newest last. Timing is at the slow corner (set
      - not recorded
      - :doc:`r21_candidate`
    * - r22
-     - this record's commit (pin buffer, trim over the whole path, late leaves)
+     - fd56f3e (pin buffer, trim over the whole path, late leaves)
      - GDS; SIGNOFF PASS under the release bars, power 54.95 mW, own checks pass
      - +0.084 (func, sign-off)
      - 0.000
@@ -237,3 +237,23 @@ Every run that decided something, newest last. Timing is at the slow corner (set
      - 0
      - 770,494 (sign-off)
      - :doc:`r22_candidate`
+   * - r23
+     - fd56f3e (first release run of release 2.0, fresh clone, empty build folder)
+     - GDS; SIGNOFF PASS under the release bars, own checks pass; build then removed by two makes at once, no hand-off
+     - +0.084 (func, sign-off)
+     - 0.000
+     - +0.134 (fast, sign-off)
+     - 0
+     - 0
+     - 770,494 (sign-off)
+     - :doc:`r23_release_lost`
+   * - r24
+     - 8928089 (release 2.0, fresh clone, empty build folder)
+     - GDS; SIGNOFF PASS under the release bars, power 54.95 mW, own checks pass, hand-off and its selftest pass, record run
+     - +0.084 (func, sign-off)
+     - 0.000
+     - +0.134 (fast, sign-off)
+     - 0
+     - 0
+     - 770,494 (sign-off)
+     - :doc:`r24_release`

@@ -2,11 +2,11 @@
 
 Kogelberg-XPIC is the joint cross-polar interference canceller of a dual-polarization microwave modem. It aligns the equalized X and Y symbol streams in two deskew SRAMs, cancels cross-polar and post-cursor interference with a 2x2 array of two-tap feedforward filters and a joint decision feedback unit adapted by sign-error LMS, and delivers a 10-bit decision and a 14-bit soft symbol per polarization at one symbol per polarization per cycle of a 140 MHz clock. Two capture SRAMs hold 256 soft symbol pairs for readout over AXI4-Lite, and an interrupt is raised at the end of every capture (IRQ_STATUS bit 2, CAPTURE_DONE). It is built as one flat hard macro `xpic` on IHP SG13G2 with four RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs.
 
-![Layout of release 1.2 with its worst setup path at slow, run r17](runs/r17_worst_path.png)
+![Layout of release 2.0 with its worst setup path at slow, run r24](runs/r24_worst_path.png)
 
-The RTL in `rtl/` has the function of release 1.2, whose capture-done interrupt was first made as an ECO on the routed layout of release 1.1. The flow builds one design from it, `xpic`, signed off by `signoff/xpic.toml`. Release 2.0 will be the new layout built from this RTL. The interface specification gives the interrupt at the ports (section "Capture-done interrupt"), including the colliding requests and what software of release 1.1 sees, and the specification gives its implementation (sections "Capture" and "Capture done").
+Release 2.0 is the layout built from the RTL in `rtl/`, which has the function of release 1.2, by the flow of commit 8928089 in run r24, from a fresh clone into an empty build folder. The sign-off command gave SIGNOFF PASS for `xpic` under the release bars, its power goal met with 54.95 mW against at most 56.4 mW, every own check passed, and nothing is pending, so release 2.0 is signed off. The flow builds one design, `xpic`, signed off by `signoff/xpic.toml`. The interface specification gives the capture-done interrupt at the ports (section "Capture-done interrupt"), including the colliding requests and what software of release 1.1 sees, and the specification gives its implementation (sections "Capture" and "Capture done").
 
-The RTL was frozen at the content of commit d53bdbb. A later RTL change needs a reason from a report, a review or a failing test, and the commit that makes it records that reason. The first such change is the capture-done interrupt in commit fc722a7, whose reason is release 1.2 itself. The same commit put release 1.2's testbench into `tb/` and took in the lock, which holds that testbench, the workload's files and the limits with release 2.0's power goal (`power_mw` at most 56.4 mW).
+The RTL was frozen at the content of commit d53bdbb. A later RTL change needs a reason from a report, a review or a failing test, and the commit that makes it records that reason. The first such change is the capture-done interrupt in commit fc722a7, whose reason is release 1.2 itself. The same commit put release 1.2's testbench into `tb/` and took in the lock, which holds that testbench, the workload's files and the limits with release 2.0's power goal (`power_mw` at most 56.4 mW). Release 2.0 changed no RTL.
 
 ## Releases
 
@@ -15,54 +15,73 @@ The RTL was frozen at the content of commit d53bdbb. A later RTL change needs a 
 | 1.0 | 213186c | r11 | SIGNOFF PASS, 30 passed | open: `clock_register_skew` 0.327 ns, `loop_register_skew` 0.108 ns (targets 0.3 and 0.05 ns) | no, two clock tree targets open |
 | 1.1 | b476e42 | r14 | SIGNOFF PASS xpic: 30 passed | pass, pending list empty | yes |
 | 1.2 | 65846ab | r17 | SIGNOFF PASS xpic: 30 passed; SIGNOFF PASS xpic_capture_done: 31 passed | pass on both databases, pending list empty | yes |
+| 2.0 | 8928089 | r24 | SIGNOFF PASS xpic: 30 passed, power 54.95 mW | pass, pending list empty | yes |
 
-Each release is built from its commit. For release 1.2, clone the repository, check out 65846ab, link `build/` to an empty folder, and run `make signoff SIGNOFF_ARGS=--release` and then `make handoff`. Releases 1.1 (b476e42) and 1.0 (213186c) are built the same way. Release 1.0's flow has no decision register branch and no tree trim, and its `signoff/pending` lists the two open rows. The sign-off of releases 1.2, 1.1 and 1.0 stands on runs r17, r14 and r11, against the limits of their time. Beside today's lock, which holds release 2.0's testbench and power goal, their sign-off from their commits fails the lock check, while their views still build.
+Each release is built from its commit: clone the repository, check out the commit, link `build/` to an empty folder, and run `make signoff SIGNOFF_ARGS=--release` and then `make handoff`. Release 1.0's flow has no decision register branch and no tree trim, and its `signoff/pending` lists the two open rows. Release 1.2 is release 1.1's layout with the capture-done interrupt made as a functional ECO on its routed database (configuration `xpic_capture_done` of commit 65846ab). The sign-off of releases 1.2, 1.1 and 1.0 stands on runs r17, r14 and r11, against the limits of their time. Beside today's lock, which holds release 2.0's testbench and power goal, their sign-off from their commits fails the lock check, while their views still build.
 
-Release 1.2 is release 1.1's layout with the capture-done interrupt made as a functional ECO on its routed database. Its LEF, pins and outline are those of release 1.1, and so are its placement and clock tree but for the 251 cells that the ECO removed and the 4 registers that it added. In run r17 a fresh clone of 65846ab was built into an empty build folder at 8 threads in 2 hours 1 minute. The sign-off command gave SIGNOFF PASS for both of its configurations, `xpic` (release 1.1, 30 passed) and `xpic_capture_done` (release 1.2, 31 passed), every own check passed on both databases, and nothing was pending. The run record is `runs/r17_release.rst`.
+### Release 2.0
 
-| Check on release 1.2 (r17) | Result |
+Release 2.0 is a new layout of release 1.2's function, built from RTL, in the outline of releases 1.0 to 1.2 and with their pins, drawing 12.4% less power than release 1.2 on the locked workload. What changed against release 1.2:
+
+- The block is built from RTL through the whole flow, with no ECO configuration. Its pins are placed from the pin table `flow/pins.txt`, written from the placement of release 1.2's commit, so each pin keeps its position, layer and shape.
+- The clock tree's leaf buffers, which the tree builder made `sg13g2_buf_16`, take the smallest of `sg13g2_buf_4`, `_8` and `_16` that keeps their output slew within 0.10 ns at slow (`flow/scripts/clock_sizes.tcl`). This is the one power lever taken: 8.71 mW at sign-off in its routed trial (run r20). The specification's section Power gives the baseline's breakdown, the part that no lever reaches and the levers ranked.
+- A buffer stands at the `clk` pin, the tree trim may move any cell on the latest register's clock path one level up, and the leaves of registers that still arrive late take the next size, at the tree stage and in the routed timing ECO. These three steps took the insertion delay from 1.853 ns in the first candidate (run r21) to 1.665 ns (run r22) and cost 0.42 mW (specification, Clock tree and power grid).
+- The routed timing ECO lifts registers that arrive more than 0.27 ns before the latest (`flow/scripts/eco_lift.tcl`); in release 2.0 it found none.
+- `scan_en` gets its own port buffer from the chain stitching.
+- Each make of the flow takes a lock on the build folder, since two at once on one build removed the build of the first release run, r23 (commit fd56f3e), after its SIGNOFF PASS and before its hand-off (`runs/r23_release_lost.rst`). The release run was made again as r24.
+
+| Check on release 2.0 (r24) | Result |
 |---|---|
-| `signoff run signoff/xpic_capture_done.toml --release` | SIGNOFF PASS, 31 passed; goals 10 of 10, `[frozen]` 7 of 7, record 17 of 17 against r15's rows |
-| Own checks on the patched database and RTL | loop report pass (+0.295 ns), clock report pass (insertion 1.734 ns, register skew 0.211 ns, decision register skew 0.018 ns, 3,469 `clk` register pins against 3,468), scan flush pass (8 chains), four-state simulation pass (13) |
-| ECO goals | cells added 420 (at most 430), removed 251 (at most 251), resized 0, moved 0, nets rerouted 1,061 (at most 1,118) |
-| LEF | equal to release 1.1's byte for byte (2,786 lines) |
-| Hand-off of the patched database | `make handoff`: 16 views passed in 10 minutes 35 seconds, Liberty models 0.000 ns optimistic at every corner and driver point; `make handoff-selftest`: 15 of 15 damaged views caught |
-| Record run of `xpic_capture_done` | SIGNOFF PASS, 30 passed, the kit's extra DRC rules among them (drc 3 of 3); its 15 figures in `runs/signoff.csv` equal r15's rows |
+| `make signoff SIGNOFF_ARGS=--release` | SIGNOFF PASS, 30 passed; goals 6 of 6 (power 54.95 mW), record 17 of 17 against r22's rows |
+| Own checks | loop report pass (+0.218 ns), clock report pass (insertion 1.665 ns, register skew 0.202 ns, decision register skew 0.024 ns), scan flush pass (8 chains), four-state simulation pass (13) |
+| LEF | pins, layers, shapes, outline and obstructions equal to those of a LEF written from the placed database of commit 65846ab; 87 antenna lines differ (r22 record) |
+| Hand-off | `make handoff`: 16 views passed in 8 minutes 22 seconds, Liberty models 0.000 ns optimistic at every corner and driver point; `make handoff-selftest`: 15 of 15 damaged views caught; the LEF equals r22's byte for byte |
+| Record run | `make signoff SIGNOFF_ARGS=--record SIGNOFF_TAG=-record`: SIGNOFF PASS, 29 passed, the kit's extra DRC rules among them (drc 3 of 3); its 15 figures in `runs/signoff.csv` equal r22's rows byte for byte |
 
-| Figure | r14 (release 1.1) | r17 (release 1.2) |
+| Figure (sign-off unless named) | r17 (release 1.2) | r24 (release 2.0) |
 |---|---|---|
-| Setup at slow, func (sign-off) | +0.064 ns | +0.064 ns |
-| Setup at slow, shift (sign-off) | +24.95 ns | +22.23 ns |
-| Hold at slow and fast (sign-off) | +0.295 ns, +0.111 ns | +0.295 ns, +0.111 ns |
-| Loop slack at slow (loop report) | +0.295 ns | +0.295 ns |
-| Placed cells, cell area (sign-off) | 58,539, 788,199 um2 | 58,707, 789,621 um2 |
-| Power on `test=workload` (sign-off) | 62.72 mW | 62.75 mW |
-| Static IR drop (sign-off) | 0.136% | 0.136% |
+| Power on `test=workload` | 62.75 mW | 54.95 mW (-12.4%) |
+| Clock / sequential / combinational / macro | not recorded in r17; r18, release 1.2's RTL through release 1.1's flow: 20.99 / 20.55 / 14.02 / 7.67 mW | 12.72 / 20.49 / 14.07 / 7.67 mW |
+| Internal / switching / leakage | not recorded in r17; r18: 45.70 / 17.52 / 0.01 mW | 38.62 / 16.32 / 0.01 mW |
+| Placed cells, cell area | 58,707, 789,621 um2 | 59,427, 770,494 um2 |
+| Wire length | 2,242,874 um | 2,259,556 um |
+| Setup at slow, func | +0.064 ns | +0.084 ns |
+| Setup at slow, shift | +22.23 ns | +24.13 ns |
+| Hold at slow, typ and fast, func | +0.295, +0.204, +0.111 ns | +0.359, +0.246, +0.134 ns |
+| Loop slack at slow (loop report) | +0.295 ns | +0.218 ns |
+| clk insertion, register skew, decision register skew (clock report) | 1.734, 0.211, 0.018 ns | 1.665, 0.202, 0.024 ns |
+| Clock skew, worst clock pin slew at typ (sign-off clocks) | 0.203 ns, 43.1 ps | 0.215 ns, 76.1 ps |
+| Static IR drop | 0.136% (1.63 mV) | 0.109% (1.31 mV) |
 
-Run r15 (`runs/r15_capture_done.rst`) made the ECO on a rebuild of release 1.1 and missed the goal on rerouted nets that stood then (1,061 against 738), because that goal left out the nets beside the changed ones that detailed routing rips up and routes again. The goal of 1,118 that r17 met allows 400 such nets. Run r16 (`runs/r16_rebuild.rst`) built the same layout again on a new machine, and r17's final databases are byte for byte r16's.
+Run r17's sign-off report is not kept, so its power by group cannot be given; run r18, the same RTL through release 1.1's flow, is the nearest. The record of the release run is `runs/r24_release.rst`.
+
+### Release 1.2
+
+Release 1.2's LEF, pins and outline are those of release 1.1, and so are its placement and clock tree but for the 251 cells that the ECO removed and the 4 registers that it added. In run r17 a fresh clone of 65846ab was built into an empty build folder at 8 threads in 2 hours 1 minute. The sign-off command gave SIGNOFF PASS for both of its configurations, `xpic` (release 1.1, 30 passed) and `xpic_capture_done` (release 1.2, 31 passed), every own check passed on both databases, and nothing was pending (`runs/r17_release.rst`). Run r15 (`runs/r15_capture_done.rst`) made the ECO on a rebuild of release 1.1, and run r16 (`runs/r16_rebuild.rst`) built the same layout again on a new machine; r17's final databases are byte for byte r16's.
 
 ## Targets and results
 
-Figures from the flow are at the slow corner with extracted parasitics scaled to sign-off's maximum RC (x1.12). Figures from sign-off come from release 1.2's sign-off (`signoff run signoff/xpic_capture_done.toml` of commit 65846ab) under the release bars on run r17, built in an empty build folder. The figures of release 1.1 (`xpic`) in the same run equal r14's but where the table gives them.
+Figures from the flow are at the slow corner with extracted parasitics scaled to sign-off's maximum RC (x1.12). Figures from sign-off come from release 2.0's sign-off (`make signoff SIGNOFF_ARGS=--release` of commit 8928089) under the release bars on run r24, built in an empty build folder.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C with 5% OCV and 0.21 ns uncertainty | 7.14 ns, slack >= 0 | +0.064 ns in func at slow (sign-off), +2.448 ns at typ, +2.769 ns at fast | r17, 65846ab | met |
-| Hold at every corner, func and shift | slack >= 0 | +0.295 ns at slow, +0.204 ns at typ, +0.111 ns at fast, in func and shift (sign-off) | r17, 65846ab | met |
-| Decision loop in one cycle, no added stage or exception | slack >= 0 | +0.295 ns at slow on the final database (loop report), bounding box 309 x 620 um | r17, 65846ab | met |
-| Port budgets (inputs 2.9 ns, outputs 3.6 ns, AXI 6.4 ns) | met at every corner | met (sign-off slack, constrained and sdc checks) | r17, 65846ab | met |
-| Scan shift at 25 MHz | slack >= 0 | setup +22.23 ns at slow (+24.95 ns in release 1.1), hold as in func (sign-off) | r17, 65846ab | met |
-| Throughput | 2 symbols per cycle | 2.0 (`bench_symbols_per_cycle`) | r17, 65846ab | met |
-| Static IR drop | 3% per rail | 0.136% (1.63 mV) at 62.75 mW (sign-off) | r17, 65846ab | met |
-| Signals on Metal1 to Metal5 | no signal above Metal5 | routing check passed | r17, 65846ab | met |
-| DRC, LVS, antennas | clean | 0 DRC violations, LVS passes, antenna check passes (sign-off; the kit's extra DRC rules in the record run) | r17, 65846ab | met |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | no miss (sign-off electrical and clocks); worst clock pin slew 43.1 ps | r17, 65846ab | met |
-| RTL against layout | equal | rtl and equiv pass, gate-level bench passes | r17, 65846ab | met |
-| Clock insertion delay on `clk` at slow | at most 1.8 ns | 1.734 ns latest register, 1.594 ns mean (clock report) | r17, 65846ab | met |
-| Register skew on `clk` at slow, SRAM lead aside | at most 0.3 ns | 0.211 ns (clock report) | r17, 65846ab | met |
-| Skew among the loop's decision registers at slow | at most 0.05 ns | 0.018 ns, 1.618 to 1.636 ns on 30 leaves (clock report) | r17, 65846ab | met |
-| Cells | about 32,000 placed | 58,707 placed (release 1.1: 58,539); release 1.1 has 49,122 after synthesis without buffers (FB_TAPS = 1) | r17, 65846ab | over |
-| Outline | fixed at RTL freeze | die 1652.64 x 1183.14 um (1,955,304 um2), core 1592.16 x 1122.66 um, 65.7% routed | r17, 65846ab | met |
+| Core clock at slow, 1.08 V, 125 C with 5% OCV and 0.21 ns uncertainty | 7.14 ns, slack >= 0 | +0.084 ns in func at slow (sign-off), +2.100 ns at typ, +2.576 ns at fast | r24, 8928089 | met |
+| Hold at every corner, func and shift | slack >= 0 | +0.359 ns at slow, +0.246 ns at typ, +0.134 ns at fast, in func and shift (sign-off) | r24, 8928089 | met |
+| Decision loop in one cycle, no added stage or exception | slack >= 0 | +0.218 ns at slow on the final database (loop report), bounding box 279 x 609 um | r24, 8928089 | met |
+| Power on the locked workload, typ, func | at most 56.4 mW | 54.95 mW (sign-off; clock 12.72, sequential 20.49, combinational 14.07, macro 7.67 mW) | r24, 8928089 | met |
+| Port budgets (inputs 2.9 ns, outputs 3.6 ns, AXI 6.4 ns) | met at every corner | met (sign-off slack, constrained and sdc checks) | r24, 8928089 | met |
+| Scan shift at 25 MHz | slack >= 0 | setup +24.13 ns at slow, hold as in func (sign-off) | r24, 8928089 | met |
+| Throughput | 2 symbols per cycle | 2.0 (`bench_symbols_per_cycle`) | r24, 8928089 | met |
+| Static IR drop | 3% per rail | 0.109% (1.31 mV) at 54.95 mW (sign-off) | r24, 8928089 | met |
+| Signals on Metal1 to Metal5 | no signal above Metal5 | routing check passed | r24, 8928089 | met |
+| DRC, LVS, antennas | clean | 0 DRC violations, LVS passes, antenna check passes (sign-off; the kit's extra DRC rules in the record run) | r24, 8928089 | met |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | no miss (sign-off electrical and clocks); worst clock pin slew 76.1 ps at typ | r24, 8928089 | met |
+| RTL against layout | equal | rtl and equiv pass, gate-level bench passes | r24, 8928089 | met |
+| Clock insertion delay on `clk` at slow | at most 1.8 ns | 1.665 ns latest register (clock report) | r24, 8928089 | met |
+| Register skew on `clk` at slow, SRAM lead aside | at most 0.3 ns | 0.202 ns (clock report) | r24, 8928089 | met |
+| Skew among the loop's decision registers at slow | at most 0.05 ns | 0.024 ns (clock report) | r24, 8928089 | met |
+| Cells | about 32,000 placed | 59,427 placed; release 1.1 has 49,122 after synthesis without buffers (FB_TAPS = 1) | r24, 8928089 | over |
+| Outline and pins | those of release 1.2 | die 1652.64 x 1183.14 um (1,955,304 um2), core 1592.16 x 1122.66 um, 64.6% placed; LEF pins and outline equal to release 1.2's placed database | r24, 8928089 | met |
 
 Run records are in `runs/`, with the table of runs in `runs/index.rst`.
 
@@ -76,9 +95,11 @@ The whole run and the time-weighted mean of its windows agree in the combination
 
 ## Open items and known weaknesses
 
-Each item gives its figure and its cause. Figures of release 2.0 come from its candidate run r22 unless another run is named. Nothing is on the pending list.
+Each item gives its figure and its cause. Figures of release 2.0 come from its release run r24 unless another run is named. Nothing is on the pending list.
 
-- Loop slack fell from +0.302 ns in the first candidate (r21) and +0.330 ns in the routed trial of the clock lever (r20) to +0.218 ns in r22, which trimmed the tree over whole clock paths and sized up late leaves. The worst loop path of r22 was not traced.
+- Loop slack fell from +0.302 ns in the first candidate (r21) and +0.330 ns in the routed trial of the clock lever (r20) to +0.218 ns in r22 and the release run r24, which trim the tree over whole clock paths and size up late leaves. The worst loop path of r22 was not traced.
+- The tree stage's placement parasitics overstate the routed clock latency by different amounts from run to run: the latest register arrived 0.20 ns earlier on the final database than at the tree stage in r18, 0.04 ns earlier in r21 and 0.13 ns earlier in r22 and r24. The tree trim's bound of 1.78 ns (`XPIC_CLOCK_LATEST`) rests on r21's 0.04 ns. The routed ECO's bound of 1.76 ns on extracted parasitics (`XPIC_ECO_CLOCK_LATEST`) is the step that holds on the final database; in r24 it had nothing to do (latest 1.670 ns before the ECO). Why the gap varies was not traced.
+- Power of release 2.0 is 54.95 mW, 1.45 mW under the goal. The three steps that hold the insertion delay took 0.42 mW of the clock lever's 8.71 mW back. Only one lever was taken; the others of the specification's ranking (section Power) were not tried on a routed layout.
 - The LEF of release 2.0 was compared with a LEF written by the same step from the placed database of commit 65846ab, not with the LEF that run r17 handed off, which was not at hand: they are equal but for 87 antenna lines (r22 record).
 
 - Cells: the specification estimates about 32,000 placed cells; r14 has 58,539 (49,122 after synthesis without buffers, FB_TAPS = 1). The feedforward array alone is 32 products of 12 by 8 bits, and scan, the clock tree and repair add the rest. The outline was sized from the real count (see the specification, floorplan).
@@ -97,14 +118,15 @@ Each item gives its figure and its cause. Figures of release 2.0 come from its c
 | Check | Command | Last result |
 |---|---|---|
 | Floorplan and scan targets (outline, SRAM corners and orientations, keep-outs, pin groups, chains, port buffers, routing layers) | `make -f flow/Makefile check-floorplan STAGE=...` | 0 failures on the placed r09 and the CI placement |
-| Loop slack, bounding box, paths from the LMS into the decision registers | `make loop-report` | +0.295 ns, no LMS path, on both final databases of r17, as on r14 and r15 (fails below 0 ns; seen to fail at 6.5 ns) |
-| Clock tree fanout, insertion delay, skew, loop register skew, SRAM clock lead, worst register clock pin slew | `make -f flow/Makefile clock-report STAGE=...` | 0 failures on both final databases of r17, as on r14 and r15, the patched one with its new `clk` register (insertion 1.734 ns, register skew 0.211 ns, decision register skew 0.018 ns); it failed on r11 with 2 and on the stock tree with 3 |
+| Loop slack, bounding box, paths from the LMS into the decision registers | `make loop-report` | +0.218 ns, no LMS path, on the final database of r24 (release 2.0); +0.295 ns on both final databases of r17 (fails below 0 ns; seen to fail at 6.5 ns) |
+| Clock tree fanout, insertion delay, skew, loop register skew, SRAM clock lead, worst register clock pin slew | `make -f flow/Makefile clock-report STAGE=...` | 0 failures on the final database of r24 (insertion 1.665 ns, register skew 0.202 ns, decision register skew 0.024 ns); it failed on the first candidate r21 with 1 (insertion 1.853 ns), on r11 with 2 and on the stock tree with 3 |
 | SRAM detour: routed length against pin box for SRAM pin nets and nets along the pin edges | `make -f flow/Makefile detour-report STAGE=...` | 1.02 and 1.08, r09 routed |
-| Scan shift through every chain on the netlist | `tests/scan/run.sh DB.odb` | 8 passed on both final databases of r17, as on r14 and r15 (chain lengths from the ECO's chain report) |
-| Four-state start-up in Icarus, no control output unknown after reset | `tests/xstate/run.sh` | 13 passed on the RTL of commit fc722a7, as on the RTL of release 1.1 and the patched RTL of release 1.2 in r17 |
-| Verdict of the own checks against the pending list: a listed miss is open, an unlisted miss, a crash or a row under which the check passes fails | `tests/own/verdict.py` (last step of `make signoff`), `make verdict-selftest` | PASS on both configurations of r17 with an empty list, as on r14; the selftest shows all 9 outcomes; on r11's logs a removed row, an added row (r11 record) and an empty list (r14 record) each failed |
-| Hand-off views read back by their consumers, Liberty models checked against the block's own timing at the ends of the range of drivers with no optimism allowed | `make handoff`, `make handoff-selftest` | 16 views passed on the patched databases of r16 and of the release run r17, whose models are equal byte for byte (largest optimism 0.000 ns at every corner and driver point), 15 of 15 damaged views caught, among them the slow model margined at `sg13g2_buf_4` alone (1,300 problems of optimism at the ends of the range); the unmargined models of r14 fail the model check (0.273 ns optimistic at slow, 0.094 ns at fast) |
-| Mutants of the capture-done logic, each caught by the runs that its patch names, and the unmutated design passing all 12 runs with the capture monitor | `make capture-done-mutants` | 5 of 5 caught in 214 s at 4 jobs on the RTL and testbench of commit fc722a7 (215 s on the patched RTL of release 1.2, commit ac6ac00). It failed on `busy_without_status` judged by `reset_core` alone (survives), and on a testbench whose clear sweep stops one edge before the completion and whose `reset_bus` run has no bus reset during a capture (the unmutated design fails `capture`, "no clear reached the completion's cycle", and `reset_bus`, "the reset_bus run never released a bus reset while the core captured") |
+| Scan shift through every chain on the netlist | `tests/scan/run.sh DB.odb` | 8 passed on the final database of r24, as on both final databases of r17 (chain lengths from the flow's chain report) |
+| Four-state start-up in Icarus, no control output unknown after reset | `tests/xstate/run.sh` | 13 passed on the RTL of commit 8928089 in r24, as on the RTL of commit fc722a7, of release 1.1 and the patched RTL of release 1.2 in r17 |
+| Verdict of the own checks against the pending list: a listed miss is open, an unlisted miss, a crash or a row under which the check passes fails | `tests/own/verdict.py` (last step of `make signoff`), `make verdict-selftest` | PASS on r24 with an empty list, as on both configurations of r17 and on r14; the selftest shows all 9 outcomes; on r11's logs a removed row, an added row (r11 record) and an empty list (r14 record) each failed |
+| Hand-off views read back by their consumers, Liberty models checked against the block's own timing at the ends of the range of drivers with no optimism allowed | `make handoff`, `make handoff-selftest` | 16 views passed on the final database of the release run r24 (largest optimism 0.000 ns at every corner and driver point), 15 of 15 damaged views caught, as on r16 and r17, among them the slow model margined at `sg13g2_buf_4` alone; the unmargined models of r14 fail the model check (0.273 ns optimistic at slow, 0.094 ns at fast) |
+| Power of any stage's database on the workload run, whole run and traffic and idle windows, with every tool line parsed and at least 95% of pins annotated | `make -f flow/Makefile power-report STAGE=... VARIANT=...`, `make -f flow/Makefile power-selftest STAGE=... VARIANT=...` | 54.81 mW for the whole run on r22's final database, equal byte for byte to r24's (sign-off 54.95 mW), traffic 83.53 mW, idle 8.10 mW; 63.09 mW on r18's (sign-off 63.23 mW); the selftest caught 7 of 7 damaged inputs on r22's report |
+| Mutants of the capture-done logic, each caught by the runs that its patch names, and the unmutated design passing all 12 runs with the capture monitor | `make capture-done-mutants` | 5 of 5 caught in 145 s at 4 jobs in `make test` on a fresh clone of commit 8928089; 5 of 5 caught in 214 s at 4 jobs on the RTL and testbench of commit fc722a7 (215 s on the patched RTL of release 1.2, commit ac6ac00). It failed on `busy_without_status` judged by `reset_core` alone (survives), and on a testbench whose clear sweep stops one edge before the completion and whose `reset_bus` run has no bus reset during a capture (the unmutated design fails `capture`, "no clear reached the completion's cycle", and `reset_bus`, "the reset_bus run never released a bus reset while the core captured") |
 | Equivalence at the ports of the mutants that the ports cannot tell apart: a Yosys miter of the control logic with the data path cut out, ABC `dprove` | `make capture-done-proofs` | 3 of 3 proved in 985 s at 3 jobs on the RTL of commit fc722a7, beside a flow run at 8 threads (852 s on the patched RTL of release 1.2 at 65846ab, 824 s at ac6ac00). Not equivalent, as it must be, for IRQ_ENABLE[2] reset to 1 (frame 23) and for a capture that leaves out entry 3 (frame 227, commit b352749). With a 5 s limit `busy_without_status` failed as undecided |
 
 ## Layout of the repository
@@ -130,6 +152,6 @@ The project needs these tools installed on the machine: the `signoff` command (t
 make test
 ```
 
-This is what CI runs (`.ci/run`, with `JOBS=4`). It runs the model's self-check and the selftest of the own checks' verdict, and then two jobs side by side. `make bench` is `signoff run signoff/xpic.toml --only lock,design,bench,coverage,mutants` on the RTL and testbench, on `JOBS` threads. `make early` is the flow through global placement in variant `ci` on `NUM_CORES` threads (8 unless given) with its checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, then `signoff run --early` on the placed database on `JOBS` threads, and the floorplan and scan check of the placed design. After them `make capture-done-mutants` runs the five mutants of the capture-done logic on 4 jobs. `make capture-done-proofs` (14 to 17 minutes on 3 jobs) runs outside CI. The last run of `make test JOBS=2 NUM_CORES=2`, with an empty HOME and beside a flow run at 8 threads, passed in 13 minutes 29 seconds, the mutants taking 231 s of it.
+This is what CI runs (`.ci/run`, with `JOBS=4`). It runs the model's self-check and the selftest of the own checks' verdict, and then two jobs side by side. `make bench` is `signoff run signoff/xpic.toml --only lock,design,bench,coverage,mutants` on the RTL and testbench, on `JOBS` threads. `make early` is the flow through global placement in variant `ci` on `NUM_CORES` threads (8 unless given) with its checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, then `signoff run --early` on the placed database on `JOBS` threads, and the floorplan and scan check of the placed design. After them `make capture-done-mutants` runs the five mutants of the capture-done logic on 4 jobs. `make capture-done-proofs` (14 to 17 minutes on 3 jobs) runs outside CI. The last run of `make test JOBS=2 NUM_CORES=2`, on a fresh clone of commit 8928089 with an empty HOME and beside the flow run of r24 at 8 threads, passed in 8 minutes 56 seconds, the mutants taking 145 s of it.
 
-`make place` runs the flow through detailed placement with a timing report and the loop report. `make signoff` builds the block from a clean checkout to GDS, with the routed timing ECO of its flow, and signs it off: `signoff run signoff/xpic.toml`, then the loop and clock reports, the scan flush and the four-state simulation on the final database and the RTL. Every check runs, and `tests/own/verdict.py` then prints the command's verdict, each own check as pass, open (with its rows) or FAIL, and the whole. `make signoff` exits 0 when the whole is pass or open, as the command does. `SIGNOFF_ARGS=--release` applies the release bars and `SIGNOFF_ARGS=--record` rewrites the rows of `runs/signoff.csv`. The command takes only one of the two in a run, so a record is a run of `make signoff` of its own. With `SIGNOFF_TAG=-record` such a run writes into folders and logs of its own under `build/signoff/`, so that it can run on the same build beside another sign-off run. In r14, from an empty build folder with 8 threads, the flow took 2 hours 27 minutes (r11: 1 hour 57 minutes), the sign-off under the release bars 31 minutes and the own checks 9 minutes. A sign-off without the release bars also runs the kit's extra DRC rules and takes about 1 hour 40 minutes. `make handoff` then writes the views for chip integration into `build/handoff/` and reads each one back, and `make handoff-selftest` gives the read-back checks damaged views and passes only if every one is caught. A stage of the flow runs again only when the content of its inputs changes. `VARIANT=NAME` builds and judges a trial in its own folder.
+`make place` runs the flow through detailed placement with a timing report and the loop report. `make signoff` builds the block from a clean checkout to GDS, with the routed timing ECO of its flow, and signs it off: `signoff run signoff/xpic.toml`, then the loop and clock reports, the scan flush and the four-state simulation on the final database and the RTL. Every check runs, and `tests/own/verdict.py` then prints the command's verdict, each own check as pass, open (with its rows) or FAIL, and the whole. `make signoff` exits 0 when the whole is pass or open, as the command does. `SIGNOFF_ARGS=--release` applies the release bars and `SIGNOFF_ARGS=--record` rewrites the rows of `runs/signoff.csv`. The command takes only one of the two in a run, so a record is a run of `make signoff` of its own. With `SIGNOFF_TAG=-record` such a run writes into folders and logs of its own under `build/signoff/`, so that it can run on the same build beside another sign-off run. Each make of the flow, and `make handoff`, first takes a lock on the build folder (`build/.flow.lock`), so that a second make on the same build waits for the first: in run r23 a record run and `make handoff`, started together, raced on the stage stamps, and one of them removed the whole build. In r24, from an empty build folder with 8 threads on this machine, the flow took 51 minutes, and the whole `make signoff SIGNOFF_ARGS=--release` 1 hour 4 minutes, of which the sign-off command took 561 s (r14, on an earlier machine: 2 hours 27 minutes for the flow and 31 minutes for the sign-off). A sign-off without the release bars also runs the kit's extra DRC rules: the record run of r24 took 41 minutes, and that DRC, its last check, ended 2,300 s into it. `make handoff` then writes the views for chip integration into `build/handoff/` and reads each one back, and `make handoff-selftest` gives the read-back checks damaged views and passes only if every one is caught. A stage of the flow runs again only when the content of its inputs changes. `VARIANT=NAME` builds and judges a trial in its own folder.
