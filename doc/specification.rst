@@ -503,7 +503,7 @@ Ranked by the expected saving over the whole run:
    * - Leaf buffers of the clock tree sized to their loads: each tree buffer that drives no other tree buffer and no clock gate takes the smallest of ``sg13g2_buf_4``, ``_8`` and ``_16`` whose output slew at slow stays within 0.10 ns (``flow/scripts/clock_sizes.tcl``)
      - 8.77 at the tree stage (run r19), 8.71 at sign-off (run r20)
      - Tree stage, propagated clocks, flow's power report (run r19)
-     - yes, runs r20 to r24; the steps that hold the insertion delay in release 2.0 (run r22, Clock tree and power grid) give back 0.42 mW of it, and release 2.0 draws 54.95 mW (run r24)
+     - yes, runs r20 to r24; the steps that hold the insertion delay in release 2.0 (run r22, Clock tree and power grid) and the fixed pins leave the clock group 0.42 mW above r20's, and release 2.0 draws 54.95 mW (run r24)
    * - Upper levels of the tree sized down as well
      - about 3
      - Tree stage (run r19)

@@ -97,7 +97,7 @@ The record run, ``signoff run signoff/xpic.toml -D variant=cand2 --record --only
      - 0.091% (1.09 mV)
      - 0.109% (1.31 mV)
 
-The three steps cost 0.42 mW in the clock group (the 62 larger leaves and the pin buffer), and the figure stays 1.45 mW under the goal of 56.4 mW. The loop slack fell by 0.112 ns against r20 and by 0.084 ns against r21 (+0.302 ns); the worst loop path was not traced. The worst setup path at slow runs from the LMS accumulator ``u_lms/g_filter[1].g_tap[0].g_present.g_part[1].value[17]`` into the feedforward product register ``u_ffe/term[250]``, the same kind of path as in r17 and r18.
+The clock group draws 0.42 mW more than in r20, which differs by the three steps (the 62 larger leaves, the pin buffer and the trim's moves) and also by its free pins, so the share of each was not measured; the figure stays 1.45 mW under the goal of 56.4 mW. The loop slack fell by 0.112 ns against r20 and by 0.084 ns against r21 (+0.302 ns); the worst loop path was not traced. The worst setup path at slow runs from the LMS accumulator ``u_lms/g_filter[1].g_tap[0].g_present.g_part[1].value[17]`` into the feedforward product register ``u_ffe/term[250]``, the same kind of path as in r17 and r18.
 
 .. image:: r22_worst_path.png
    :width: 600

@@ -25,7 +25,7 @@ Release 2.0 is a new layout of release 1.2's function, built from RTL, in the ou
 
 - The block is built from RTL through the whole flow, with no ECO configuration. Its pins are placed from the pin table `flow/pins.txt`, written from the placement of release 1.2's commit, so each pin keeps its position, layer and shape.
 - The clock tree's leaf buffers, which the tree builder made `sg13g2_buf_16`, take the smallest of `sg13g2_buf_4`, `_8` and `_16` that keeps their output slew within 0.10 ns at slow (`flow/scripts/clock_sizes.tcl`). This is the one power lever taken: 8.71 mW at sign-off in its routed trial (run r20). The specification's section Power gives the baseline's breakdown, the part that no lever reaches and the levers ranked.
-- A buffer stands at the `clk` pin, the tree trim may move any cell on the latest register's clock path one level up, and the leaves of registers that still arrive late take the next size, at the tree stage and in the routed timing ECO. These three steps took the insertion delay from 1.853 ns in the first candidate (run r21) to 1.665 ns (run r22) and cost 0.42 mW (specification, Clock tree and power grid).
+- A buffer stands at the `clk` pin, the tree trim may move any cell on the latest register's clock path one level up, and the leaves of registers that still arrive late take the next size, at the tree stage and in the routed timing ECO. These three steps took the insertion delay from 1.853 ns in the first candidate (run r21) to 1.665 ns (run r22) and the clock group draws 0.42 mW more than in the routed trial r20, which had none of them and placed its pins freely (specification, Clock tree and power grid).
 - The routed timing ECO lifts registers that arrive more than 0.27 ns before the latest (`flow/scripts/eco_lift.tcl`); in release 2.0 it found none.
 - `scan_en` gets its own port buffer from the chain stitching.
 - Each make of the flow takes a lock on the build folder, since two at once on one build removed the build of the first release run, r23 (commit fd56f3e), after its SIGNOFF PASS and before its hand-off (`runs/r23_release_lost.rst`). The release run was made again as r24.
@@ -99,7 +99,7 @@ Each item gives its figure and its cause. Figures of release 2.0 come from its r
 
 - Loop slack fell from +0.302 ns in the first candidate (r21) and +0.330 ns in the routed trial of the clock lever (r20) to +0.218 ns in r22 and the release run r24, which trim the tree over whole clock paths and size up late leaves. The worst loop path of r22 was not traced.
 - The tree stage's placement parasitics overstate the routed clock latency by different amounts from run to run: the latest register arrived 0.20 ns earlier on the final database than at the tree stage in r18, 0.04 ns earlier in r21 and 0.13 ns earlier in r22 and r24. The tree trim's bound of 1.78 ns (`XPIC_CLOCK_LATEST`) rests on r21's 0.04 ns. The routed ECO's bound of 1.76 ns on extracted parasitics (`XPIC_ECO_CLOCK_LATEST`) is the step that holds on the final database; in r24 it had nothing to do (latest 1.670 ns before the ECO). Why the gap varies was not traced.
-- Power of release 2.0 is 54.95 mW, 1.45 mW under the goal. The three steps that hold the insertion delay took 0.42 mW of the clock lever's 8.71 mW back. Only one lever was taken; the others of the specification's ranking (section Power) were not tried on a routed layout.
+- Power of release 2.0 is 54.95 mW, 1.45 mW under the goal. The clock group draws 0.42 mW more than in the routed trial of the lever (r20), which had free pins and none of the steps that hold the insertion delay; how much of that each step takes was not measured. Only one lever was taken; the others of the specification's ranking (section Power) were not tried on a routed layout.
 - The LEF of release 2.0 was compared with a LEF written by the same step from the placed database of commit 65846ab, not with the LEF that run r17 handed off, which was not at hand: they are equal but for 87 antenna lines (r22 record).
 
 - Cells: the specification estimates about 32,000 placed cells; r14 has 58,539 (49,122 after synthesis without buffers, FB_TAPS = 1). The feedforward array alone is 32 products of 12 by 8 bits, and scan, the clock tree and repair add the rest. The outline was sized from the real count (see the specification, floorplan).
