@@ -41,7 +41,7 @@
       "+test=overflow",
       "+test=coef",
       "+test=capture",
-      "+test=axi_errors"
+      "+test=axi_errors,wstrb_zero"
     ]
   },
   "spec": "doc/specification.rst",
