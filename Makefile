@@ -6,7 +6,7 @@ VARIANT ?= base
 # --record for a whole run that is kept
 SIGNOFF_ARGS ?=
 
-.PHONY: test ci model-check verdict-selftest vectors bench capture-done-mutants capture-done-proofs synth floorplan place cts grt route final ci-place early loop-report scan-check xstate-check signoff handoff handoff-selftest clean
+.PHONY: test ci model-check verdict-selftest vectors bench capture-done-mutants capture-done-proofs synth floorplan place cts grt route final ci-place early loop-report scan-check xstate-check rdc-check rdc-selftest signoff handoff handoff-selftest clean
 
 # the test command of the README, as run by CI: the function checks and the
 # placement checks side by side, then the mutants on 4
@@ -56,6 +56,12 @@ scan-check:
 
 xstate-check:
 	tests/xstate/run.sh
+
+rdc-check:
+	tests/rdc/run.sh
+
+rdc-selftest:
+	tests/rdc/run.sh --selftest
 
 # whole rebuild to GDS, the full sign-off and the project's own checks on
 # the final database; hours, outside CI
