@@ -10,7 +10,7 @@ SIGNOFF_ARGS ?=
 
 # the test command of the README, as run by CI: the function checks and the
 # placement checks side by side, then the mutants on 4
-test ci: model-check verdict-selftest
+test ci: model-check verdict-selftest rdc-check rdc-selftest
 	$(MAKE) -j 2 -O bench early
 	$(MAKE) capture-done-mutants
 
@@ -84,7 +84,8 @@ signoff: final
 	$(call own,clock-report,$(MAKE) -f flow/Makefile clock-report STAGE=6_final VARIANT=$(VARIANT) LOG_TAG=$(SIGNOFF_TAG))
 	$(call own,scan-flush,tests/scan/run.sh build/flow/results/ihp-sg13g2/xpic/$(VARIANT)/6_final.odb)
 	$(call own,xstate,tests/xstate/run.sh)
-	$(PYTHON) tests/own/verdict.py $(OUT)-own loop-report clock-report scan-flush xstate \
+	$(call own,rdc,tests/rdc/run.sh)
+	$(PYTHON) tests/own/verdict.py $(OUT)-own loop-report clock-report scan-flush xstate rdc \
 		--pending signoff/pending --signoff-log $(OUT).log | tee $(OUT).verdict
 	@tail -n1 $(OUT).verdict | grep -qE '^signoff: (PASS|OPEN)$$'
 

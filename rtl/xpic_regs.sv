@@ -93,6 +93,7 @@ module xpic_regs #(
 
   // crossing signals
   logic        core_alive;
+  logic        core_on;
   logic        request_rst_n;
   logic        request;
   logic [2:0]  held_command;
@@ -147,6 +148,25 @@ module xpic_regs #(
     .test_mode (test_mode),
     .rst_n_out (core_alive)
   );
+
+  // core_alive falls at once and reaches the registers through cones of
+  // different depth, so the bus side decides on core_on instead. it has a
+  // first stage of its own and no clear, so it falls at the first edge after
+  // rst_n falls, also for a reset shorter than a period, and rises at the
+  // edge at which core_alive rises or one edge before or after it
+  logic core_on_meta;
+
+  always_ff @(posedge aclk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_on_meta <= 1'b0;
+    end else begin
+      core_on_meta <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    core_on <= core_on_meta;
+  end
 
   // a core reset drops the request at once, so the core never takes a stale
   // request when it leaves reset.
@@ -236,9 +256,10 @@ module xpic_regs #(
           action_error = reg_write;
         end
 
+        // a write with WSTRB = 0 changes nothing and sends no command
         INDEX_CTRL, INDEX_MU, INDEX_DESKEW_X, INDEX_DESKEW_Y: begin
           file_write = reg_write;
-          if (reg_write & core_alive) begin
+          if (reg_write & core_on & (|reg_wstrb)) begin
             action = ACTION_CORE;
           end
         end
@@ -248,7 +269,7 @@ module xpic_regs #(
             action_error = 1'b1;
           end else begin
             file_write = reg_write;
-            if (reg_write & core_alive) begin
+            if (reg_write & core_on & (|reg_wstrb)) begin
               action = ACTION_CORE;
             end
           end
@@ -306,7 +327,7 @@ module xpic_regs #(
     end
 
     // core commands need the core out of reset
-    if ((action == ACTION_CORE) & ~core_alive) begin
+    if ((action == ACTION_CORE) & ~core_on) begin
       action = ACTION_LOCAL;
       action_error = 1'b1;
     end
@@ -339,12 +360,12 @@ module xpic_regs #(
   logic start_transfer;
   logic transfer_failed;
 
-  assign reload_needed = core_alive & ~loaded_sync;
+  assign reload_needed = core_on & ~loaded_sync;
   assign serve = (bus_state == BUS_IDLE) & guard_done;
   assign start_reload = serve & reload_needed;
   assign start_core = serve & ~reload_needed & request_pending & (action == ACTION_CORE);
   assign start_transfer = start_reload | start_core;
-  assign transfer_failed = abandoned | ~core_alive;
+  assign transfer_failed = abandoned | ~core_on;
   assign guard_done = guard_count == 4'd8;
 
   // a request that the core took just before a bus reset still completes
@@ -470,7 +491,7 @@ module xpic_regs #(
         end
 
         BUS_ACK_HIGH: begin
-          if (!core_alive) begin
+          if (!core_on) begin
             abandoned <= 1'b1;
             bus_state <= BUS_ACK_LOW;
           end else if (ack_sync) begin
@@ -480,7 +501,7 @@ module xpic_regs #(
         end
 
         BUS_ACK_LOW: begin
-          if (!core_alive) begin
+          if (!core_on) begin
             abandoned <= 1'b1;
           end
           if (!ack_sync) begin
@@ -519,11 +540,12 @@ module xpic_regs #(
   assign unused_bits = {reg_addr[1:0], held_address[7:6], held_data[31:18]};
   assign cap_y_rd_addr = cap_x_rd_addr;
 
-  // request flag
+  // request flag, raised again in every cycle of the wait, because core_on
+  // may rise one edge before core_alive lets the flag go
   always_ff @(posedge aclk or negedge request_rst_n) begin
     if (!request_rst_n) begin
       request <= 1'b0;
-    end else if (start_transfer) begin
+    end else if (start_transfer | ((bus_state == BUS_ACK_HIGH) & ~ack_sync)) begin
       request <= 1'b1;
     end else if ((bus_state == BUS_ACK_HIGH) & ack_sync) begin
       request <= 1'b0;

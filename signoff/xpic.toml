@@ -47,14 +47,14 @@ reason = "the slave answers OKAY or SLVERR only, never EXOKAY or DECERR"
 scheme = "synchroniser"
 from = ["u_regs.request", "u_regs.core_ack", "u_regs.core_ready", "u_regs.cfg_loaded", "u_capture.running", "u_regs.overflow_flag", "u_regs.mismatch_flag", "u_regs.capture_done_flag"]
 modes = ["func"]
-reason = "request and acknowledge of the four-phase handshake, and the status levels and sticky flags, each through two flip-flops (xpic_sync); no two of the status bits are combined after the synchronizer"
+reason = "request and acknowledge of the four-phase handshake, and the status levels and sticky flags, each through two flip-flops (xpic_sync); after the synchronizer only IRQ_STATUS[2] combines two of them, the done flag AND NOT busy, where busy takes in the synchronized capture_running, and since busy only masks the flag, the two crossing an edge apart can hold CAPTURE_DONE off for that edge but never show it"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_regs.u_core_alive_sync.*"]
+to = ["u_regs.u_core_alive_sync.*", "u_regs.core_on_meta"]
 modes = ["func"]
-reason = "the core reset, seen from aclk through a reset synchronizer, drops the bus request while the core is in reset"
+reason = "rst_n clears the synchronizer u_core_alive_sync at once and is released through its two stages. Its output clears only the request flag asynchronously, so the core never takes a stale request. Every decision of the bus side takes core_on, whose own first stage core_on_meta rst_n clears and which has no clear itself: it falls at the first aclk edge after rst_n falls and rises within an edge of the synchronizer output, so the bus-side registers all see one value at each edge, and the request flag is raised again while the bus side waits, so a release of core_on ahead of the output loses no request"
 
 [[crossing]]
 scheme = "qualified"
