@@ -79,10 +79,12 @@ export XPIC_LOOP_TAP_REACH = 600
 # register skew bound of clock_trim.tcl at slow with placement parasitics,
 # below the specification's 0.3 ns for the change after routing
 export XPIC_CLOCK_SKEW = 0.26
-# insertion delay bound of clock_trim.tcl at slow with placement parasitics;
-# the latest register came 0.04 ns earlier on the final database of run r21
-# than at its tree stage
-export XPIC_CLOCK_LATEST ?= 1.78
+# insertion delay bound of clock_trim.tcl at slow with placement parasitics.
+# the final database reads the latest register 0.04 to 0.20 ns earlier than
+# the tree stage (r18 to r25), and eco_lift.tcl holds 1.76 ns there. at
+# 1.78 the tree of r25 had 500 leaves sized up for 3 ps on the latest
+# register, which cost 2.2 mW of clock power; at 1.84 it had 81
+export XPIC_CLOCK_LATEST ?= 1.84
 export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.0
 
