@@ -161,7 +161,7 @@ Clocks
      - as above
      - both, in phase
 
-The two clocks need no phase or frequency relation to each other, and every crossing between them is inside the block. ``aclk`` can be derived from the source of ``clk`` (for example divided by two), and the block still treats the two as asynchronous. The block is timed with 5% on-chip variation on cell and net delays.
+The two clocks need no phase relation to each other, and every crossing between them is inside the block. Either clock may run below its rated frequency, as long as ``clk`` is not slower than ``aclk``. ``aclk`` can be derived from the source of ``clk`` (for example divided by two), and the block still treats the two as asynchronous. The block is timed with 5% on-chip variation on cell and net delays.
 
 Each clock has its own tree inside the block, from its pin to the registers. In release 2.0 the clock report of run r24 gives a mean insertion delay of 1.562 ns on ``clk`` (latest register 1.665 ns) and 1.327 ns on ``aclk`` at the slow corner, and 0.590 ns and 0.475 ns at the fast corner, with extracted parasitics (release 1.1 and 1.2, runs r14 and r17: 1.594, 1.387, 0.582 and 0.508 ns). The SRAM clock pins are reached earlier than the registers, by design: on ``clk`` at 0.971 to 1.042 ns at slow (0.52 to 0.59 ns ahead of the register mean) and 0.360 to 0.389 ns at fast, and the capture SRAMs' read clocks on ``aclk`` at 0.820 and 0.788 ns at slow and 0.292 and 0.278 ns at fast. From release 2.0 on, the ``clk`` pin drives one ``sg13g2_buf_16`` a few microns inside the die, which drives the tree's root; in releases 1.0 to 1.2 it drove the wire to the root, 886 um away, itself.
 
@@ -229,7 +229,7 @@ A reset of the AXI side alone runs as follows, with the core running on and symb
 
 #. ``aresetn`` is asserted. The register file returns to its reset values, the request to the core is lowered, every AXI output goes idle and ``irq`` goes low. The core keeps the configuration it holds.
 #. ``aresetn`` is released. After its synchronizer the AXI side waits until the core's acknowledge has been low for 8 ``aclk`` cycles.
-#. With the core loaded, an access presented from the release on completes its address handshake at the 13th rising edge of ``aclk`` after ``aresetn`` rises. A few ``aclk`` cycles after the reset, IRQ_STATUS and ``irq`` follow the flags held in the core again.
+#. With the core loaded, an access presented from the release on completes its address handshake at the ``aclk`` edge that the interface's "Resets" section gives for its kind. A few ``aclk`` cycles after the reset, IRQ_STATUS and ``irq`` follow the flags held in the core again.
 #. Software writes the configuration again, because the registers now read their reset values while the core still works with the configuration that it held.
 
 At power-up both resets are asserted and released in any order. The first access is accepted once the reload has completed.

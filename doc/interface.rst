@@ -252,7 +252,7 @@ The coefficient address is 0x100 + filter·0x20 + tap·0x8 + part·0x4, with the
 
 The capture word holds the order code in [31:29], the frame marker in [28], the soft I value in [27:14] and the soft Q value in [13:0].
 
-FRAME_OFFSET is the number of accepted X symbols up to the latest X frame marker minus the same count for Y, modulo 2^16 and read as a signed number. VALID is set once both streams have shown a marker since the core reset. A positive offset is aligned by DESKEW_X = offset and a negative one by DESKEW_Y = -offset.
+FRAME_OFFSET is the number of X symbols taken at the port up to the latest X frame marker minus the same count for Y, modulo 2^16 and read as a signed number. Every symbol taken counts, also those that the discards, a realignment or an overflow drop. VALID is set once both streams have shown a marker since the core reset, and [15:0] is undefined while VALID is 0. A positive offset is aligned by DESKEW_X = offset and a negative one by DESKEW_Y = -offset.
 
 ``irq`` is the registered OR of IRQ_STATUS AND IRQ_ENABLE over the three bits. CAPTURE_DONE is described under `Capture-done interrupt`_.
 
@@ -261,7 +261,7 @@ AXI behaviour
 
 The slave handles one transaction at a time. A write is performed when both its address and its data have been accepted, and they can arrive in either order or together. A read is performed when its address has been accepted. BVALID and RVALID stay high until BREADY and RREADY. When the slave is idle and a complete write (AW and W) and a read address are both present, the write is performed first. A write whose data has not arrived yet does not hold back a read.
 
-Configuration registers honour WSTRB byte by byte. A write with WSTRB = 0 completes with OKAY and changes nothing.
+Configuration registers honour WSTRB byte by byte. A write with WSTRB = 0 changes nothing. It completes with SLVERR where the list below names it, and with OKAY otherwise.
 
 Every response is OKAY (0b00) or SLVERR (0b10). An access that completes with SLVERR has no effect, and its read data is 0. The following accesses complete with SLVERR:
 
@@ -307,12 +307,12 @@ Colliding requests
      - The capture restarts at entry 0 with the next output pair, and busy stays set until the restarted capture ends.
    * - A capture start while a CAPX or CAPY read is in progress
      - The read completes first with the old contents. The start is accepted after it.
-   * - A DESKEW_X or DESKEW_Y write while symbols flow
-     - Both deskew buffers are flushed, and each stream discards its programmed number of symbols again, counted from the cycle in which the core performs the write. Pairs already in the data path are not affected. The cycle depends on the crossing, so the alignment after it is only ensured by the frame markers, which realign the streams at the next mismatch.
+   * - A DESKEW_X or DESKEW_Y write
+     - Both deskew buffers are flushed, whether or not symbols flow, and each stream discards its programmed number of symbols again, counted from the cycle in which the core performs the write. Pairs already in the data path are not affected. The cycle depends on the crossing, so the alignment after it is only ensured by the frame markers, which realign the streams at the next mismatch.
    * - A QAM write while symbols flow
      - The new orders are pending. Each becomes active with the next symbol of its polarization that carries a frame marker and reaches the slicer. That symbol is sliced with the new order. A second write before that marker replaces the pending order.
    * - A CTRL or MU write while symbols flow
-     - Applies to the updates computed from the symbols sliced after the core performs the write. The symbol depends on the crossing.
+     - Applies from the symbol given in the specification's "Adaptation" section. Which symbol that is depends on the crossing.
    * - An IRQ_STATUS write (W1C) and a new event of the same flag
      - An event in the ``clk`` cycle in which the core clears the flag, or later, leaves the flag set. An event before that cycle is cleared. After the write response, IRQ_STATUS and ``irq`` show the state after the clear.
    * - An overflow and a mismatch in the same cycle
@@ -320,7 +320,7 @@ Colliding requests
    * - A bus reset during a request that the core has already sampled
      - The core performs the command with the held address and data, which a bus reset does not change. The bus side starts no new command until the core's acknowledge has been low for 8 consecutive ``aclk`` cycles.
    * - A core reset during a request
-     - The request is abandoned and the access completes with SLVERR. The command is not performed after the core reset.
+     - A write to CTRL, MU, QAM, DESKEW_X or DESKEW_Y completes with OKAY and reaches the core with the reload. Any other request completes with SLVERR, and its command is not performed after the core reset.
 
 Resets
 ------
@@ -336,7 +336,7 @@ Resets
      - Bus side (``aclk``)
    * - ``rst_n`` alone
      - Data path, deskew buffers, coefficients, capture unit, sticky flags and frame offset return to reset. The core takes no symbols until it has been reloaded.
-     - Registers keep their values. A pending access that needs the core completes with SLVERR. After the core reset the bus side reloads CTRL, MU, QAM, DESKEW_X and DESKEW_Y into the core, and the reloaded orders apply at once.
+     - Registers keep their values. A pending access completes as `Colliding requests`_ states. After the core reset the bus side reloads CTRL, MU, QAM, DESKEW_X and DESKEW_Y into the core, and the reloaded orders apply at once.
    * - ``aresetn`` alone
      - Runs on with the configuration it holds. Symbols keep flowing.
      - Registers return to their reset values, the request to the core is lowered and every AXI output goes idle. The held command, address and data keep their values.
@@ -345,11 +345,11 @@ The output registers reset to 0. Neither reset clears the contents of the deskew
 
 After a bus reset alone the registers read their reset values while the core still works with the configuration it held. Software must write the configuration again to bring both into agreement.
 
-The symbol ports accept symbols from the 256th ``clk`` cycle after the core reset synchronizer releases, counting the first cycle with the synchronizer output high as cycle 1, provided the reload is complete by then. Otherwise they accept symbols from the cycle after the reload completes. With ``aresetn`` high and ``aclk`` running, the reload ends well within 256 ``clk`` cycles. While ``rst_n`` is low and until that cycle, every symbol is dropped and ``out_x_valid`` and ``out_y_valid`` stay low. STATUS[0] reads 1 once symbols are accepted.
+The symbol ports accept symbols from the 256th ``clk`` cycle after the core reset synchronizer releases, counting the first cycle with the synchronizer output high as cycle 1, provided the reload is complete by then. The first symbol taken is then the one sampled at the 257th rising ``clk`` edge after the first edge that samples ``rst_n`` high, and at the 255th in ``test_mode``. If the reload completes later, the ports accept symbols from the cycle after it completes. With ``aresetn`` high and ``aclk`` running, the reload ends well within 256 ``clk`` cycles. While ``rst_n`` is low and until that cycle, every symbol is dropped and ``out_x_valid`` and ``out_y_valid`` stay low. STATUS[0] reads 1 once symbols are accepted.
 
 A reset of the bus during the reload restarts the whole reload after the bus reset, because the core reports that it is not loaded until a complete reload has been performed.
 
-The AXI port accepts no address while the bus side is in reset. After the bus reset synchronizer releases, the bus side waits until the acknowledge from the core has been low for 8 ``aclk`` cycles (the bus guard), so that a request sampled by the core just before the reset is consumed while the held data is still stable. Every access waits for the guard, including those that only read or write the register file. The slave performs an access before it raises its ready flags. After a bus reset alone, with the core loaded, an access that is presented from the release on completes its address handshake at the 13th rising edge of ``aclk`` after ``aresetn`` rises (two edges of the synchronizer, eight of the guard, one to decode and one to raise the ready flag). While a reload is running, AWREADY, WREADY and ARREADY stay low, so after a reset of both domains the first access is accepted once the reload has completed.
+The AXI port accepts no address while the bus side is in reset. After the bus reset synchronizer releases, the bus side waits until the acknowledge from the core has been low for 8 ``aclk`` cycles (the bus guard), so that a request sampled by the core just before the reset is consumed while the held data is still stable. Every access waits for the guard, including those that only read or write the register file. The slave performs an access before it raises its ready flags. After a bus reset alone, with the core loaded, an access that is presented from the release on and only reads or writes the register file completes its address handshake at the 13th rising edge of ``aclk`` after ``aresetn`` rises (two edges of the synchronizer, eight of the guard, one to decode and one to raise the ready flag). A CAPX or CAPY read that completes with OKAY completes it three edges later. A core access completes it as RVALID or BVALID rises, at its access time from A0 (see `Crossing to the core`_), with A0 taken as the 9th edge. While a reload is running, AWREADY, WREADY and ARREADY stay low, so after a reset of both domains the first access is accepted once the reload has completed.
 
 Design constants
 ----------------
@@ -398,13 +398,13 @@ The flag crosses into ``aclk`` through the status synchronizer, two flip-flops, 
 What the bus side shows
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-STATUS.CAPTURE_BUSY (and CAPTURE[0]) is the bus side's busy register OR the synchronized capture status of the core. The busy register is set when a start write is accepted and clears once that transfer is complete and the synchronized capture status is low (see the specification's "Capture" section). With the OR, CAPTURE_BUSY is 1 in every ``aclk`` cycle in which the synchronized capture status is 1, also in the first cycle after a bus reset alone, before the busy register is set again. A CAPX or CAPY read is refused with SLVERR whenever CAPTURE_BUSY is 1.
+STATUS.CAPTURE_BUSY (and CAPTURE[0]) is the bus side's busy register OR the synchronized capture status of the core. The busy register is set when a start write is accepted and clears once that transfer is complete and the synchronized capture status is low (see the specification's "Capture" section). A start write counts as accepted at the ``aclk`` edge at which its request to the core rises, the second edge after A0 (see `Crossing to the core`_), so ``irq`` has no CAPTURE_DONE term from the third. With the OR, CAPTURE_BUSY is 1 in every ``aclk`` cycle in which the synchronized capture status is 1, also in the first cycle after a bus reset alone, before the busy register is set again. A CAPX or CAPY read is refused with SLVERR whenever CAPTURE_BUSY is 1.
 
 IRQ_STATUS[2] and its term in ``irq`` are the synchronized flag AND NOT CAPTURE_BUSY. The two status bits are synchronized separately and may resolve one ``aclk`` edge apart; the mask orders them. Hence:
 
 - when IRQ_STATUS reads CAPTURE_DONE = 1, STATUS.CAPTURE_BUSY reads 0 in the same cycle, and a CAPX or CAPY read accepted from then on completes with OKAY and returns the completed capture, until the next start write is accepted;
 - when ``irq`` has risen because of CAPTURE_DONE, a CAPX or CAPY read presented in the next cycle or later completes with OKAY, under the same condition;
-- from the acceptance of a start write until the end of that capture, IRQ_STATUS[2] reads 0 and ``irq`` has no CAPTURE_DONE term, even while a flag left by an earlier capture has not yet been cleared by the core.
+- from the acceptance of a start write until the end of that capture, IRQ_STATUS[2] reads 0, even while a flag left by an earlier capture has not yet been cleared by the core.
 
 IRQ_STATUS[2] reads 1 no later than the 4th rising ``aclk`` edge after the ``clk`` edge that sets the flag, and ``irq``, where enabled, rises one ``aclk`` edge later. A synchronizer that resolves late adds an ``aclk`` period, which the figure includes.
 
@@ -424,7 +424,7 @@ Colliding requests of the flag
    * - A capture start while the capture takes or writes its last entries
      - The capture restarts at entry 0. A start performed in or before the cycle of the 256th take cancels that capture's completion; one performed in the cycle of the 256th write wins over it. Either way the flag is set only when the restarted capture completes, and IRQ_STATUS[2] stays 0 in between.
    * - A start write while a flag from an earlier capture is set
-     - CAPTURE_BUSY masks the flag from the acceptance of the start write, and the core clears it when it performs the start. IRQ_STATUS[2] reads 0 and the term of ``irq`` is 0 until the new capture completes.
+     - CAPTURE_BUSY masks the flag from the acceptance of the start write, and the core clears it when it performs the start. IRQ_STATUS[2] and the term of ``irq`` are 0 from the edges given under `What the bus side shows`_ until the new capture completes.
    * - A core reset during a capture
      - The capture ends without completion, the flag is 0 and stays 0 until a later capture completes. CAPTURE_BUSY falls once the synchronized capture status falls.
    * - A bus reset alone during a capture

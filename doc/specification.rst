@@ -145,7 +145,7 @@ which is s·conj(v). The update of each part of the accumulator is::
    feedback:             delta = round( +u · 2^(12 - MU_FB) )
    A = saturate to [-131072, 131071] of ( A + delta )
 
-where round(v·2^-m) is (v + 2^(m-1)) >> m for m > 0 and exact for m <= 0. The feedforward update has the opposite sign because feedforward products are added and feedback products are subtracted. A set FREEZE bit stops every update of its filter. A change of FREEZE, MU_FF or MU_FB applies to the updates computed from the symbols that are sliced after the core performs the write.
+where round(v·2^-m) is (v + 2^(m-1)) >> m for m > 0 and exact for m <= 0. The feedforward update has the opposite sign because feedforward products are added and feedback products are subtracted. A set FREEZE bit stops every update of its filter. A change of FREEZE, MU_FF or MU_FB applies to the updates of the symbols whose decisions are registered after the core performs the write. A decision is registered when the next symbol reaches the slicer, so a write while no symbols flow also applies to the update of the symbol that waits at the slicer, one symbol before a QAM write of the same pause.
 
 Updates are applied with a fixed delay in symbols. The coefficients used for symbol m include exactly the updates computed from the symbols n <= m - D_FF for the feedforward filters and n <= m - D_FB for the feedback filters (see :doc:`interface`, "Design constants"). The coefficients used for one symbol are consistent, so a first-tap coefficient used in the loop's product and in any offset folded into P[n] is the same value for that symbol.
 
@@ -190,7 +190,7 @@ Deskew
 
 Each stream has its own FIFO made of a 256x32 SRAM (word {7'b0, frame, i[11:0], q[11:0]}) and a small flip-flop FIFO after the SRAM read. The SRAM is written on the stream's own valid. Each stream reads its SRAM ahead, independently of the other, whenever its flip-flop FIFO has room counting the reads in flight. A pair is formed, and ``sym_en`` is high, when both flip-flop FIFOs hold a symbol. An SRAM entry is read at the earliest in the cycle after it was written, and a write never goes to the address that is read in the same cycle.
 
-Alignment discards DESKEW_X symbols of X and DESKEW_Y symbols of Y, once, after the reload that follows a core reset and after every write of either register. A write while symbols flow first flushes both buffers. The leading stream's buffer then holds the skew. Symbols are accepted only once the core is ready (see :doc:`interface`, "Resets").
+Alignment discards DESKEW_X symbols of X and DESKEW_Y symbols of Y, once, after the reload that follows a core reset and after every write of either register. Such a write first flushes both buffers, whether or not symbols flow. The leading stream's buffer then holds the skew. Symbols are accepted only once the core is ready (see :doc:`interface`, "Resets").
 
 Read ahead
 ~~~~~~~~~~
@@ -206,17 +206,19 @@ Every formed pair is checked. A pair whose two frame markers differ is a mismatc
 
 Realignment reaches corresponding frames when a frame is longer than the buffer capacity plus the skew. If the flush falls between the two corresponding markers, the leading stream finds the marker of the next frame and the lagging stream buffers from its current frame. With frames longer than the capacity plus the skew, that buffer overflows before the next marker comes, and the second realignment pairs corresponding frames. With shorter frames the streams can settle whole frames apart, which the markers cannot show. Frames of 1024 symbols or more meet the condition at every skew. Pairs already in the data path when a flush happens are not affected, and the data path state (histories, coefficients) carries on.
 
+A DESKEW_X or DESKEW_Y write ends a realignment under way, and the streams pair after its discards. If they are then out of step, the next frame marker realigns them.
+
 Frame offset
 ~~~~~~~~~~~~
 
-The unit counts the accepted symbols of each stream in 16 bits from the start of acceptance and latches the count at every frame marker of that stream. FRAME_OFFSET is the X count minus the Y count. It is valid once both streams have shown a marker since the core reset. A positive value is aligned by setting DESKEW_X to it, a negative one by setting DESKEW_Y to its magnitude.
+Each stream has a 16-bit counter of the symbols that its input register takes, and a register that latches the counter at every frame marker of that stream. FRAME_OFFSET is the difference of the two registers. Which symbols count, when the value is valid and how it sets DESKEW_X and DESKEW_Y are given in :doc:`interface`, "Registers".
 
 Capture
 -------
 
 A capture writes the next 256 output pairs, one per output valid, into ``u_capture_x`` and ``u_capture_y`` at entries 0 to 255. Each word holds the order code, the frame marker and the soft I and Q values. The core's ``capture_running`` is high from the start command to the 256th write.
 
-The bus side sets ``capture_busy`` in the ``aclk`` domain when the start write is accepted, after any capture read in progress, and then sends the start command. In every other cycle ``capture_busy`` loads the OR of "the start transfer is in flight" and the synchronized ``capture_running``, so it clears at the first edge at which that transfer is complete and the synchronized ``capture_running`` is low. The core raises ``capture_running`` in the cycle in which it raises the acknowledge, so busy cannot clear before the capture has started. A core reset drops ``capture_running`` and so clears busy. A bus reset alone clears ``capture_busy``, which is set again one edge after the synchronized ``capture_running`` is seen high. The bus side's ``busy``, which drives STATUS[1], CAPTURE[0] and the refusal of CAPX and CAPY reads, is ``capture_busy`` OR the synchronized ``capture_running``, so it follows the capture from the first cycle after a bus reset, one edge earlier than ``capture_busy`` alone. While busy, capture reads complete with SLVERR, so the memory is never read on port B while port A writes it.
+The bus side sets ``capture_busy`` in the ``aclk`` domain when the start write is accepted (see :doc:`interface`, "What the bus side shows"), after any capture read in progress. In every other cycle ``capture_busy`` loads the OR of "the start transfer is in flight" and the synchronized ``capture_running``, so it clears at the first edge at which that transfer is complete and the synchronized ``capture_running`` is low. The core raises ``capture_running`` in the cycle in which it raises the acknowledge, so busy cannot clear before the capture has started. A core reset drops ``capture_running`` and so clears busy. A bus reset alone clears ``capture_busy``, which is set again one edge after the synchronized ``capture_running`` is seen high. The bus side's ``busy``, which drives STATUS[1], CAPTURE[0] and the refusal of CAPX and CAPY reads, is ``capture_busy`` OR the synchronized ``capture_running``, so it follows the capture from the first cycle after a bus reset, one edge earlier than ``capture_busy`` alone. While busy, capture reads complete with SLVERR, so the memory is never read on port B while port A writes it.
 
 Capture done
 ~~~~~~~~~~~~
@@ -263,7 +265,7 @@ Clocks, resets and modes
 
 The two clocks are asynchronous. Each reset is asserted asynchronously and released through a two-stage synchronizer of its own domain (``core_rst_n`` from ``rst_n``, ``bus_rst_n`` from ``aresetn``). ``rst_n`` is synchronized into ``aclk`` as well, so that the bus side knows when the core is in reset.
 
-A core reset alone returns the data path, the deskew buffers, the coefficients, the capture unit, the sticky flags and ``cfg_loaded`` to reset. The bus side abandons any transfer with SLVERR and reloads the core after the reset. A bus reset alone returns the register file to its defaults, lowers the request and idles the AXI outputs. The core runs on with the configuration it holds and needs no reload. What each port shows after each reset is given in :doc:`interface`, "Resets".
+A core reset alone returns the data path, the deskew buffers, the coefficients, the capture unit, the sticky flags and ``cfg_loaded`` to reset. The bus side abandons a transfer that the core reset meets, with the response given in :doc:`interface`, "Colliding requests", and reloads the core after the reset. A bus reset alone returns the register file to its defaults, lowers the request and idles the AXI outputs. The core runs on with the configuration it holds and needs no reload. What each port shows after each reset is given in :doc:`interface`, "Resets".
 
 In ``test_mode`` every reset synchronizer passes its reset port straight through, so that the scan ports control every reset. ``test_mode`` stays 1 through scan capture, which is timed by the functional mode because ``test_mode`` only selects the reset source.
 
