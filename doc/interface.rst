@@ -244,7 +244,7 @@ Addresses are byte addresses. Address bits [1:0] are ignored, ``awprot`` and ``a
      - undefined
      - capture word of Y, entry (address - 0x800) / 4
 
-"Core" in the access column marks registers that live in the core and are reached through the crossing described under `Crossing to the core`_. CTRL, MU, QAM, DESKEW_X and DESKEW_Y are held in the bus domain and copied to the core on every write and on every reload. A read returns the value held in the bus domain.
+"Core" in the access column marks registers that live in the core and are reached through the crossing described under `Crossing to the core`_. CTRL, MU, QAM, DESKEW_X and DESKEW_Y are held in the bus domain and copied to the core on every write with a non-zero WSTRB and on every reload. A read returns the value held in the bus domain.
 
 FREEZE bits are ordered ff_xx, ff_yx, ff_xy, ff_yy, fb_xx, fb_yx, fb_xy, fb_yy from bit 0. The first letter of a filter name is its source polarization and the second its destination. QAM order codes 0 to 4 select 4, 16, 64, 256 and 1024 points.
 
