@@ -263,7 +263,7 @@ Clocks, resets and modes
      - 0.05 ns, 0.43 ns
      - AXI slave, register file, capture read, bus side of the crossing
 
-The two clocks are asynchronous. Each reset is asserted asynchronously and released through a two-stage synchronizer of its own domain (``core_rst_n`` from ``rst_n``, ``bus_rst_n`` from ``aresetn``). ``rst_n`` is synchronized into ``aclk`` as well, so that the bus side knows when the core is in reset.
+The two clocks are asynchronous. Each reset is asserted asynchronously and released through a two-stage synchronizer of its own domain (``core_rst_n`` from ``rst_n``, ``bus_rst_n`` from ``aresetn``). ``rst_n`` is synchronized into ``aclk`` as well (``u_core_alive_sync``), and its output clears the request to the core at once, so the core never takes a stale request when it leaves reset. Every other decision of the bus side takes ``core_on``, a register without a clear behind a first stage of its own that ``rst_n`` clears. It falls at the first ``aclk`` edge after ``rst_n`` falls, also for a reset shorter than an ``aclk`` period, so every bus-side register sees the same value at each edge. It rises at the edge at which the synchronizer's output rises, or one edge before or after it when the two first stages resolve a release differently. While the bus side waits for the acknowledge it raises the request in every cycle, so a transfer started one edge before the synchronizer lets the request go still reaches the core.
 
 A core reset alone returns the data path, the deskew buffers, the coefficients, the capture unit, the sticky flags and ``cfg_loaded`` to reset. The bus side abandons a transfer that the core reset meets, with the response given in :doc:`interface`, "Colliding requests", and reloads the core after the reset. A bus reset alone returns the register file to its defaults, lowers the request and idles the AXI outputs. The core runs on with the configuration it holds and needs no reload. What each port shows after each reset is given in :doc:`interface`, "Resets".
 
@@ -340,7 +340,7 @@ The plan's first estimate was 440,000 um2 of cells (2,300 scan flip-flops at 64 
    * - Core at 56%, (613,269 + 385,067) / 0.56
      - 1,782,743 um2
 
-A die of W x H with W = 1.4 H and a core of (W - 2m) x (H - 2m) gives, after rounding to the site and row grids, a die of 1652.64 x 1183.14 um (1,955,304 um2, ratio 1.397) and a core of 1592.16 x 1122.66 um (1,787,454 um2, 55.9%). Scan replacement, clock tree and timing repair add area after this count, so placed utilization is higher (65% after the clock tree in run r04). The RTL was frozen at the content of commit d53bdbb, after the first full pass to GDS and sign-off (runs r05 and r07), and this outline is fixed with it. A later RTL change needs a reason from a report, a review or a failing test, recorded with the change. The first such change is release 1.2's capture-done interrupt, whose reason is that release, and it keeps the outline.
+A die of W x H with W = 1.4 H and a core of (W - 2m) x (H - 2m) gives, after rounding to the site and row grids, a die of 1652.64 x 1183.14 um (1,955,304 um2, ratio 1.397) and a core of 1592.16 x 1122.66 um (1,787,454 um2, 55.9%). Scan replacement, clock tree and timing repair add area after this count, so placed utilization is higher (65% after the clock tree in run r04). The RTL was frozen at the content of commit d53bdbb, after the first full pass to GDS and sign-off (runs r05 and r07), and this outline is fixed with it. A later RTL change needs a reason from a report, a review or a failing test, recorded with the change. The first such change is release 1.2's capture-done interrupt, whose reason is that release, and it keeps the outline. The second is release 2.1's mend of the register block, whose reasons are a testbench run and an own check that fail on release 2.0's RTL (a write with WSTRB = 0 reached the core, and the bus side took the core reset's asynchronous assertion as data).
 
 Size and FB_TAPS
 ~~~~~~~~~~~~~~~~
@@ -432,7 +432,7 @@ Clock tree and power grid
 
 As built in release 1.1 (run r14), the decision registers, which all lie behind one clock gate, have a branch of their own after the tree builder (``flow/scripts/loop_branch.tcl``): one clone of that gate at the centre of the 180 registers, and behind it three levels of ``sg13g2_buf_16`` with fanouts 6, 5 and 6, so that each of the 30 leaves drives 6 registers. Each group is cut in halves along its longer side with equal numbers of registers, and each buffer stands at the centre of what it drives. The clone is fed from the ungated tree net, within 600 um, that puts the branch's mean arrival nearest the mean of the other ``clk`` registers, which moves the whole branch and sizes no leaf on its own. The rest of the ``clk`` tree is then trimmed (``flow/scripts/clock_trim.tcl``): gate clones that the tree builder left late behind its balancing buffers move one level up, and registers still more than 0.26 ns before the latest get a buffer of their own, no smaller than ``buf_2``. Run r14 gives, at slow on the final database, an insertion delay of 1.734 ns, 0.211 ns of register skew and 0.018 ns among the decision registers, with +0.295 ns of loop slack.
 
-From release 2.0 on, each leaf buffer of the tree, one that drives no other tree buffer and no clock gate, is sized down after the tree builder to the smallest of ``sg13g2_buf_4``, ``_8`` and ``_16`` whose output slew at slow stays within 0.10 ns (``flow/scripts/clock_sizes.tcl``), before the loop branch and the trim. The tree builder takes ``sg13g2_buf_16`` for every buffer it adds, and the leaves drew most of the 19.3 mW that those buffers took in run r18 (see Power). The levels above the leaves keep their size, so the slew into every leaf stays as built. The smaller leaves spread the registers more once routed, so the routed timing ECO gives every ``clk`` register that arrives more than 0.27 ns before the latest on extracted parasitics a lift buffer of its own for each leaf net (``flow/scripts/eco_lift.tcl``), sized as the trim sizes its buffers. In the first candidate of release 2.0 (run r21) the latest register arrived at 1.853 ns on the final database, over the specification's 1.8 ns, so release 2.0 adds three steps for the insertion delay. An ``sg13g2_buf_16`` stands in the core at the ``clk`` pin, which lies on the left edge of the die, 886 um from the tree's root buffer (``flow/scripts/clock_port.tcl``); every ``clk`` sink then arrives 0.04 ns earlier at the tree stage. The trim may move any cell on the latest register's clock path one level up, not the gate clone alone: the gate clone first, then the cells above it, then those below it, wherever the net ahead has a free load, is not the port's, and has no SRAM clock pin or decision register below the moved cell, and a move that makes the latest register later is undone. After the moves, the leaves of registers that still arrive after 1.78 ns at slow with placement parasitics take the next larger size where that makes them earlier by 5 ps or more; and the routed timing ECO does the same, on extracted parasitics, for registers after 1.76 ns, before its lift of early registers.
+From release 2.0 on, each leaf buffer of the tree, one that drives no other tree buffer and no clock gate, is sized down after the tree builder to the smallest of ``sg13g2_buf_4``, ``_8`` and ``_16`` whose output slew at slow stays within 0.10 ns (``flow/scripts/clock_sizes.tcl``), before the loop branch and the trim. The tree builder takes ``sg13g2_buf_16`` for every buffer it adds, and the leaves drew most of the 19.3 mW that those buffers took in run r18 (see Power). The levels above the leaves keep their size, so the slew into every leaf stays as built. The smaller leaves spread the registers more once routed, so the routed timing ECO gives every ``clk`` register that arrives more than 0.27 ns before the latest on extracted parasitics a lift buffer of its own for each leaf net (``flow/scripts/eco_lift.tcl``), sized as the trim sizes its buffers. In the first candidate of release 2.0 (run r21) the latest register arrived at 1.853 ns on the final database, over the specification's 1.8 ns, so release 2.0 adds three steps for the insertion delay. An ``sg13g2_buf_16`` stands in the core at the ``clk`` pin, which lies on the left edge of the die, 886 um from the tree's root buffer (``flow/scripts/clock_port.tcl``); every ``clk`` sink then arrives 0.04 ns earlier at the tree stage. The trim may move any cell on the latest register's clock path one level up, not the gate clone alone: the gate clone first, then the cells above it, then those below it, wherever the net ahead has a free load, is not the port's, and has no SRAM clock pin or decision register below the moved cell, and a move that makes the latest register later is undone. After the moves, the leaves of registers that still arrive after 1.84 ns at slow with placement parasitics take the next larger size where that makes them earlier by 5 ps or more; and the routed timing ECO does the same, on extracted parasitics, for registers after 1.76 ns, before its lift of early registers.
 
 The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps. The TopMetal1 straps are the block's supply pins, because TopMetal2 belongs to the chip. The Metal5 straps cross the Metal4 supply pins of each SRAM. The VDD pins of the data columns lie within 47 um of the pin edge and the array supply beyond 53 um, so each SRAM has two Metal5 straps per net on its far half and one VDD strap 44 um from its pin edge, which keeps the 42 um next to the pin edge free for signals. The SRAM supply pins whose names end in "!" have explicit global connections. Signals use Metal1 to Metal5. The static drop must stay within 3% of the supply on VDD and on VSS.
 

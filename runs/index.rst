@@ -257,3 +257,13 @@ Every run that decided something, newest last. Timing is at the slow corner (set
      - 0
      - 770,494 (sign-off)
      - :doc:`r24_release`
+   * - r25
+     - 409df3e (mended register block, flow of 6ac6734)
+     - GDS; SIGNOFF FAIL under the release bars on power (57.14 mW, goal at most 56.4 mW) and the record of release 2.0; own checks pass
+     - +0.026 (func, sign-off)
+     - 0.000
+     - +0.121 (fast, sign-off)
+     - 0
+     - 0
+     - 774,845 (sign-off)
+     - :doc:`r25_mended_regs`
