@@ -4,8 +4,11 @@ WORK ?= $(ROOT)/build/flow
 VARIANT ?= base
 NUM_CORES ?= 8
 OR_SEED ?= 1
-# rounds of the routed timing ECO
-XPIC_ECO_ROUNDS ?= 1
+# rounds of the routed timing ECO. in run r26 the first round met its own
+# setup margin (+0.055 ns) and sign-off read -0.020 ns on the same path after
+# the hold buffers and the routing, so a second round repairs on the
+# extraction of the first
+XPIC_ECO_ROUNDS ?= 2
 
 RESULTS = $(WORK)/results/ihp-sg13g2/xpic/$(VARIANT)
 REPORTS = $(WORK)/reports/ihp-sg13g2/xpic/$(VARIANT)
