@@ -1,7 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+# the stage's SDC already has propagated clocks and the port budgets. the
+# SDC sourced again on top of it defined the clocks anew under the budgets'
+# reference pins, and the report then crashed in the arrival search in 2 of
+# 4 runs on the final database of r26
 load_design $::env(XPIC_STAGE).odb $::env(XPIC_STAGE).sdc
-set ::clock_tree_built 1
-source $::env(XPIC_SDC_FILE)
 source $::env(XPIC_ROOT)/flow/scripts/report_parasitics.tcl
 report_parasitics $::env(XPIC_STAGE)
 # timing runs on one thread. In r11's first sign-off this report aborted
