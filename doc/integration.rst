@@ -163,7 +163,7 @@ Clocks
 
 The two clocks need no phase relation to each other, and every crossing between them is inside the block. Either clock may run below its rated frequency, as long as ``clk`` is not slower than ``aclk``. ``aclk`` can be derived from the source of ``clk`` (for example divided by two), and the block still treats the two as asynchronous. The block is timed with 5% on-chip variation on cell and net delays.
 
-Each clock has its own tree inside the block, from its pin to the registers. In release 2.0 the clock report of run r24 gives a mean insertion delay of 1.562 ns on ``clk`` (latest register 1.665 ns) and 1.327 ns on ``aclk`` at the slow corner, and 0.590 ns and 0.475 ns at the fast corner, with extracted parasitics (release 1.1 and 1.2, runs r14 and r17: 1.594, 1.387, 0.582 and 0.508 ns). The SRAM clock pins are reached earlier than the registers, by design: on ``clk`` at 0.971 to 1.042 ns at slow (0.52 to 0.59 ns ahead of the register mean) and 0.360 to 0.389 ns at fast, and the capture SRAMs' read clocks on ``aclk`` at 0.820 and 0.788 ns at slow and 0.292 and 0.278 ns at fast. From release 2.0 on, the ``clk`` pin drives one ``sg13g2_buf_16`` a few microns inside the die, which drives the tree's root; in releases 1.0 to 1.2 it drove the wire to the root, 886 um away, itself.
+Each clock has its own tree inside the block, from its pin to the registers. In release 2.1 the clock report of run r26 gives a mean insertion delay of 1.646 ns on ``clk`` (latest register 1.764 ns) and 1.354 ns on ``aclk`` at the slow corner, and 0.623 ns and 0.499 ns at the fast corner, with extracted parasitics (release 2.0, run r24: 1.562, 1.327, 0.590 and 0.475 ns; releases 1.1 and 1.2, runs r14 and r17: 1.594, 1.387, 0.582 and 0.508 ns). The SRAM clock pins are reached earlier than the registers, by design: on ``clk`` at 0.968 to 1.089 ns at slow (0.56 to 0.68 ns ahead of the register mean) and 0.365 to 0.414 ns at fast, and the capture SRAMs' read clocks on ``aclk`` at 0.615 and 0.606 ns at slow and 0.213 and 0.209 ns at fast. From release 2.0 on, the ``clk`` pin drives one ``sg13g2_buf_16`` a few microns inside the die, which drives the tree's root; in releases 1.0 to 1.2 it drove the wire to the root, 886 um away, itself.
 
 Port timing
 -----------
@@ -237,7 +237,7 @@ At power-up both resets are asserted and released in any order. The first access
 Scan
 ----
 
-Every register is a scan flip-flop, except the first stage of each synchronizer. The flow stitches eight chains between ``scan_in`` and ``scan_out`` after placement, chains 0 to 6 on ``clk`` and chain 7 on ``aclk``, so that no chain changes clock. The ``clk`` registers are cut into seven stripes across the block and each stripe is walked from south to north. The chain order is written to the flow's report ``scan_chains.txt``. The lengths below are from the placement of run r14 (the same as in runs r11 and r09).
+Every register is a scan flip-flop, except the first stage of each synchronizer. The flow stitches eight chains between ``scan_in`` and ``scan_out`` after placement, chains 0 to 6 on ``clk`` and chain 7 on ``aclk``, so that no chain changes clock. The ``clk`` registers are cut into seven stripes across the block and each stripe is walked from south to north. The chain order is written to the flow's report ``scan_chains.txt``. The lengths below are from the placement of run r26 (release 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -251,10 +251,10 @@ Every register is a scan flip-flop, except the first stage of each synchronizer.
      - 496
    * - 6
      - ``clk``
-     - 490
+     - 491
    * - 7
      - ``aclk``
-     - 280
+     - 283
 
 The tester shifts with ``scan_en`` = 1 and ``test_mode`` = 1, with ``clk`` and ``aclk`` both at 25 MHz and in phase, and with ``rst_n`` and ``aresetn`` held high. ``scan_en`` is also the test enable of every clock gate, so every register clocks during shift. For capture ``scan_en`` goes to 0 and ``test_mode`` stays 1, so that the reset ports remain under the tester's control. Capture is timed by the functional mode, because ``test_mode`` only selects the reset source. In functional operation each ``scan_out`` follows the last flip-flop of its chain and toggles.
 
@@ -293,7 +293,9 @@ Hand-off views
 
 The views are built from a clean checkout by ``make signoff``, which builds the block to GDS and runs the sign-off, and then ``make handoff``, which writes them from the final database into ``build/handoff/``. ``make handoff`` reads every view back with the checks under ``tests/handoff/``.
 
-Release 2.0 is the layout built from commit 8928089 in run r24, and its views are those that ``make handoff`` wrote in that run. It has release 1.2's function, ports and view formats, and it is a new layout built from RTL, so every view but the LEF differs from release 1.2's. Its LEF has release 1.2's pins, their layers and shapes, its outline and its obstructions; the antenna areas of 85 pins differ and two pins gain a diffusion area, since they follow the port buffers and diodes inside (run r22). Its power is 54.95 mW on the locked workload, against 62.75 mW for release 1.2. The figures of the Liberty models below come from the hand-off of release 1.2 (run r16) unless release 2.0 is named.
+Release 2.1 is the layout built from commit 55df8b0 in run r26, and its views are those that ``make handoff`` wrote in that run. It has release 2.0's ports and view formats, and it is a new layout built from RTL with the register block's two mends (see the interface's "AXI behaviour" and the specification's "Clocks, resets and modes"), so every view differs from release 2.0's. Its pins come from the same pin table, and its LEF was not compared with release 2.0's. Its power is 55.30 mW on the locked workload. The figures of the Liberty models below come from the hand-off of release 1.2 (run r16) unless a later release is named.
+
+Release 2.0 is the layout built from commit 8928089 in run r24, and its views are those that ``make handoff`` wrote in that run. It has release 1.2's function, ports and view formats, and it is a new layout built from RTL, so every view but the LEF differs from release 1.2's. Its LEF has release 1.2's pins, their layers and shapes, its outline and its obstructions; the antenna areas of 85 pins differ and two pins gain a diffusion area, since they follow the port buffers and diodes inside (run r22). Its power is 54.95 mW on the locked workload, against 62.75 mW for release 1.2.
 
 Release 1.2 is the layout built from commit 65846ab in run r17, and its views are those that ``make handoff`` wrote in that run. It differs from release 1.1 in registers only. It adds the flag CAPTURE_DONE with its bits in IRQ_STATUS and IRQ_ENABLE and the revision in VERSION (see the interface's "Capture-done interrupt"), which the RTL of this design holds, and it adds no pin and changes no view format. Release 1.2 was made on the routed layout of release 1.1, which kept the outline, every pin shape, the pin order and the supply grid, so its LEF equals that of release 1.1 byte for byte. Its GDS, netlists, SPEF and Liberty models differ from release 1.1's by the new cells and wires, and ``irq`` can also rise at the end of a capture.
 
@@ -399,7 +401,7 @@ The models hold for the drivers in the table below, each a buffer of the kit tha
      - 0.083 to 0.102
      - 0.021 to 0.023
 
-The clock pins need a driver of at least ``sg13g2_buf_4``. In release 1.2 ``clk`` carried 0.170 pF and ``aclk`` 0.176 pF, most of it the wire to the two ``sg13g2_buf_16`` at the root of each tree, so a weaker driver gave a slow edge. In release 2.0 (the slow model of run r24) ``clk`` carries 0.020 pF, the input of the buffer at its pin and a few microns of wire, and ``aclk`` 0.146 pF. Release 2.0's hand-off margins its models over the same range of drivers, from ``sg13g2_buf_4`` up on the clocks, and no weaker clock driver was probed on it. The figures of release 1.2 follow. At slow, ``clk`` sees 0.44 to 0.54 ns with an ``sg13g2_buf_2`` and 0.87 to 1.07 ns with an ``sg13g2_buf_1``. Such an edge delays the first tree buffers, and with them every clock-to-output path, by more than one value of a clock-to-output arc can cover. In a probe on the hand-off of run r16 at slow, the margin step was given clock drivers from ``sg13g2_buf_2`` to ``sg13g2_buf_16`` and found no margin for 82 output arcs. The rising arc of ``irq``, for example, needed a raise of at least 0.093 ns for output setup with ``sg13g2_buf_2`` on the clocks and allowed at most 0.081 ns for output hold with ``sg13g2_buf_16``. The margin step stops on such an arc.
+The clock pins need a driver of at least ``sg13g2_buf_4``. In release 1.2 ``clk`` carried 0.170 pF and ``aclk`` 0.176 pF, most of it the wire to the two ``sg13g2_buf_16`` at the root of each tree, so a weaker driver gave a slow edge. In release 2.1 (the slow model of run r26) ``clk`` carries 0.020 pF, the input of the buffer at its pin and a few microns of wire, and ``aclk`` 0.136 pF (release 2.0: 0.020 and 0.146 pF). The hand-offs of releases 2.0 and 2.1 margin their models over the same range of drivers, from ``sg13g2_buf_4`` up on the clocks, and no weaker clock driver was probed on them. The figures of release 1.2 follow. At slow, ``clk`` sees 0.44 to 0.54 ns with an ``sg13g2_buf_2`` and 0.87 to 1.07 ns with an ``sg13g2_buf_1``. Such an edge delays the first tree buffers, and with them every clock-to-output path, by more than one value of a clock-to-output arc can cover. In a probe on the hand-off of run r16 at slow, the margin step was given clock drivers from ``sg13g2_buf_2`` to ``sg13g2_buf_16`` and found no margin for 82 output arcs. The rising arc of ``irq``, for example, needed a raise of at least 0.093 ns for output setup with ``sg13g2_buf_2`` on the clocks and allowed at most 0.081 ns for output hold with ``sg13g2_buf_16``. The margin step stops on such an arc.
 
 The port budgets count from the mean clock arrival at the registers, which moves with the driver of the clock pin. Counted from the edge at the driver's input, it is as follows in the same hand-off.
 

@@ -7,7 +7,7 @@ The filter structure is that of equations (3) and (4) in "A Post-Equalization Te
 
 The block is one flat hard macro ``xpic`` on IHP SG13G2 with about 32,000 placed cells and four RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs. Ports and registers are specified in :doc:`interface`.
 
-Release 1.1 of the block is the layout built from commit b476e42 in run r14, from an empty build folder. The sign-off command passes it under the release bars, and the project's own checks pass with nothing on the pending list, so the whole ``make signoff`` ends in pass and the block is signed off. Release 1.0 (commit 213186c, run r11) missed two targets of Clock tree and power grid, register skew on ``clk`` (0.327 ns against 0.3 ns) and skew among the decision registers (0.108 ns against 0.05 ns); release 1.1 meets them with 0.211 ns and 0.018 ns. The placed design has 58,539 cells, more than the estimate above (see Size and FB_TAPS). Release 1.2 (commit 65846ab, run r17) added the capture-done interrupt (see Capture done) to the routed layout of release 1.1 by an ECO, which removed 251 cells and added 420, for 58,707, and it was signed off in the same way. The RTL of this design holds release 1.2's function. Release 2.0 (commit 8928089, run r24) is a new layout of it, built from RTL in the same outline and with the same pins, and draws 54.95 mW on the locked workload against release 1.2's 62.75 mW (see Power); the sign-off command passes it under the release bars with its power goal, and the own checks pass with nothing pending. It has 59,427 placed cells.
+Release 1.1 of the block is the layout built from commit b476e42 in run r14, from an empty build folder. The sign-off command passes it under the release bars, and the project's own checks pass with nothing on the pending list, so the whole ``make signoff`` ends in pass and the block is signed off. Release 1.0 (commit 213186c, run r11) missed two targets of Clock tree and power grid, register skew on ``clk`` (0.327 ns against 0.3 ns) and skew among the decision registers (0.108 ns against 0.05 ns); release 1.1 meets them with 0.211 ns and 0.018 ns. The placed design has 58,539 cells, more than the estimate above (see Size and FB_TAPS). Release 1.2 (commit 65846ab, run r17) added the capture-done interrupt (see Capture done) to the routed layout of release 1.1 by an ECO, which removed 251 cells and added 420, for 58,707, and it was signed off in the same way. The RTL of this design holds release 1.2's function. Release 2.0 (commit 8928089, run r24) is a new layout of it, built from RTL in the same outline and with the same pins, and draws 54.95 mW on the locked workload against release 1.2's 62.75 mW (see Power); the sign-off command passes it under the release bars with its power goal, and the own checks pass with nothing pending. It has 59,427 placed cells. Release 2.1 (commit 55df8b0, run r26) mends two faults of the register block (see Clocks, resets and modes) and is laid out again in the same way; it draws 55.30 mW, has 58,972 placed cells and is signed off in the same way.
 
 Structure
 ---------
@@ -432,7 +432,7 @@ Clock tree and power grid
 
 As built in release 1.1 (run r14), the decision registers, which all lie behind one clock gate, have a branch of their own after the tree builder (``flow/scripts/loop_branch.tcl``): one clone of that gate at the centre of the 180 registers, and behind it three levels of ``sg13g2_buf_16`` with fanouts 6, 5 and 6, so that each of the 30 leaves drives 6 registers. Each group is cut in halves along its longer side with equal numbers of registers, and each buffer stands at the centre of what it drives. The clone is fed from the ungated tree net, within 600 um, that puts the branch's mean arrival nearest the mean of the other ``clk`` registers, which moves the whole branch and sizes no leaf on its own. The rest of the ``clk`` tree is then trimmed (``flow/scripts/clock_trim.tcl``): gate clones that the tree builder left late behind its balancing buffers move one level up, and registers still more than 0.26 ns before the latest get a buffer of their own, no smaller than ``buf_2``. Run r14 gives, at slow on the final database, an insertion delay of 1.734 ns, 0.211 ns of register skew and 0.018 ns among the decision registers, with +0.295 ns of loop slack.
 
-From release 2.0 on, each leaf buffer of the tree, one that drives no other tree buffer and no clock gate, is sized down after the tree builder to the smallest of ``sg13g2_buf_4``, ``_8`` and ``_16`` whose output slew at slow stays within 0.10 ns (``flow/scripts/clock_sizes.tcl``), before the loop branch and the trim. The tree builder takes ``sg13g2_buf_16`` for every buffer it adds, and the leaves drew most of the 19.3 mW that those buffers took in run r18 (see Power). The levels above the leaves keep their size, so the slew into every leaf stays as built. The smaller leaves spread the registers more once routed, so the routed timing ECO gives every ``clk`` register that arrives more than 0.27 ns before the latest on extracted parasitics a lift buffer of its own for each leaf net (``flow/scripts/eco_lift.tcl``), sized as the trim sizes its buffers. In the first candidate of release 2.0 (run r21) the latest register arrived at 1.853 ns on the final database, over the specification's 1.8 ns, so release 2.0 adds three steps for the insertion delay. An ``sg13g2_buf_16`` stands in the core at the ``clk`` pin, which lies on the left edge of the die, 886 um from the tree's root buffer (``flow/scripts/clock_port.tcl``); every ``clk`` sink then arrives 0.04 ns earlier at the tree stage. The trim may move any cell on the latest register's clock path one level up, not the gate clone alone: the gate clone first, then the cells above it, then those below it, wherever the net ahead has a free load, is not the port's, and has no SRAM clock pin or decision register below the moved cell, and a move that makes the latest register later is undone. After the moves, the leaves of registers that still arrive after 1.84 ns at slow with placement parasitics take the next larger size where that makes them earlier by 5 ps or more; and the routed timing ECO does the same, on extracted parasitics, for registers after 1.76 ns, before its lift of early registers.
+From release 2.0 on, each leaf buffer of the tree, one that drives no other tree buffer and no clock gate, is sized down after the tree builder to the smallest of ``sg13g2_buf_4``, ``_8`` and ``_16`` whose output slew at slow stays within 0.10 ns (``flow/scripts/clock_sizes.tcl``), before the loop branch and the trim. The tree builder takes ``sg13g2_buf_16`` for every buffer it adds, and the leaves drew most of the 19.3 mW that those buffers took in run r18 (see Power). The levels above the leaves keep their size, so the slew into every leaf stays as built. The smaller leaves spread the registers more once routed, so the routed timing ECO gives every ``clk`` register that arrives more than 0.27 ns before the latest on extracted parasitics a lift buffer of its own for each leaf net (``flow/scripts/eco_lift.tcl``), sized as the trim sizes its buffers. In the first candidate of release 2.0 (run r21) the latest register arrived at 1.853 ns on the final database, over the specification's 1.8 ns, so release 2.0 adds three steps for the insertion delay. An ``sg13g2_buf_16`` stands in the core at the ``clk`` pin, which lies on the left edge of the die, 886 um from the tree's root buffer (``flow/scripts/clock_port.tcl``); every ``clk`` sink then arrives 0.04 ns earlier at the tree stage. The trim may move any cell on the latest register's clock path one level up, not the gate clone alone: the gate clone first, then the cells above it, then those below it, wherever the net ahead has a free load, is not the port's, and has no SRAM clock pin or decision register below the moved cell, and a move that makes the latest register later is undone. After the moves, the leaves of registers that still arrive after 1.84 ns at slow with placement parasitics (1.78 ns in release 2.0) take the next larger size where that makes them earlier by 5 ps or more; and the routed timing ECO does the same, on extracted parasitics, for registers after 1.76 ns, before its lift of early registers, in each of its two rounds (one in release 2.0).
 
 The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps. The TopMetal1 straps are the block's supply pins, because TopMetal2 belongs to the chip. The Metal5 straps cross the Metal4 supply pins of each SRAM. The VDD pins of the data columns lie within 47 um of the pin edge and the array supply beyond 53 um, so each SRAM has two Metal5 straps per net on its far half and one VDD strap 44 um from its pin edge, which keeps the 42 um next to the pin edge free for signals. The SRAM supply pins whose names end in "!" have explicit global connections. Signals use Metal1 to Metal5. The static drop must stay within 3% of the supply on VDD and on VSS.
 
@@ -505,7 +505,7 @@ Ranked by the expected saving over the whole run:
    * - Leaf buffers of the clock tree sized to their loads: each tree buffer that drives no other tree buffer and no clock gate takes the smallest of ``sg13g2_buf_4``, ``_8`` and ``_16`` whose output slew at slow stays within 0.10 ns (``flow/scripts/clock_sizes.tcl``)
      - 8.77 at the tree stage (run r19), 8.71 at sign-off (run r20)
      - Tree stage, propagated clocks, flow's power report (run r19)
-     - yes, runs r20 to r24; the steps that hold the insertion delay in release 2.0 (run r22, Clock tree and power grid) and the fixed pins leave the clock group 0.42 mW above r20's, and release 2.0 draws 54.95 mW (run r24)
+     - yes, runs r20 to r24; the steps that hold the insertion delay in release 2.0 (run r22, Clock tree and power grid) and the fixed pins leave the clock group 0.42 mW above r20's, and release 2.0 draws 54.95 mW (run r24) and release 2.1 55.30 mW (run r26)
    * - Upper levels of the tree sized down as well
      - about 3
      - Tree stage (run r19)

@@ -267,3 +267,13 @@ Every run that decided something, newest last. Timing is at the slow corner (set
      - 0
      - 774,845 (sign-off)
      - :doc:`r25_mended_regs`
+   * - r26
+     - 55df8b0 (release 2.1; built from the flow inputs of 4461bb3, empty build folder)
+     - GDS; SIGNOFF PASS under the release bars, power 55.30 mW, own checks pass, hand-off and its selftest pass, record run
+     - +0.017 (func, sign-off)
+     - 0.000
+     - +0.128 (fast, sign-off)
+     - 0
+     - 0
+     - 771,877 (sign-off)
+     - :doc:`r26_release`
