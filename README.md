@@ -187,6 +187,6 @@ The project needs these tools installed on the machine: the `signoff` command (t
 make test
 ```
 
-This is what CI runs (`.ci/run`, with `JOBS=4`). It runs the model's self-check, the selftest of the own checks' verdict, `make rdc-check` and `make rdc-selftest`, and then two jobs side by side. `make bench` is `signoff run signoff/xpic.toml --only lock,design,bench,coverage,mutants` on the RTL and testbench, on `JOBS` threads. `make early` is the flow through global placement in variant `ci` on `NUM_CORES` threads (8 unless given) with its checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, then `signoff run --early` on the placed database on `JOBS` threads, and the floorplan and scan check of the placed design. After them `make capture-done-mutants` runs the five mutants of the capture-done logic on 4 jobs. `make capture-done-proofs` (14 to 17 minutes on 3 jobs) runs outside CI. The last run of `make test JOBS=2 NUM_CORES=2`, on a fresh clone of commit 3552bf9 with an empty HOME and beside the flow run of r26 at 8 threads, passed in 11 minutes 33 seconds, the mutants taking 218 s of it.
+This is what CI runs (`.ci/run`, with `JOBS=4`). It runs the model's self-check, the selftest of the own checks' verdict, `make rdc-check` and `make rdc-selftest`, and then two jobs side by side. `make bench` is `signoff run signoff/xpic.toml --only lock,design,bench,coverage,mutants` on the RTL and testbench, on `JOBS` threads. `make early` is the flow through global placement in variant `ci` on `NUM_CORES` threads (8 unless given) with its checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, then `signoff run --early` on the placed database on `JOBS` threads, and the floorplan and scan check of the placed design. After them `make capture-done-mutants` runs the five mutants of the capture-done logic on 4 jobs. `make capture-done-proofs` (14 to 17 minutes on 3 jobs) runs outside CI. The last run of `.ci/run` (`JOBS=4`, 8 threads for the flow), on a fresh clone of commit a894b6e with an empty HOME and nothing else running, passed in 9 minutes 36 seconds, the mutants taking 211 s of it; `make test JOBS=2 NUM_CORES=2` on commit 3552bf9, beside the flow run of r26 at 8 threads, passed in 11 minutes 33 seconds.
 
 `make place` runs the flow through detailed placement with a timing report and the loop report. `make signoff` builds the block from a clean checkout to GDS, with the routed timing ECO of its flow, and signs it off: `signoff run signoff/xpic.toml`, then the loop and clock reports, the scan flush and the four-state simulation on the final database and the RTL, and the check of the core reset's assertion (`rdc`) on the RTL. Every check runs, and `tests/own/verdict.py` then prints the command's verdict, each own check as pass, open (with its rows) or FAIL, and the whole. `make signoff` exits 0 when the whole is pass or open, as the command does. `SIGNOFF_ARGS=--release` applies the release bars and `SIGNOFF_ARGS=--record` rewrites the rows of `runs/signoff.csv`. The command takes only one of the two in a run, so a record is a run of `make signoff` of its own. With `SIGNOFF_TAG=-record` such a run writes into folders and logs of its own under `build/signoff/`, so that it can run on the same build beside another sign-off run. Each make of the flow, and `make handoff`, first takes a lock on the build folder (`build/.flow.lock`), so that a second make on the same build waits for the first: in run r23 a record run and `make handoff`, started together, raced on the stage stamps, and one of them removed the whole build. In r26, from an empty build folder with 8 threads on this machine, the flow took 54 minutes with one round of the routed ECO, and the second round 14 minutes more; the sign-off command under the release bars takes about 10 minutes (561 s in r24) (r14, on an earlier machine: 2 hours 27 minutes for the flow and 31 minutes for the sign-off). A sign-off without the release bars also runs the kit's extra DRC rules: that DRC, the record run's last check, ended 2,001 s into it in r26 (2,300 s in r24). `make handoff` then writes the views for chip integration into `build/handoff/` and reads each one back, and `make handoff-selftest` gives the read-back checks damaged views and passes only if every one is caught. A stage of the flow runs again only when the content of its inputs changes. `VARIANT=NAME` builds and judges a trial in its own folder.
